@@ -1,0 +1,469 @@
+Gunsaro-TTD interface specification
+===================================
+
+This document lists every port and register of ``ttd_top`` and ``ttd_lane``
+and the outcome wherever two requests can meet on one address or resource.
+Sample formats, arithmetic and reset behaviour are in the specification.
+
+Top ports
+---------
+
+Directions are seen from the block. Budgets are for the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``clk_dac``
+     - in
+     - 1
+     - north
+     - 
+     - converter clock, 1.0625 GHz
+   * - ``dac_data``
+     - out
+     - 384
+     - north
+     - ``dac_clk_out``
+     - lane i drives bits 48i+47 to 48i, two 12-bit complex samples per cycle
+   * - ``dac_valid``
+     - out
+     - 8
+     - north
+     - ``dac_clk_out``
+     - bit i: lane i's samples are valid
+   * - ``dac_clk_out``
+     - out
+     - 8
+     - north
+     - 
+     - bit i: forwarded ``clk_dac`` from lane i's output-register tree
+   * - ``beam_data``
+     - in
+     - 128
+     - west
+     - ``clk_qtr``
+     - four complex 16-bit samples per ``clk_qtr`` cycle
+   * - ``beam_valid``
+     - in
+     - 1
+     - west
+     - ``clk_qtr``
+     - ``beam_data`` holds a valid word
+   * - ``beam_clk_qtr``
+     - out
+     - 1
+     - west
+     - 
+     - forwarded ``clk_qtr`` for the beam source
+   * - ``clk_thru``
+     - in
+     - 1
+     - west
+     - 
+     - neighbour's forwarded bus clock, 531.25 MHz
+   * - ``thru_in``
+     - in
+     - 256
+     - west
+     - ``clk_thru``
+     - neighbour's bus, entry
+   * - ``thru_out``
+     - out
+     - 256
+     - east
+     - ``thru_clk_out``
+     - neighbour's bus, exit, two ``clk_thru`` cycles after ``thru_in``
+   * - ``thru_clk_out``
+     - out
+     - 1
+     - east
+     - 
+     - forwarded ``clk_thru``
+   * - ``clk_obs``
+     - in
+     - 1
+     - south
+     - 
+     - feedback ADC's forwarded clock, 531.25 MHz
+   * - ``obs_data``
+     - in
+     - 64
+     - south
+     - ``clk_obs``
+     - two complex 16-bit feedback samples per cycle
+   * - ``obs_valid``
+     - in
+     - 1
+     - south
+     - ``clk_obs``
+     - ``obs_data`` holds a valid word
+   * - ``hclk``
+     - in
+     - 1
+     - south
+     - 
+     - AHB clock, 250 MHz
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - south
+     - ``hclk``
+     - AHB reset, active low, released synchronously
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - south
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 
+     - south
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``rst_dac_n``
+     - in
+     - 1
+     - south
+     - async
+     - reset of ``clk_dac``, ``clk_half``, ``clk_qtr`` and the lanes
+   * - ``rst_obs_n``
+     - in
+     - 1
+     - south
+     - async
+     - reset of ``clk_obs``
+   * - ``rst_thru_n``
+     - in
+     - 1
+     - south
+     - async
+     - reset of ``clk_thru``
+   * - ``test_clk``
+     - in
+     - 1
+     - south
+     - 
+     - scan shift clock, 100 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static
+     - selects ``test_clk`` at every clock root
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - ``test_clk``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - ``test_clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - ``test_clk``
+     - scan chain outputs
+
+Lane ports
+----------
+
+Every lane input but ``lane_rst_n`` is registered at the boundary, and every
+output leaves from a register or, for ``dac_clk_out``, from the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``clk_dac``
+     - in
+     - 1
+     - south
+     - 
+     - from the top's ``clk_dac`` trunk
+   * - ``clk_half``
+     - in
+     - 1
+     - south
+     - 
+     - from the top's ``clk_half`` trunk
+   * - ``lane_rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - reset, active low
+   * - ``rd_data``
+     - in
+     - 64
+     - south
+     - ``clk_half``
+     - delay-buffer word, two samples
+   * - ``rd_valid``
+     - in
+     - 1
+     - south
+     - ``clk_half``
+     - valid bit of ``rd_data``
+   * - ``rd_update``
+     - in
+     - 1
+     - south
+     - ``clk_half``
+     - first word read with a new configuration
+   * - ``cfg_frac_delay``
+     - in
+     - 10
+     - south
+     - ``clk_half``
+     - fractional delay F, in 1/1024 sample
+   * - ``cfg_odd``
+     - in
+     - 1
+     - south
+     - ``clk_half``
+     - bit 0 of the integer delay
+   * - ``cfg_coef_i``, ``cfg_coef_q``
+     - in
+     - 16 each
+     - south
+     - ``clk_half``
+     - complex gain and phase trim, 16384 for a gain of 1
+   * - ``cfg_enable``
+     - in
+     - 1
+     - south
+     - ``clk_half``
+     - lane enable
+   * - ``dac_data``
+     - out
+     - 48
+     - north
+     - ``dac_clk_out``
+     - two 12-bit complex samples
+   * - ``dac_valid``
+     - out
+     - 1
+     - north
+     - ``dac_clk_out``
+     - ``dac_data`` is valid
+   * - ``dac_clk_out``
+     - out
+     - 1
+     - north
+     - 
+     - forwarded ``clk_dac`` from the output registers' tree
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - 
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - south
+     - 
+     - the lane's four scan chains
+
+``cfg_*`` are taken only with a word marked ``rd_update``. Between updates
+the top holds them stable.
+
+AHB-Lite
+--------
+
+The slave accepts 32-bit transfers (``ahb_hsize`` = 2) on word-aligned
+addresses. A transfer starts in a cycle with ``ahb_hsel``, ``ahb_htrans[1]``
+and ``ahb_hready`` high. Every other size, and every address outside the map,
+ends with an ERROR response. An ERROR response takes two cycles, as AMBA
+specifies: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
+Writes to read-only registers are ignored with an OKAY response, and reads of
+write-only registers return zero.
+
+Registers on ``hclk`` answer with no wait state. Accesses marked ``clk_half``
+below are carried to ``clk_half`` by a handshake and insert wait states until
+it returns. Such an access ends at once with ERROR while the ``clk_half``
+domain is in reset (``STATUS.half_reset``), while ``clk_half`` does not run
+(``STATUS.half_stopped``), while an abandoned handshake has not returned to
+idle (``STATUS.abandoned``), or while the observation engine is busy
+(window accesses and ``OBS_CMD`` only).
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - ``hclk``
+     - 0x47540001
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - ``hclk``
+     - [0] ``half_reset``, [1] ``half_stopped``, [2] ``update_pending``, [3] ``abandoned``
+   * - 0x0008
+     - ``UPDATE``
+     - WO
+     - ``hclk``
+     - [7:0] lane mask: apply these lanes' shadow configuration
+   * - 0x0010
+     - ``OBS_CTRL``
+     - RW
+     - ``hclk``
+     - [2:0] ``ref_lane``, [8] ``align_enable``, [19:16] ``passes``, [28:24] ``step_shift``
+   * - 0x0014
+     - ``OBS_OFFSET``
+     - RW
+     - ``hclk``
+     - [11:0] feedback window offset in ``clk_half`` cycles
+   * - 0x0018
+     - ``OBS_TOL``
+     - RW
+     - ``hclk``
+     - [11:0] convergence tolerance in 1/1024 sample
+   * - 0x001C
+     - ``OBS_CMD``
+     - WO
+     - ``clk_half``
+     - [0] start capture, correlation and alignment
+   * - 0x0020
+     - ``OBS_STATUS``
+     - RO
+     - ``clk_half``
+     - [0] ``busy``, [1] ``done``, [2] ``invalid``, [3] ``overflow``, [4] ``converged``, [5] ``written_back``
+   * - 0x0024
+     - ``CORR_LAG``
+     - RO
+     - ``clk_half``
+     - [4:0] peak lag K
+   * - 0x0028
+     - ``CORR_PEAK_I``
+     - RO
+     - ``clk_half``
+     - C_I(K), 26 bits, sign-extended
+   * - 0x002C
+     - ``CORR_PEAK_Q``
+     - RO
+     - ``clk_half``
+     - C_Q(K), 26 bits, sign-extended
+   * - 0x0030
+     - ``ALIGN_POS``
+     - RO
+     - ``clk_half``
+     - P = 1024 K + A, signed
+   * - 0x0034
+     - ``ALIGN_LOOP``
+     - RO
+     - ``clk_half``
+     - [7:0] longest loop latency of the last run, in ``clk_half`` cycles
+   * - 0x0100 + 0x10 i
+     - ``LANE_DELAY``
+     - RW
+     - ``hclk``
+     - [6:0] integer delay D, [25:16] fractional delay F
+   * - 0x0104 + 0x10 i
+     - ``LANE_COEF``
+     - RW
+     - ``hclk``
+     - [15:0] ``coef_i``, [31:16] ``coef_q``
+   * - 0x0108 + 0x10 i
+     - ``LANE_CTRL``
+     - RW
+     - ``hclk``
+     - [0] ``enable``
+   * - 0x1000 to 0x17FC
+     - reference window
+     - RW
+     - ``clk_half``
+     - word j at 0x1000 + 8j (low half) and 0x1004 + 8j (high half)
+   * - 0x1800 to 0x1FFC
+     - feedback window
+     - RW
+     - ``clk_half``
+     - word j at 0x1800 + 8j and 0x1804 + 8j
+
+Reset values: ``LANE_DELAY`` 0, ``LANE_COEF`` 0x00004000 (gain 1), ``LANE_CTRL``
+0, ``OBS_CTRL`` 0x0A010000 (lane 0, alignment off, one pass, step shift 10),
+``OBS_OFFSET`` 0, ``OBS_TOL`` 0. ``OBS_CTRL.passes`` = 0 is taken as 1.
+
+``OBS_STATUS``: ``busy`` is high from the start command until the run ends.
+``done`` is high once a run has ended and stays high until the next start.
+``invalid`` marks a capture cut short by a reset or by a FIFO overflow in the
+feedback window, and ``overflow`` records the overflow itself. ``converged``
+and ``written_back`` report the aligner. Correlation results are valid when
+``done`` is high and ``invalid`` low.
+
+A window write of a low half is held on ``hclk``. The write of the high half
+of the same word writes the whole 64-bit word into the SRAM, with the held low
+half. A window read returns one half of the word. ``ALIGN_LOOP`` and the
+correlation and alignment results keep their values until the next start.
+
+Where requests meet
+-------------------
+
+Shadow write against update
+   A lane register written after an ``UPDATE`` write does not reach the lanes
+   with that update, even if the handshake is still in flight. It reaches
+   them with the next update.
+
+Two updates
+   An ``UPDATE`` written while one is in flight is held and issued when the
+   first is acknowledged, with the shadow values of its own write. A third
+   merges its lane mask into the held one and takes the shadow values at its
+   own write. ``STATUS.update_pending`` is high while any update is in flight
+   or held.
+
+Update against delay-buffer reads
+   An applied configuration takes effect on the next word read for that lane,
+   which is marked ``rd_update``. The words before it are read with the old
+   configuration. There is no word read with a mixture of the two.
+
+Update during ``clk_half`` reset or with ``clk_dac`` stopped
+   The ``UPDATE`` write completes with OKAY and stays pending. After the
+   ``clk_half`` domain leaves reset, every lane's shadow configuration is
+   applied once, and a pending update is then dropped, since its values are
+   included.
+
+Window access against a run
+   While ``OBS_STATUS.busy`` is high, window accesses and ``OBS_CMD`` end with
+   ERROR. Status reads are served.
+
+Start command during a run
+   Ends with ERROR, and the run goes on.
+
+Simultaneous resets
+   Any combination of the four resets leaves each domain as the specification
+   states for its own reset. The FIFO stays cleared until the last of
+   ``rst_obs_n`` and the ``clk_half`` reset has been released on both sides.
+
+Reset against an AHB access
+   ``ahb_hresetn`` ends any access at once. A handshake that was in flight is
+   cleared on the ``hclk`` side, and the ``clk_half`` side returns to idle
+   when it sees the request low. An access in the first cycle after
+   ``ahb_hresetn`` rises is served. If ``clk_half`` has not returned the
+   previous handshake to idle by then, the access is treated as abandoned and
+   ends with ERROR.

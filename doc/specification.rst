@@ -1,0 +1,576 @@
+Gunsaro-TTD specification
+=========================
+
+Gunsaro-TTD is an eight-element transmit true-time-delay beamformer for ASAP7
+at 1.0625 GHz. One beam stream of 1.0625 GS/s enters on the west edge, is
+written once into eight delay buffers, and leaves as eight element streams of
+2.125 GS/s each toward the DAC row on the north edge. Each element lane applies
+an integer delay of 0 to 127 samples, a fractional delay in steps of 1/1024
+sample, a complex gain and phase trim, and a 2x interpolation. An observation
+path captures a reference window and a feedback window, finds the coarse loop
+lag with a sign-data correlator, and refines it with an LMS aligner. A 256-bit
+bus of the neighbouring beamformer passes through west to east.
+
+Ports and registers are listed in the interface specification. This document gives the function, the arithmetic, the
+clocking, the resets and the floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+   * - Element lane
+     - ``ttd_lane``
+     - 8 (``u_lane0`` to ``u_lane7``)
+     - 28,000 each
+   * - Top
+     - ``ttd_top``
+     - 1
+     - 19,000 of its own, and all ten SRAMs
+
+The sizing parameter ``FARROW_TAPS`` (the length of every Farrow sub-filter,
+in the lanes and in the aligner) stands in the package ``ttd_pkg``. Its planned
+value is 6, and 4 to 8 are accepted.
+
+Sample formats
+--------------
+
+Every sample is complex, with I and Q as signed two's-complement integers. A
+sample of 16 bits per part occupies 32 bits, I in the low half. Where a bus
+carries several samples, the earliest stands in the lowest bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Samples
+     - Layout
+   * - ``beam_data[127:0]``
+     - 4 x 16-bit complex
+     - sample k: I in [32k+15:32k], Q in [32k+31:32k+16]
+   * - delay-buffer word, ``rd_data[63:0]``, window word
+     - 2 x 16-bit complex
+     - sample 0: I [15:0], Q [31:16]; sample 1: I [47:32], Q [63:48]
+   * - ``obs_data[63:0]``
+     - 2 x 16-bit complex
+     - as the delay-buffer word
+   * - lane ``dac_data[47:0]``
+     - 2 x 12-bit complex
+     - sample 0: I [11:0], Q [23:12]; sample 1: I [35:24], Q [47:36]
+
+Arithmetic conventions
+----------------------
+
+All arithmetic is on integers. ``a >>> s`` is an arithmetic right shift,
+which rounds toward minus infinity. Rounding to nearest is written
+``rnd(a, s) = (a + 2^(s-1)) >>> s``, so halves round up. ``sat(a, w)`` clips
+``a`` to the range of a signed ``w``-bit number. Sums are exact: every adder
+is wide enough that no intermediate result wraps, so the order of additions
+does not change a result.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``clk_dac``
+     - port, north edge
+     - 0.941176 ns
+     - master
+   * - ``clk_half``
+     - ``clk_dac`` through a clock gate enabled every second cycle
+     - 1.882353 ns
+     - rising edges coincide with every second ``clk_dac`` rising edge
+   * - ``clk_qtr``
+     - ``clk_dac`` through a clock gate enabled every fourth cycle
+     - 3.764706 ns
+     - rising edges coincide with every second ``clk_half`` rising edge
+   * - ``beam_clk_qtr``
+     - forwarded ``clk_qtr`` on an output port, west edge
+     - 3.764706 ns
+     - clock of the beam source
+   * - ``clk_obs``
+     - port, south edge, forwarded by the feedback ADC
+     - 1.882353 ns
+     - asynchronous
+   * - ``clk_thru``
+     - port, west edge, forwarded with the neighbour's bus
+     - 1.882353 ns
+     - asynchronous, clocks only the pass-through
+   * - ``thru_clk_out``
+     - forwarded ``clk_thru`` on an output port, east edge
+     - 1.882353 ns
+     - travels with ``thru_out``
+   * - ``dac_clk_out[i]``
+     - forwarded ``clk_dac`` from lane i's output-register tree, north edge
+     - 0.941176 ns
+     - travels with lane i's ``dac_data`` and ``dac_valid``
+   * - ``hclk``
+     - port, south edge
+     - 4.000 ns
+     - asynchronous
+   * - ``test_clk``
+     - port, south edge
+     - 10.0 ns
+     - replaces every clock above in scan shift
+
+Divider
+~~~~~~~
+
+The divider sits at the centre of the SRAM spine. A two-bit counter on
+``clk_dac`` drives the enables of two integrated clock gates, and ``clk_dac``
+passes through a third, identical gate whose enable is always high, so the
+three clocks leave the divider through matched cells. ``clk_half`` and
+``clk_qtr`` are therefore pulses of the high phase of ``clk_dac`` with duties
+of 25% and 12.5%. The counter has its own reset synchronizer, and these are
+the only registers at the clock root.
+
+While ``rst_dac_n`` is low, both enables are low and the divided clocks are
+stopped. The counter's synchronizer releases on a rising ``clk_dac`` edge E.
+The first rising edges of ``clk_half`` and ``clk_qtr`` both coincide with the
+first ``clk_dac`` rising edge after E, and from there ``clk_half`` rises on
+every second and ``clk_qtr`` on every fourth ``clk_dac`` edge. The generated
+clocks of the constraints assume exactly this phase (edges 1, 2, 5 and 1, 2, 9
+of ``clk_dac``). A short simulation of the divider checks it.
+
+Every lane receives ``clk_dac`` and ``clk_half`` through its own ports.
+``clk_qtr`` stays at the top.
+
+Ratio crossings
+~~~~~~~~~~~~~~~
+
+Three crossings are timed as synchronous: ``clk_qtr`` to ``clk_half`` in the
+beam input, ``clk_half`` to ``clk_dac`` in the gearbox of every lane, and
+``clk_half`` to ``clk_dac`` at the top where the lanes' resets are launched.
+In each, the receiving side finds its phase from a toggle register on the
+slower clock, so the logic does not depend on the reset phase. Data launched
+on a slow edge is captured by the next fast edge, one fast period later. No
+multicycle path is used.
+
+Asynchronous crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every other crossing goes through a synchronizer wrapper of two stages:
+
+* register file (``hclk``) to ``clk_half``: a four-phase request and
+  acknowledge handshake for configuration updates, and another for window and
+  status accesses;
+* ``clk_half`` status to ``hclk``: the reset state of the ``clk_half`` domain,
+  and a toggle of ``clk_half`` that shows whether the clock runs;
+* ``clk_obs`` to ``clk_half``: the observation FIFO, 16 entries, Gray
+  pointers.
+
+``clk_thru`` has no crossing.
+
+Modes
+~~~~~
+
+``func`` is the functional mode. In ``shift`` (scan shift at 100 MHz),
+``test_mode`` = 1 and ``scan_en`` = 1, and a plain two-input clock multiplexer
+at the root of every domain (``clk_dac``, ``clk_half``, ``clk_qtr``,
+``clk_obs``, ``clk_thru``, ``hclk``) selects ``test_clk``. The multiplexer is
+deliberately not glitch-free. A glitch-free multiplexer cannot leave a stopped
+clock, and its select registers would make the timer trace clock latency
+through them. ``test_mode`` changes only while the clocks are quiet. The
+divider is bypassed in shift, so all domains shift on one clock. Capture is
+not a signed-off mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Release
+   * - ``rst_dac_n``
+     - ``clk_dac``, ``clk_half``, ``clk_qtr``, the lanes, the divider
+     - two-stage synchronizer in each domain
+   * - ``rst_obs_n``
+     - ``clk_obs``
+     - two-stage synchronizer
+   * - ``rst_thru_n``
+     - ``clk_thru``
+     - two-stage synchronizer
+   * - ``ahb_hresetn``
+     - ``hclk``
+     - used directly as a synchronous reset
+
+``rst_dac_n``, ``rst_obs_n`` and ``rst_thru_n`` are asserted asynchronously
+and released through a synchronizer wrapper in each domain that they reset.
+Every other register has a synchronous reset taken from such a synchronizer,
+because ASAP7 has no scan flip-flop with an asynchronous reset. The
+synchronizers of ``clk_half`` and ``clk_qtr`` are asserted from the pin and
+released on their own clocks once the divider runs again, so every half and
+quarter register sees at least two edges in reset. ``ahb_hresetn`` is released
+synchronously by the AHB fabric, so it is used directly and timed as an AHB
+input. A synchronizer on it would lose the first transfers after release.
+
+Each lane receives ``lane_rst_n`` from ``rst_dac_n`` as an asynchronous input
+and has its own synchronizers on ``clk_dac`` and ``clk_half``.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_dac_n`` alone
+   The divider stops. Within two ``clk_dac`` cycles of the pin every lane
+   drives ``dac_data`` to zero and ``dac_valid`` low, while ``clk_dac`` runs.
+   ``beam_data`` is not accepted. The delay-buffer valid flags, the lane
+   filters and the observation engine are cleared. A capture in progress ends
+   and is marked invalid. The observation FIFO clears both pointers. The
+   pass-through and the register file are not affected. AHB accesses that need
+   ``clk_half`` end with ERROR. Lane configuration writes complete into the
+   shadow registers. After release the register file applies every lane's
+   shadow configuration once, as if software had requested an update of all
+   lanes.
+
+``rst_obs_n`` alone
+   The write side of the observation FIFO is held in reset, and ``obs_data``
+   is not accepted. Both FIFO pointers are cleared, and the read side reports
+   the FIFO empty until both sides are out of reset. A capture whose feedback
+   window is open is marked invalid. Nothing else is affected.
+
+``rst_thru_n`` alone
+   Both pass-through stages are cleared, and ``thru_out`` is zero until
+   ``thru_in`` has passed both stages after release. Nothing else is affected.
+
+``ahb_hresetn`` alone
+   The register file, its shadow and holding registers and its handshake
+   state return to their reset values. The first transfer after release is
+   served. The lanes keep their applied configuration, and the observation
+   engine finishes a run in progress.
+
+The four resets may be asserted in any combination and order. A port never
+accepts a transfer while the logic behind it is in reset.
+
+Transmit path
+-------------
+
+Beam input
+~~~~~~~~~~
+
+``beam_in`` registers ``beam_data`` and ``beam_valid`` on every rising
+``clk_qtr`` edge. Each registered word becomes two delay-buffer words on
+``clk_half``: first samples 0 and 1, then samples 2 and 3. A word is valid if
+``beam_valid`` was high. The beam source is clocked by ``beam_clk_qtr``.
+
+Delay buffer
+~~~~~~~~~~~~
+
+The delay buffer consists of eight ``fakeregfile_64x64`` SRAMs, one per lane,
+each a circular buffer of 64 words (128 samples), and a 64-entry array of
+valid flags in flip-flops. Both SRAM clocks are ``clk_half``.
+
+Write side
+   One write pointer ``wp`` advances by one every ``clk_half`` cycle and wraps
+   at 64. Every cycle the word from the beam input is written at ``wp`` into
+   all eight SRAMs. A word that is not valid is written as zeros, and
+   ``flag[wp]`` takes its valid bit. Reset clears all flags.
+
+Read side
+   Lane i reads address ``ra = (wp - floor(D/2)) mod 64`` in the same cycle,
+   where D (0 to 127) is the lane's integer delay. For D = 0 and 1 the read
+   address equals the address being written, which the SRAM does not define,
+   so the lane then receives the registered write word and its valid bit
+   through a bypass. The read data reaches the lane's ports as ``rd_data``
+   with ``rd_valid = flag[ra]``.
+
+Configuration update
+   A configuration applied by the register file moves the lane's read pointer
+   to the new integer delay. The first word read with the new pointer is
+   marked with ``rd_update``, and ``cfg_odd``, ``cfg_frac_delay``,
+   ``cfg_coef_i``, ``cfg_coef_q`` and ``cfg_enable`` present the new values in
+   that same cycle and hold them until the next update. ``cfg_odd`` is bit 0
+   of D.
+
+Element lane
+~~~~~~~~~~~~
+
+The lane takes the word marked ``rd_update`` and every later word with the
+configuration presented beside it. Until the first ``rd_update`` after a
+reset, the lane's configuration is zero: even delay, fraction 0, coefficient
+0 and disabled.
+
+Each sample carries the configuration of the word that it came from, and every
+later stage uses the configuration carried by its own sample. Integer and
+fractional delay therefore change on the same sample.
+
+1. **Port registers** on ``clk_half``.
+
+2. **Odd shift.** With ``cfg_odd`` = 0 the pair passes as it is. With
+   ``cfg_odd`` = 1 the lane emits the pair (sample 1 of the previous word,
+   sample 0 of the current word). Each sample keeps the valid bit of the word
+   it came from, and the pair takes the configuration of the current word.
+
+3. **Gearbox** to ``clk_dac``. Sample 0, then sample 1, one per ``clk_dac``
+   cycle. This is the ``clk_half`` to ``clk_dac`` crossing.
+
+4. **Farrow fractional delay.** With ``N = FARROW_TAPS`` and input ``x(n)``,
+   each of four sub-filters ``l = 0..3`` forms, for I and Q apart,
+
+   ``c_l(n) = rnd( sum_{k=0}^{N-1} H_l[k] * x(n-k), 12 )``
+
+   with the 16-bit coefficients ``H_l[k]`` of the next section. The sum is
+   exact. The delay word ``F = cfg_frac_delay`` (0 to 1023) gives
+   ``U = F - 512`` (-512 to 511). Horner's rule then forms
+
+   ``p3 = c_3``, ``p2 = rnd(p3 * U, 10) + c_2``,
+   ``p1 = rnd(p2 * U, 10) + c_1``, ``p0 = rnd(p1 * U, 10) + c_0``
+
+   and the output is ``y(n) = sat(rnd(p0, 2), 16)``. The sub-filters use the
+   transposed form. ``U`` is the one carried by the sample ``x(n)``.
+   The output approximates ``x(n - (N/2 - 1) - F/1024)``.
+
+5. **Gain and phase trim.** With ``G = cfg_coef_i + j*cfg_coef_q`` (two 16-bit
+   signed numbers, 16384 for a gain of 1),
+
+   ``z_I = sat(rnd(y_I*G_I - y_Q*G_Q, 14), 16)``,
+   ``z_Q = sat(rnd(y_I*G_Q + y_Q*G_I, 14), 16)``.
+
+6. **Half-band 2x interpolator** in transposed polyphase form. For input
+   ``z(m)`` at one sample per ``clk_dac`` cycle it gives two output samples
+   per cycle, the even sample first:
+
+   ``w(2m) = sat(rnd(32768 * z(m-8), 19), 12)``,
+   ``w(2m+1) = sat(rnd( sum_{k=0}^{15} B[k] * z(m-k), 19), 12)``,
+
+   with the 16 coefficients ``B[k]`` of the next section. The sum is exact.
+
+7. **Output registers.** ``dac_data`` carries ``(w(2m), w(2m+1))`` and
+   ``dac_valid`` the valid bit carried by ``z(m-8)``. When the configuration
+   carried by ``z(m-8)`` has the lane disabled, ``dac_data`` is zero and
+   ``dac_valid`` is low. The filters run on whatever enters them, so invalid
+   words, which are zeros, flush them.
+
+Filter coefficients
+~~~~~~~~~~~~~~~~~~~
+
+The coefficients are constants in the package ``ttd_coef_pkg``, which
+``model/coefficients.py`` generates for every accepted ``FARROW_TAPS``. Their
+derivation and the usable bandwidth that follows from each length are in the
+section "Filter design" below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Length
+     - Format
+     - Use
+   * - ``H_l[k]``, l = 0..3
+     - ``FARROW_TAPS`` each
+     - 16-bit signed, 14 fraction bits
+     - Farrow sub-filters, in the lanes and in the aligner
+   * - ``B[k]``
+     - 16
+     - 16-bit signed, 15 fraction bits
+     - odd phase of the half-band interpolator, order 30
+   * - ``R[m]``, m = -4..4
+     - 9
+     - 16-bit signed, 14 fraction bits
+     - windowed first-order differentiator in the aligner
+
+Filter design
+~~~~~~~~~~~~~
+
+The sub-filters follow the time-domain design of the reference paper ("A
+0.9-Nyquist-Band Digital Timing Mismatch Correction for Time-Interleaved
+ADCs", section IV-A): ideal differentiator impulse responses, multiplied by a
+window, with the higher orders formed by repeated convolution of the first
+and cut to the window. Because the delay word spans one sample, the Taylor
+expansion is taken at the midpoint between two samples, ``U = 0``. Sub-filter
+``l`` approximates ``(-1)^l / l!`` times the ``l``-th derivative at that
+midpoint, so that ``sum_l c_l U^l`` approximates the signal ``U/1024`` samples from the
+midpoint. ``model/coefficients.py`` holds the derivation, the window and its
+parameter, and prints the worst error over frequency for each length. The
+half-band filter is a windowed ideal half-band low-pass of order 30 with the
+same window family. ``R`` is the windowed ideal first-order differentiator of
+the paper's equation (2), of order 8.
+
+Transmit latency
+~~~~~~~~~~~~~~~~
+
+The transmit latency is the time from the ``clk_qtr`` edge on which
+``beam_in`` registers a sample to the ``clk_dac`` edge on which the lane's
+output register launches that sample as an even output sample, less the
+programmed delay D, measured with ``F`` = 512 (``U`` = 0) and counted in
+``clk_half`` cycles. The requirement is at most 24 ``clk_half`` cycles. The
+stage-by-stage count and the figure measured by the testbench are in the
+section "Latency".
+
+Observation path
+----------------
+
+Observation FIFO
+~~~~~~~~~~~~~~~~
+
+``obs_fifo`` carries ``obs_data`` (two samples per ``clk_obs`` cycle, when
+``obs_valid`` is high) into ``clk_half``. It has 16 entries and Gray-coded
+pointers behind synchronizer wrappers. A word that arrives while the FIFO is
+full is dropped and sets a sticky overflow flag, which reaches ``clk_half``.
+The read side pops one word in every ``clk_half`` cycle in which the FIFO is
+not empty.
+
+The FIFO is cleared, both pointers together, while ``rst_obs_n`` is asserted,
+while the ``clk_half`` domain is in reset, and on a flush request from the
+capture unit. Each side takes the other side's reset and the flush through a
+synchronizer, holds its pointer at zero until both sides have seen the clear
+end, and the read side reports the FIFO empty until then.
+
+Capture
+~~~~~~~
+
+A start command from the register file runs capture, correlation and
+alignment in turn. At the start the capture unit flushes the observation
+FIFO, so that drift between ``clk_obs`` and ``clk_half`` cannot accumulate
+between captures. It then writes the reference window, 256 consecutive words
+(512 samples) of the delay-buffer read data of the lane selected in
+``OBS_CTRL``, from the cycle after the start, into the reference SRAM. The
+feedback window opens ``OBS_OFFSET`` (0 to 4095) ``clk_half`` cycles after the
+reference window, and takes the next 256 valid words from the FIFO into the
+feedback SRAM. The offset takes the loop's own latency through lane, DAC,
+radio and ADC out, so that the 32 lags straddle only the residual. Both SRAMs
+are ``fakeram_256x64``; word j of a window holds samples 2j and 2j+1.
+
+A capture is marked invalid if the FIFO overflows while the feedback window
+is open, or if either window is cut short by a reset. Correlation and
+alignment are then skipped.
+
+Correlator
+~~~~~~~~~~
+
+With reference ``r(n)`` and feedback ``f(n)``, n = 0..511, the correlator
+forms for every lag k = 0..31
+
+``C(k) = sum_{n=0}^{479} conj(csgn(r(n))) * f(n+k)``
+
+where ``csgn(a) = sgn(a_I) + j*sgn(a_Q)`` and ``sgn(v)`` is +1 for v >= 0 and
+-1 otherwise. So ``C_I(k) = sum s_I f_I + s_Q f_Q`` and
+``C_Q(k) = sum s_I f_Q - s_Q f_I``, exact, in 26 bits. The peak lag ``K`` is
+the k with the largest ``|C_I(k)| + |C_Q(k)|``, the lowest k on a tie. ``K``
+and ``C(K)`` go to the status registers.
+
+Aligner
+~~~~~~~
+
+The aligner refines the position of the feedback against the reference to
+1/1024 sample, with an LMS loop that steers a Farrow interpolator on the
+feedback.
+
+Derotation
+   The feedback is first derotated by the conjugate of the correlator's
+   complex peak, scaled by a power of two. With ``s`` the least shift for
+   which both ``C_I(K) >>> s`` and ``C_Q(K) >>> s`` lie in -16384..16383,
+   ``Q = (C_I(K) >>> s) + j*(C_Q(K) >>> s)`` and
+
+   ``g_I(n) = sat(rnd(f_I*Q_I + f_Q*Q_Q, 15), 16)``,
+   ``g_Q(n) = sat(rnd(f_Q*Q_I - f_I*Q_Q, 15), 16)``.
+
+   The lane's gain and phase trim and the radio path rotate the feedback, and
+   an unremoved rotation would drive the loop away from the true delay.
+
+Reference derivative
+   ``d(n) = sat(rnd( sum_{m=-4}^{4} R[m] * r(n-m), 14), 16)``, I and Q apart.
+
+Position and interpolation
+   The position ``P = 1024*K + A`` is in 1/1024 sample, with the adaptive
+   part ``A`` held in -2048..2047 and zero at the start. For
+   ``Pi = floor(P/1024)`` and ``Pf = P mod 1024``, the interpolated feedback
+   ``y(n)`` is the lane's Farrow (item 4 above, same coefficients and
+   rounding) applied to ``g``, evaluated at input index
+   ``n + Pi + (N/2 - 1)`` with ``F = 0`` when ``Pf`` = 0, and at
+   ``n + Pi + (N/2 - 1) + 1`` with ``F = 1024 - Pf`` otherwise. So ``y(n)``
+   approximates ``g(n + P/1024)``.
+
+Update
+   For n in 16..463 (448 samples, 14 blocks of 32), the error is
+   ``e(n) = y(n) - r(n)`` and the gradient term
+   ``v(n) = e_I(n)*d_I(n) + e_Q(n)*d_Q(n)``. The loop updates once per block:
+   every sample of block b uses the same ``A_b``, and
+   ``A_{b+1} = clip(A_b - (sum_{n in b} v(n) >>> S), -2048, 2047)``, where
+   ``S`` is the step shift in ``OBS_CTRL``. A pass runs the 14 blocks, and
+   ``OBS_CTRL`` sets the number of passes (1 to 15).
+
+Convergence and write-back
+   The loop has converged when ``A`` moved by at most ``OBS_TOL`` over the
+   last pass. It then writes ``y(n)`` for n in 16..463, computed with the
+   final ``A``, back into the feedback window at sample n, for the DPD
+   adaptation to read over AHB. The other feedback samples are left as
+   captured. If it has not converged, the window is left as captured. The
+   final position ``P`` goes to ``ALIGN_POS``.
+
+Loop latency
+   The time from the read of the last feedback word of a block from its
+   window to the write of the updated ``A`` is at most 14 ``clk_half``
+   cycles. The aligner counts it for every block and reports the largest in
+   ``ALIGN_LOOP``, from which the testbench prints its figure.
+
+Pass-through
+------------
+
+``thru_in`` reaches ``thru_out`` through exactly two register stages on
+``clk_thru``, a fixed latency of two ``clk_thru`` cycles. Both stages sit at
+the west edge on a short local tree. ``thru_out`` and ``thru_clk_out`` then
+travel east together as one repeated bundle of matched length.
+
+Register file
+-------------
+
+The register file is an AHB-Lite slave on ``hclk``. Its map is in the
+interface specification. Lane configuration is written into shadow registers
+on ``hclk``, and an update request applies the selected lanes' shadow values
+in ``clk_half``.
+
+Update request
+   At the request the shadow registers of the selected lanes are copied into
+   holding registers on ``hclk``, which stay frozen until the acknowledge
+   returns. Shadow writes after the request therefore never reach the lanes
+   with this update. A further request while one is in flight is kept pending
+   and issued after the acknowledge, with the shadow values of its own
+   request time.
+
+Accesses that need ``clk_half``
+   Window accesses, observation status and the start command are carried to
+   ``clk_half`` by a second handshake, with wait states. Such an access ends
+   at once with an ERROR response while the ``clk_half`` domain is in reset,
+   while ``clk_half`` does not run, or while the observation engine is busy.
+   The register file sees that ``clk_half`` runs from a toggle register on
+   ``clk_half``, synchronized into ``hclk``. If the toggle stops for 8
+   ``hclk`` cycles, a waiting access ends with ERROR and the handshake is
+   marked abandoned. Every later access that needs ``clk_half`` ends with
+   ERROR until the abandoned handshake has returned to idle on both sides.
+   An acknowledge can therefore never be taken for a later request.
+
+Floorplan
+---------
+
+The lane is a 1:2 rectangle, tall, at 58% starting utilization, routed on M1
+to M5, with its ``dac_*`` pins on the north edge and every other pin on the
+south edge near its centre. Its data flow runs south to north: port registers
+and gearbox at the south, Farrow and gain in the middle, interpolator and
+output registers at the north.
+
+The top is about 3:1, wider east-west. The eight lanes stand in one row flush
+with the north edge, at a pitch of the lane width plus a channel of at most
+10 um, so their ``dac_*`` pins lie directly under the top's. The SRAM spine
+runs below them, one ``fakeregfile_64x64`` under each lane with its read
+logic. The beam input sits at the west end of the spine, the divider at its
+centre, and the observation path and register file in the south half near
+their pins. Routing is on M1 to M7, with M8 and M9 for power. SRAM pins are on
+their left edge on M4, so the SRAMs stay at R0 or MY with the pin edge facing
+their logic.
+
+The sizes from the first synthesis, the pin counts per edge, the clock
+insertion split and the IR-drop split are derived in the sections below as
+the flow reaches them.
