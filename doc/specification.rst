@@ -284,7 +284,10 @@ Read side
    address equals the address being written, which the SRAM does not define,
    so the lane then receives the registered write word and its valid bit
    through a bypass. The read data reaches the lane's ports as ``rd_data``
-   with ``rd_valid = flag[ra]``.
+   with ``rd_valid = flag[ra]``. A word whose flag is clear reaches the lane
+   as zeros, so words not written since reset never enter the filters. The
+   read in cycle t returns the word written in cycle ``t - floor(D/2)``. Until
+   the first update after reset, every lane reads with D = 0.
 
 Configuration update
    A configuration applied by the register file moves the lane's read pointer
@@ -312,6 +315,7 @@ fractional delay therefore change on the same sample.
    ``cfg_odd`` = 1 the lane emits the pair (sample 1 of the previous word,
    sample 0 of the current word). Each sample keeps the valid bit of the word
    it came from, and the pair takes the configuration of the current word.
+   After reset the previous word is taken as zero and invalid.
 
 3. **Gearbox** to ``clk_dac``. Sample 0, then sample 1, one per ``clk_dac``
    cycle. This is the ``clk_half`` to ``clk_dac`` crossing.
@@ -389,14 +393,79 @@ The sub-filters follow the time-domain design of the reference paper ("A
 ADCs", section IV-A): ideal differentiator impulse responses, multiplied by a
 window, with the higher orders formed by repeated convolution of the first
 and cut to the window. Because the delay word spans one sample, the Taylor
-expansion is taken at the midpoint between two samples, ``U = 0``. Sub-filter
-``l`` approximates ``(-1)^l / l!`` times the ``l``-th derivative at that
-midpoint, so that ``sum_l c_l U^l`` approximates the signal ``U/1024`` samples from the
-midpoint. ``model/coefficients.py`` holds the derivation, the window and its
-parameter, and prints the worst error over frequency for each length. The
-half-band filter is a windowed ideal half-band low-pass of order 30 with the
-same window family. ``R`` is the windowed ideal first-order differentiator of
+expansion is taken at the midpoint between taps ``N/2 - 1`` and ``N/2``
+(integer division, so an odd length has its extra tap on the late side),
+where ``U = 0``.
+
+* Sub-filter 0 is the ideal half-sample interpolator, ``sinc(t)`` at the tap
+  offsets ``t_k = N/2 - 1/2 - k``, and sub-filter 1 the ideal derivative of
+  it.
+* Sub-filters 2 and 3 follow by convolving the uncut sub-filter 1 with the
+  integer-offset differentiator ``(-1)^n / n`` of the paper's equation (2),
+  once and twice.
+* Each is cut to ``N`` taps, multiplied by an ``N``-tap Kaiser window with
+  beta 3.0 centred on the midpoint, and scaled by ``(-1)^l / l!``, so that
+  ``sum_l c_l U^l`` approximates the signal ``U/1024`` samples from the
+  midpoint.
+* Each sub-filter then gets the least window-weighted change that makes the
+  bank exact for polynomial signals up to degree 2. Without it the cut leaves
+  an error floor near -28 dBc at low frequencies.
+
+The half-band filter is a Kaiser-windowed (beta 5.0) ideal half-band low-pass
+of order 30. Its 16 odd-phase coefficients are symmetric and sum to exactly
+32768. ``R`` is the Kaiser-windowed (beta 3.0) first-order differentiator of
 the paper's equation (2), of order 8.
+
+The usable bandwidth of the Farrow is the highest frequency below which the
+worst error over all 1024 delay words,
+``|H(w, F) - exp(-jw(N/2 - 1 + F/1024))|``, stays under -20 dBc. The
+requirements give no criterion, and -20 dBc is the level at which the planned
+length reaches their expected 0.7 to 0.85 of Nyquist. The figures below are
+printed by ``model/coefficients.py`` with the quantized coefficients.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FARROW_TAPS``
+     - Usable bandwidth at -20 dBc
+     - at -30 dBc
+     - at -40 dBc
+     - Worst error at 0.7 of Nyquist
+   * - 4
+     - 0.479
+     - 0.352
+     - 0.261
+     - -8.7 dBc
+   * - 5
+     - 0.434
+     - 0.244
+     - 0.159
+     - -16.3 dBc
+   * - 6
+     - 0.716
+     - 0.340
+     - 0.225
+     - -22.8 dBc
+   * - 7
+     - 0.772
+     - 0.231
+     - 0.144
+     - -24.5 dBc
+   * - 8
+     - 0.787
+     - 0.324
+     - 0.211
+     - -24.8 dBc
+
+Note that this method does not reach -40 dBc beyond a quarter of Nyquist. A
+cubic Taylor expansion over half a sample either side limits that level to
+about 0.45 of Nyquist whatever the length, so a tighter criterion would need
+another design method than the reference paper's. The odd lengths 5 and 7
+also carry a delay error of about 0.07 sample at mid-band, which moves the
+aligner's result by up to 84/1024 sample (see the section "Aligner").
+
+The half-band filter has a passband ripple of 0.022 dB up to 0.8 of the input
+Nyquist frequency and a stopband attenuation of 52.1 dB.
 
 Transmit latency
 ~~~~~~~~~~~~~~~~
@@ -438,8 +507,8 @@ between captures. It then writes the reference window, 256 consecutive words
 (512 samples) of the delay-buffer read data of the lane selected in
 ``OBS_CTRL``, from the cycle after the start, into the reference SRAM. The
 feedback window opens ``OBS_OFFSET`` (0 to 4095) ``clk_half`` cycles after the
-reference window, and takes the next 256 valid words from the FIFO into the
-feedback SRAM. The offset takes the loop's own latency through lane, DAC,
+reference window, and takes the first 256 words that the FIFO delivers in or
+after cycle ``start + 1 + OBS_OFFSET`` into the feedback SRAM. The offset takes the loop's own latency through lane, DAC,
 radio and ADC out, so that the 32 lags straddle only the residual. Both SRAMs
 are ``fakeram_256x64``; word j of a window holds samples 2j and 2j+1.
 
@@ -503,12 +572,21 @@ Update
    ``OBS_CTRL`` sets the number of passes (1 to 15).
 
 Convergence and write-back
-   The loop has converged when ``A`` moved by at most ``OBS_TOL`` over the
-   last pass. It then writes ``y(n)`` for n in 16..463, computed with the
+   All passes always run. The loop has converged when no value of ``A`` in
+   the last pass lies more than ``OBS_TOL`` from its value at the start of
+   that pass. It then writes ``y(n)`` for n in 16..463, computed with the
    final ``A``, back into the feedback window at sample n, for the DPD
    adaptation to read over AHB. The other feedback samples are left as
    captured. If it has not converged, the window is left as captured. The
    final position ``P`` goes to ``ALIGN_POS``.
+
+Accuracy
+   On the model's check (a lane output through a loop with a 120 degree trim
+   and a 45 degree path phase, an odd integer delay, ``F`` = 300, ten passes,
+   ``S`` = 19, ``OBS_TOL`` = 12), the final position lies within 16/1024
+   sample of the true loop delay for ``FARROW_TAPS`` = 4, 6 and 8 (the model
+   gives errors of 1 to 4). For 5 and 7 it misses by 84 and 66, because of the
+   odd lengths' delay error.
 
 Loop latency
    The time from the read of the last feedback word of a block from its

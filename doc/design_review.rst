@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Each finding below is a case that failed on the plan as first written, the
+fix now in the specification, and the test or run that covers it. A second
+reading of the corrected plan added the cases S1 to S5.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With one write per ``clk_half`` cycle, integer delays 0 and 1 read the
+       address being written on the same edge, which the delay-buffer SRAM
+       does not define. A one-word offset only moves the collision to delays
+       126 and 127.
+     - serious
+     - The registered write word is bypassed to a lane whose read address
+       equals the write address. The range stays 0 to 127.
+     - bench run ``delays`` (delays 0, 1, 63, 64, 126, 127, sample-exact). The
+       SRAM model returns neither word on such a read.
+   * - R2
+     - Resetting one side of the observation FIFO alone (write pointer 9,
+       read pointer 7) changes three Gray bits at once, so the read side sees
+       25 words in a 16-word FIFO and reads stale samples into the window.
+     - serious
+     - Both pointers are cleared while either side's reset is asserted. Data
+       is dropped until both sides are out, and a capture in progress is
+       marked invalid.
+     - bench run ``resets_obs`` (``rst_obs_n`` and ``rst_dac_n`` alone with
+       the FIFO partly full, then a capture in the first cycle after release)
+   * - R3
+     - ``rst_dac_n`` stops ``clk_half`` and ``clk_qtr``, so their synchronous
+       resets never act. The lane port registers freeze with valid data and
+       the DACs repeat one word for the whole reset.
+     - serious
+     - Half and quarter synchronizers are asserted from the pin and released
+       on their own clocks after the divider runs. Each lane has its own
+       synchronizers and zeroes its outputs within two ``clk_dac`` cycles.
+     - bench run ``resets_dac``
+   * - R4
+     - An AHB window read or lane programming during ``rst_dac_n``, or before
+       the converter clock starts, waits for a ``clk_half`` acknowledge that
+       never comes, so the bus stalls.
+     - serious
+     - The ``clk_half`` reset state is synchronized into ``hclk``. Accesses
+       that need ``clk_half`` end with ERROR. Configuration writes complete
+       into shadow registers and are applied once ``clk_half`` runs.
+     - bench runs ``resets_dac`` and ``clock_stop``
+   * - R5
+     - Glitch-free test clock multiplexers cannot leave a stopped clock, so
+       ``clk_dac`` and ``clk_obs`` domains never shift. In the functional mode
+       their select registers make the timer trace clock latency through a
+       register.
+     - serious
+     - Plain two-input clock multiplexers behind a wrapper, selected by the
+       static ``test_mode`` and resolved by case analysis.
+     - scan shift simulation with the functional clocks held still; sign-off
+       timing in both modes
+   * - R6
+     - The loop from the delay-buffer read to the feedback input is at least
+       38 samples before radio and ADC latency, beyond the correlator's 32
+       lags.
+     - serious
+     - The feedback window opens a programmable number of ``clk_half``
+       cycles (up to 4095) after the reference window.
+     - bench run ``observe`` (loop of more than 32 samples)
+   * - R7
+     - The aligner diverges when the path rotates the phase: with a trim of
+       120 degrees the mean update has the wrong sign, and at 45 degrees it
+       settles 1.06 samples off.
+     - serious
+     - The feedback is derotated by the conjugate of the correlator's
+       complex peak, scaled by a power of two.
+     - bench run ``observe`` (trim 120 degrees, path phase 45 degrees)
+   * - R8
+     - The ``clk_dac`` insertion delay can reach 690 ps against 600 ps, and
+       each level can pass alone while the flat sum misses.
+     - serious
+     - Divider built from matched clock gates, trunks on M6 and M7 with
+       low-threshold buffers, a split of 300 ps at the top and 280 ps in the
+       lane.
+     - clock tree runs at both levels and the insertion and skew script on
+       the flat design
+   * - R9
+     - The delayed valid has nowhere to be stored: at a burst end a lane at a
+       long delay loses its last samples' valid, and after reset unwritten
+       words reach the DACs.
+     - moderate
+     - A word is written every ``clk_half`` cycle (zeros when invalid), and
+       64 valid flags in flip-flops are read at each lane's address and
+       cleared by reset.
+     - bench runs ``steps`` (burst end at different delays) and
+       ``resets_dac`` (first samples after reset)
+   * - R10
+     - Integer and fractional delay change on different samples, so a step
+       from 5 + 1023/1024 to 6.0 gives a delay of 4.0 for about two
+       ``clk_half`` cycles.
+     - moderate
+     - ``rd_update`` marks the first word read with the new pointer, and the
+       lane applies odd bit, fraction and coefficient from that word on.
+     - bench run ``steps`` (delay steps across integer boundaries,
+       sample-exact)
+   * - R11
+     - A synchronizer on the AHB reset drops the first transfers after
+       release.
+     - moderate
+     - ``ahb_hresetn``, released synchronously by the fabric, is used
+       directly as a synchronous reset and timed as an AHB input.
+     - bench run ``resets_other`` (a write and a read in the first cycle
+       after ``ahb_hresetn`` rises)
+   * - R12
+     - One ``rst_dac_n`` synchronizer cannot serve both the divider at the
+       clock root and the lane-facing registers on the trunk within 100 ps of
+       skew.
+     - moderate
+     - The divider's counter has its own synchronizer and is the only logic
+       at the root. Lane-facing registers sit on the balanced trunk with
+       their own synchronizers.
+     - skew script at crossing registers on the flat design
+   * - R13
+     - With one source point per bump, the top's IR drop scales to about
+       3.4% against its 2.5% share.
+     - moderate
+     - Split of 0.4% in the lane and 2.6% at the top, feed points along each
+       bump's footprint, bumps at most 50 um apart over the lanes, M8 and M9
+       straps at least 1.6 um wide.
+     - sign-off IR drop at both levels with the stated sources
+   * - R14
+     - With the pass-through's stages at opposite edges, each of the 256
+       inputs needs 130 to 170 ps of hold padding at the fast corner.
+     - moderate
+     - Both stages at the west edge on a short local tree, and ``thru_out``
+       sent east with ``thru_clk_out`` as one bundle of matched length.
+     - top placement and clock tree run: pass-through hold and output budget
+       against the pin, with the hold-cell count
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Software writes lane 3's next delay in the transfer after an update
+       request. The shadow register changes while the ``clk_half`` side is
+       still copying it, so the lane gets a value that was not part of the
+       update, and coinciding edges can copy a mixture of two values.
+     - serious
+     - At the request the shadow registers are copied into holding
+       registers on ``hclk`` that stay frozen until the acknowledge. A later
+       request is held until then.
+     - bench run ``updates`` (shadow write right after ``UPDATE``, two
+       updates in flight)
+   * - S2
+     - The DAC outputs have no clock that follows the block's insertion
+       delay. With 580 ps of insertion and a 330 ps budget only 3 ps remain
+       for the output register and buffer, while timing against the internal
+       clock arrival hides the miss.
+     - serious
+     - Each lane forwards ``clk_dac`` from its output registers' tree as
+       ``dac_clk_out``, and ``dac_data`` and ``dac_valid`` are constrained
+       against it.
+     - sign-off timing of the DAC outputs against ``dac_clk_out`` after the
+       clock trees are built
+   * - S3
+     - With ``clk_dac`` stopped after reset, nothing tells the register file,
+       so a window read waits for ever. A plain time-out is not enough: an
+       abandoned request still in the synchronizer is served when the clock
+       returns, and its acknowledge is taken by the next access.
+     - serious
+     - A toggle of ``clk_half`` is monitored in ``hclk``. When it stops,
+       waiting accesses end with ERROR, and later accesses that need
+       ``clk_half`` end with ERROR until the abandoned handshake has
+       returned to idle on both sides.
+     - bench run ``clock_stop``
+   * - S4
+     - ``clk_obs`` 20 ppm fast fills the FIFO in about 1.2 ms. The feedback
+       then arrives 26 samples later than at calibration, the true peak falls
+       outside the 32 lags, and words are lost without a mark.
+     - serious
+     - The capture flushes the FIFO at every start, and a FIFO overflow
+       while the feedback window is open marks the capture invalid.
+     - bench run ``updates`` (``clk_obs`` fast by a larger amount to fill the
+       FIFO within the run)
+   * - S5
+     - Beam input hold is signed off against the mean internal clock
+       arrival, while the beam source is clocked from ``beam_clk_qtr``,
+       whose port arrival nothing ties to that mean. Data can change up to
+       280 ps before the capture edge.
+     - serious
+     - ``beam_clk_qtr`` is taken from the balanced ``clk_qtr`` tree with a
+       port arrival no earlier than the beam registers'.
+     - flat check of beam setup and hold against the ``beam_clk_qtr`` port
+       after the clock trees are built
