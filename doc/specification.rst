@@ -149,10 +149,10 @@ Every lane receives ``clk_dac`` and ``clk_half`` through its own ports.
 Ratio crossings
 ~~~~~~~~~~~~~~~
 
-Three crossings are timed as synchronous: ``clk_qtr`` to ``clk_half`` in the
-beam input, ``clk_half`` to ``clk_dac`` in the gearbox of every lane, and
-``clk_half`` to ``clk_dac`` at the top where the lanes' resets are launched.
-In each, the receiving side finds its phase from a toggle register on the
+Two crossings are timed as synchronous: ``clk_qtr`` to ``clk_half`` in the
+beam input, and ``clk_half`` to ``clk_dac`` in the gearbox of every lane. The
+top launches nothing from ``clk_half`` to ``clk_dac``, because each lane takes
+its reset from the pin through its own synchronizers. In each, the receiving side finds its phase from a toggle register on the
 slower clock, so the logic does not depend on the reset phase. Data launched
 on a slow edge is captured by the next fast edge, one fast period later. No
 multicycle path is used.
