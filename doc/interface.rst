@@ -422,6 +422,39 @@ of the same word writes the whole 64-bit word into the SRAM, with the held low
 half. A window read returns one half of the word. ``ALIGN_LOOP`` and the
 correlation and alignment results keep their values until the next start.
 
+Handshake timing
+----------------
+
+A status read takes 5 to 6 wait states and a window access 8 to 10, with
+``clk_half`` running. The ERROR cases are decided in the address phase, so
+such an access ends with a two-cycle ERROR at once. The one exception is a
+window access or ``OBS_CMD`` that arrives while the handshake of a previous
+access is still finishing: it waits for that handshake and then ends with
+ERROR if the observation engine is busy.
+
+The toggle that shows ``clk_half`` running changes every fourth ``clk_half``
+cycle. ``STATUS.half_stopped`` is set after 8 ``hclk`` cycles (32 ns) with no
+change and clears on the next change, so a ``clk_half`` slower than about
+140 MHz is reported as stopped. It is also set while the ``clk_half`` domain
+is in reset, because the toggle is held there.
+
+A request that is cut because ``clk_half`` stopped or entered reset sets
+``STATUS.abandoned``. No new request leaves ``hclk`` until it has seen 8
+toggle changes with no acknowledge, which lets the ``clk_half`` side finish
+and drop the old request. ``STATUS.abandoned`` then clears. An access cut by a
+stopped clock can still be carried out once on the ``clk_half`` side when the
+clock resumes, but its acknowledge is never taken for a later request. After
+``ahb_hresetn`` the same wait applies, but as wait states rather than ERROR,
+so the first access that needs ``clk_half`` after an AHB reset is served after
+about 25 wait states.
+
+A low-half window write needs no handshake and has no wait state, but follows
+the same ERROR rules as other window accesses. The held low half is taken by
+the next high-half write, whatever its word address. Writes to the read-only
+registers on ``clk_half`` and reads of ``OBS_CMD`` are answered on ``hclk``
+with OKAY, even while ``clk_half`` is down. An ``OBS_CMD`` write with bit 0
+clear and an ``UPDATE`` write with a zero mask do nothing.
+
 Where requests meet
 -------------------
 

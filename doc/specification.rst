@@ -246,8 +246,11 @@ What each reset does alone
    ``thru_in`` has passed both stages after release. Nothing else is affected.
 
 ``ahb_hresetn`` alone
-   The register file, its shadow and holding registers and its handshake
-   state return to their reset values. The first transfer after release is
+   The register file, its shadow registers and its handshake state return
+   to their reset values. The holding registers and the data fields of the
+   handshakes keep their contents, because the ``clk_half`` side may be
+   sampling them at that moment. They are not visible until they are loaded
+   again. The first transfer after release is
    served. The lanes keep their applied configuration, and the observation
    engine finishes a run in progress.
 
