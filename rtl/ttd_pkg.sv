@@ -1,7 +1,7 @@
 package ttd_pkg;
 
   // sizing parameter: length of every farrow sub-filter (accepted 4 to 8)
-  localparam int FARROW_TAPS = 4;
+  localparam int FARROW_TAPS = 6;
 
   // sample widths
   localparam int SAMPLE_W = 16;
