@@ -1,0 +1,46 @@
+# gatesyn synthesizes, laypnr places, eqcheck proves equivalence
+SYNTH_RUN = gatesyn tools/synth.tcl
+PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
+
+SYNTH_EFFORT ?= medium
+SYNTH_DONT_USE ?=
+
+# eqcheck proves the lane's netlist after global placement, scan chains stitched, equal to the RTL.
+# It refuses paths through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below; the scan outputs leave both designs and scan_en is held low.
+EQ_BUDGET_S ?= 3600
+comma := ,
+space := $(subst x, ,x)
+EQ_LIBS = $(SLOW_LIBS)
+
+$(LANE)/equivalence/inputs.sha: $(LANE)/gpl/ttd_lane.v $(LANE)/synth/ttd_lane.v FORCE
+	@$(call stamp,$(LANE)/gpl/ttd_lane.v $(ttd_lane_RTL) tools/flow.mk,$(EQ_BUDGET_S))
+$(LANE)/equivalence/passed: $(LANE)/equivalence/inputs.sha
+	rm -rf $(@D)/in $(@D)/passed $(@D)/job.yaml
+	mkdir -p $(@D)/in
+	gatesyn ref --top ttd_lane $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(ttd_lane_RTL) > $(@D)/ref.log 2>&1
+	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\bscan_out,\s*(?=[^;]*\);)//; s/\boutput\s+\[3:0\]\s+scan_out;/wire [3:0] scan_out;/' \
+	  $(LANE)/gpl/ttd_lane.v > $(@D)/in/net.v
+	cp -r $(LANE)/synth/stages $(@D)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'ttd_lane'"; \
+	  echo "verilog_design2_top: 'ttd_lane'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_dac', 'clk_half']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['$(TAP_CELL)']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; } > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence not proved: eqcheck exit $$status"; exit 1; fi
+	touch $@
