@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := lane-place
+
+THREADS ?= 8
+export THREADS
+export FLOW_DIR := flow
+export SDC_READ_DIRS ?= /opt/signoff
+BUILD_STORE ?= /var/cache/gunsaro-ttd/build
+
+LANE := build/ttd_lane
+TOP := build/ttd_top
+
+include flow/platform.mk
+include flow/ttd_lane/config.mk
+include flow/ttd_top/config.mk
+include tools/flow.mk
+
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-equivalence
+.PHONY: top-synth top-floorplan top-gpl top-place pictures FORCE
+lane-synth: $(LANE)/synth/ttd_lane.v
+lane-floorplan: $(LANE)/floorplan/ttd_lane.odb
+lane-gpl: $(LANE)/gpl/ttd_lane.def
+lane-place: $(LANE)/place/ttd_lane.def
+lane-abstract: $(LANE)/abstract/ttd_lane.lef
+lane-equivalence: $(LANE)/equivalence/passed
+top-synth: $(TOP)/synth/ttd_top.v
+top-floorplan: $(TOP)/floorplan/ttd_top.odb
+top-gpl: $(TOP)/gpl/ttd_top.def
+top-place: $(TOP)/place/ttd_top.def
+pictures: doc/images/ttd_lane_placed.png doc/images/ttd_top_placed.png
+
+# build output lives in the machine's cache
+build:
+	mkdir -p $(BUILD_STORE)
+	ln -sfn $(BUILD_STORE) build
+
+build/platform/%_fast.lib: $(LIB_DIR)/%.lib | build
+	mkdir -p $(@D)
+	sed 's/^library *( *$* *)/library($*_fast)/' $< > $@
+
+# a stage runs again when the content of its inputs changes, not their dates:
+# its stamp holds a sum of the files and settings, and is rewritten only when that sum moves
+stamp = mkdir -p $(@D); sum=$$( { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
+
+# $(call synthesize,LEVEL)
+synthesize = mkdir -p $(@D); find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +; \
+	DESIGN=$(1) OUT_DIR=$(@D) RTL_FILES='$($(1)_RTL)' SDC_FILE='$($(1)_SDC)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_BLOCK_LIBS='$($(1)_BLOCK_SLOW_LIBS)' \
+	SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_KEEP_CELLS='$($(1)_KEEP_CELLS)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+# $(call layout,LEVEL,STAGE,NETLIST,DATABASE)
+layout = mkdir -p $(@D); find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +; \
+	$(call layout_session,$(1),$(2),$(3),$(4),$(2))
+
+# $(call layout_session,LEVEL,STAGE,NETLIST,DATABASE,LOG)
+layout_session = LEVEL=$(1) OUT_DIR=$(@D) NETLIST='$(3)' IN_DB='$(4)' SDC_FILE="$${SDC_FILE:-$($(1)_SDC)}" \
+	EXTRA_LEFS='$($(1)_BLOCK_LEFS)' EXTRA_SLOW_LIBS='$($(1)_BLOCK_SLOW_LIBS)' \
+	EXTRA_FAST_LIBS='$($(1)_BLOCK_FAST_LIBS)' EXTRA_TYPICAL_LIBS='$($(1)_BLOCK_TYPICAL_LIBS)' \
+	$(PNR_RUN) flow/scripts/$(2).tcl > $(@D)/$(5).log 2>&1 || { tail -40 $(@D)/$(5).log; exit 1; }
+
+layout_inputs = $(SRAM_FAST_LIBS) $($(1)_BLOCK_SLOW_LIBS) $($(1)_BLOCK_FAST_LIBS) $($(1)_BLOCK_TYPICAL_LIBS) \
+	flow/scripts/load.tcl flow/platform.mk tools/flow.mk flow/$(1)/config.tcl $($(1)_SDC)
+
+# element lane
+$(LANE)/synth/inputs.sha: FORCE | build
+	@$(call stamp,$(ttd_lane_RTL) $(ttd_lane_SDC) tools/synth.tcl flow/platform.mk flow/ttd_lane/config.mk,$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+$(LANE)/synth/ttd_lane.v: $(LANE)/synth/inputs.sha
+	$(call synthesize,ttd_lane)
+
+$(LANE)/floorplan/inputs.sha: $(LANE)/synth/ttd_lane.v $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(wildcard flow/ttd_lane/*.tcl))
+$(LANE)/floorplan/ttd_lane.odb: $(LANE)/floorplan/inputs.sha
+	$(call layout,ttd_lane,floorplan,$(LANE)/synth/ttd_lane.v,)
+
+$(LANE)/gpl/inputs.sha: $(LANE)/floorplan/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/gpl.tcl flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl)
+$(LANE)/gpl/ttd_lane.odb: $(LANE)/gpl/inputs.sha
+	$(call layout,ttd_lane,gpl,,$(LANE)/floorplan/ttd_lane.odb)
+$(LANE)/gpl/ttd_lane.def $(LANE)/gpl/ttd_lane.v: $(LANE)/gpl/ttd_lane.odb ;
+
+$(LANE)/place/inputs.sha: $(LANE)/gpl/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/place.tcl flow/scripts/timing_report.tcl)
+$(LANE)/place/ttd_lane.odb: $(LANE)/place/inputs.sha
+	$(call layout,ttd_lane,place,,$(LANE)/gpl/ttd_lane.odb)
+$(LANE)/place/ttd_lane.def: $(LANE)/place/ttd_lane.odb ;
+
+# the lane's abstract for the top: one timing view per corner, each in a session of its own
+$(LANE)/abstract/inputs.sha: $(LANE)/place/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/abstract.tcl)
+$(LANE)/abstract/ttd_lane.lef: $(LANE)/abstract/inputs.sha
+	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
+	grep -v '^ *set_driving_cell' $(ttd_lane_SDC) > $(@D)/view.sdc
+	for corner in fast typical slow; do \
+	  CORNERS=$$corner SDC_FILE=$(@D)/view.sdc \
+	    $(call layout_session,ttd_lane,abstract,,$(LANE)/place/ttd_lane.odb,abstract_$$corner); \
+	done
+$(LANE)/abstract/ttd_lane_slow.lib $(LANE)/abstract/ttd_lane_fast.lib $(LANE)/abstract/ttd_lane_typical.lib: $(LANE)/abstract/ttd_lane.lef ;
+
+# top
+$(TOP)/synth/inputs.sha: $(LANE)/abstract/ttd_lane.lef FORCE | build
+	@$(call stamp,$(ttd_top_RTL) $(ttd_top_SDC) $(ttd_top_BLOCK_SLOW_LIBS) tools/synth.tcl flow/platform.mk flow/ttd_top/config.mk,$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+$(TOP)/synth/ttd_top.v: $(TOP)/synth/inputs.sha
+	$(call synthesize,ttd_top)
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/ttd_top.v $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(ttd_top_BLOCK_LEFS) $(call layout_inputs,ttd_top) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(wildcard flow/ttd_top/*.tcl))
+$(TOP)/floorplan/ttd_top.odb: $(TOP)/floorplan/inputs.sha
+	$(call layout,ttd_top,floorplan,$(TOP)/synth/ttd_top.v,)
+
+$(TOP)/gpl/inputs.sha: $(TOP)/floorplan/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/gpl.tcl flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl)
+$(TOP)/gpl/ttd_top.odb: $(TOP)/gpl/inputs.sha
+	$(call layout,ttd_top,gpl,,$(TOP)/floorplan/ttd_top.odb)
+$(TOP)/gpl/ttd_top.def $(TOP)/gpl/ttd_top.v: $(TOP)/gpl/ttd_top.odb ;
+
+$(TOP)/place/inputs.sha: $(TOP)/gpl/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/place.tcl flow/scripts/timing_report.tcl)
+$(TOP)/place/ttd_top.odb: $(TOP)/place/inputs.sha
+	$(call layout,ttd_top,place,,$(TOP)/gpl/ttd_top.odb)
+$(TOP)/place/ttd_top.def: $(TOP)/place/ttd_top.odb ;
+
+# pictures of the placed levels, drawn by OpenROAD from the DEF
+define picture_rules
+build/$(1)/place/picture.sha: build/$(1)/place/$(1).def FORCE
+	@$$(call stamp,$$< flow/scripts/picture.tcl flow/$(1)/config.tcl)
+doc/images/$(1)_placed.png: build/$(1)/place/picture.sha
+	mkdir -p $$(@D)
+	LEVEL=$(1) DEF_FILE=build/$(1)/place/$(1).def IMAGE=$$@ EXTRA_LEFS='$$($(1)_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/scripts/picture.tcl > build/$(1)/place/picture.log 2>&1
+endef
+$(foreach level,ttd_lane ttd_top,$(eval $(call picture_rules,$(level))))
+
+FORCE:

@@ -1,0 +1,25 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+source $flow_dir/$level/die.tcl
+source $::env(TRACKS_TCL)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+if {[file exists $flow_dir/$level/macros.tcl]} {
+  source $flow_dir/$level/macros.tcl
+}
+source $flow_dir/$level/pins.tcl
+
+source $flow_dir/scripts/scan_swap.tcl
+
+# taps within 25 um along every row, the rows' ends capped; row pieces narrower than 5 um,
+# as in the channels between lanes, are dropped, since they would hold endcaps and little else
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x 2 -halo_width_y 2 -row_min_width 5.0
+
+source $flow_dir/$level/pdn.tcl
+pdngen
+global_connect
+
+report_design_area
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def

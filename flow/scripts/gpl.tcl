@@ -1,0 +1,13 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+source $flow_dir/scripts/scan_stitch.tcl
+estimate_parasitics -placement
+
+set cells_legal 0
+source $flow_dir/scripts/checks.tcl
+
+write_db $out_dir/$level.odb
+write_def $out_dir/$level.def
+write_verilog $out_dir/$level.v

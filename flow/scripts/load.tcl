@@ -1,0 +1,55 @@
+set level $::env(LEVEL)
+set flow_dir $::env(FLOW_DIR)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+
+set_thread_count $::env(THREADS)
+
+source $flow_dir/$level/config.tcl
+
+# physical views
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef [concat $::env(SRAM_LEFS) $::env(EXTRA_LEFS)] {
+  read_lef $lef
+}
+
+# slow corner SS 0.63 V 100 C, fast FF 0.77 V 25 C, typical TT 0.70 V 25 C
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+set corner_libs [dict create \
+  slow [concat $::env(SLOW_LIBS) $::env(SRAM_LIBS) $::env(EXTRA_SLOW_LIBS)] \
+  fast [concat $::env(FAST_LIBS) $::env(SRAM_FAST_LIBS) $::env(EXTRA_FAST_LIBS)] \
+  typical [concat $::env(TYPICAL_LIBS) $::env(SRAM_LIBS) $::env(EXTRA_TYPICAL_LIBS)]]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
+  read_db $::env(IN_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $level
+}
+
+# constraints, with every unmatched name collected for the checks
+tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+
+# the memories have a typical view only
+foreach sram {fakeregfile_64x64 fakeram_256x64} {
+  set cells [get_lib_cells -quiet */$sram]
+  if {[llength $cells] > 0} {
+    set_timing_derate -cell_delay -early 0.90 $cells
+    set_timing_derate -cell_delay -late 1.10 $cells
+  }
+}
+
+source $::env(LAYER_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)

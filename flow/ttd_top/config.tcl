@@ -1,0 +1,42 @@
+# floorplan: one row of lanes flush with the north edge, a channel between them
+set lane_channel 6.48
+set edge_margin 10.8
+set die_aspect 3.0
+set core_margin 1.08
+
+# SRAM spine under the lanes
+set spine_gap 4.32
+set sram_offset 6.0
+set window_gap 32.0
+
+# routing to M7; M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan: sixteen chains, each through two lane chains and then the top's own flops
+set scan_chain_count 16
+set scan_head_ports {}
+set scan_tail_ports {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_tail_ports "scan_out\[$chain\]"
+}
+set scan_enable_port scan_en
+
+# the scan ports are timed on clk_half in functional mode, so each chain starts and ends there
+set scan_end_clock clk_half
+
+# clocks in chain order, so that a chain changes clock as seldom as it can
+set scan_domain_order {clk_obs clk_qtr clk_dac clk_half hclk clk_thru}
+set scan_order descend
+
+# synchronizer stages stay out of the chains
+set scan_exclude {*.stage1$* *.stage2$*}
+
+# placement
+set place_density 0.60
+set setup_margin 0
+set allowed_macro_orientations {R0 MY}
+
+# layout picture
+set picture_layers {}
+set picture_width 1200

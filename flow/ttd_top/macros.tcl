@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
+lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# snap to the placement grid so that rows meet the macros' edges cleanly
+proc on_grid {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# lanes in one row flush with the north edge, west to east by index
+set lane_x {}
+foreach inst [instances_of ttd_lane] {
+  if {![regexp {(\d+)$} [$inst getName] -> index]} {
+    error "lane [$inst getName] carries no index"
+  }
+  set x [on_grid [expr {$die_x0 + $edge_margin + $index * $lane_pitch}] 0.054]
+  set y [expr {$die_y1 - $lane_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  dict set lane_x $index $x
+}
+
+# one delay-buffer SRAM under each lane, beside the lane's ports at its centre, with the
+# pin edge toward them: west of the centre at MY in the west half, east of it at R0 in the east
+# half, so that the middle of the spine stays open for the divider and the window SRAMs
+foreach inst [instances_of fakeregfile_64x64] {
+  if {![regexp {g_lane\\?\[(\d+)} [$inst getName] -> index]} {
+    error "delay-buffer SRAM [$inst getName] names no lane"
+  }
+  lassign [size_of $inst] width height
+  set lane_centre [expr {[dict get $lane_x $index] + $lane_width / 2.0}]
+  if {$index < 4} {
+    set x [on_grid [expr {$lane_centre - $sram_offset - $width}] 0.054]
+    set orientation MY
+  } else {
+    set x [on_grid [expr {$lane_centre + $sram_offset}] 0.054]
+    set orientation R0
+  }
+  set y [on_grid [expr {$die_y1 - $lane_height - $spine_gap - $height}] 0.270]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# both window SRAMs at the south centre, flush with the core's south edge, pin edges facing
+# each other across the observation logic between them
+set centre [expr {($die_x0 + $die_x1) / 2.0}]
+foreach inst [instances_of fakeram_256x64] {
+  lassign [size_of $inst] width height
+  if {[string match *ref_window* [$inst getName]]} {
+    set x [on_grid [expr {$centre - $window_gap / 2.0 - $width}] 0.054]
+    set orientation MY
+  } else {
+    set x [on_grid [expr {$centre + $window_gap / 2.0}] 0.054]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
