@@ -59,7 +59,7 @@ change asked for.
 
 The four chains hold 994 to 995 flops each; the two reset synchronizers'
 asynchronous flops stay plain. Equivalence of the netlist after global
-placement with the RTL passed (eqcheck exit 0, 75 s).
+placement with the RTL passed (the equivalence checker exited 0 after 75 s).
 
 Not checked: the project's own constraints, the shift mode, and anything after
 placement (clock tree, routing, DRC).

@@ -152,9 +152,9 @@ routing can fill, lies in the south centre by the feedback window SRAM, and
 4.5% of the die is above 100%. A target density of 0.45 in place of 0.60 left
 that at 123% and 4.0%, so the density stays.
 
-The lane's netlist after global placement is equivalent to the RTL (eqcheck
-exit 0, 50 s). A copy of the same job in which one ``XOR2x2`` of the netlist
-was made an ``XNOR2x2`` ended ``NOT-EQUIVALENT (exit 1)`` and named
+The lane's netlist after global placement is equivalent to the RTL (the equivalence
+checker exited 0 after 50 s). A copy of the same job in which one ``XOR2x2`` of
+the netlist was made an ``XNOR2x2`` failed with exit 1 and named
 ``u_halfband.per_part[0].u_odd.result[13]`` as the register behind it.
 
 Not checked: the shift mode, the constraints as committed (the checks above
