@@ -227,8 +227,8 @@ What each reset does alone
    The divider stops. Within two ``clk_dac`` cycles of the pin every lane
    drives ``dac_data`` to zero and ``dac_valid`` low, while ``clk_dac`` runs.
    ``beam_data`` is not accepted. The delay-buffer valid flags, the lane
-   filters and the observation engine are cleared. A capture in progress ends
-   and is marked invalid. The observation FIFO clears both pointers. The
+   filters and the observation engine are cleared. A run in progress ends,
+   and its status and results are cleared with the rest of the domain. The observation FIFO clears both pointers. The
    pass-through and the register file are not affected. AHB accesses that need
    ``clk_half`` end with ERROR. Lane configuration writes complete into the
    shadow registers. After release the register file applies every lane's
@@ -515,9 +515,15 @@ after cycle ``start + 1 + OBS_OFFSET`` into the feedback SRAM. The offset takes 
 radio and ADC out, so that the 32 lags straddle only the residual. Both SRAMs
 are ``fakeram_256x64``; word j of a window holds samples 2j and 2j+1.
 
-A capture is marked invalid if the FIFO overflows while the feedback window
-is open, or if either window is cut short by a reset. Correlation and
-alignment are then skipped.
+Reference words whose ``ref_valid`` is low are captured as zeros. A word
+that the FIFO is delivering when the flush arrives is discarded. A capture is
+marked invalid if the FIFO has overflowed between the start and the end of
+the feedback window, or if ``rst_obs_n`` is asserted while the feedback window
+is open. The run then ends at once with ``done`` and ``invalid`` set, and
+correlation and alignment are skipped. There is no time-out: if no feedback
+arrives, the run stays busy until it is reset. Every result is cleared at the
+start, and ``ALIGN_POS`` and ``ALIGN_LOOP`` stay zero when alignment is off or
+skipped.
 
 Correlator
 ~~~~~~~~~~
