@@ -8,7 +8,6 @@ THREADS ?= 8
 export THREADS
 export FLOW_DIR := flow
 export SDC_READ_DIRS ?= /opt/signoff
-BUILD_STORE ?= /var/cache/gunsaro-ttd/build
 
 LANE := build/ttd_lane
 TOP := build/ttd_top
@@ -32,10 +31,9 @@ top-gpl: $(TOP)/gpl/ttd_top.def
 top-place: $(TOP)/place/ttd_top.def
 pictures: doc/images/ttd_lane_placed.png doc/images/ttd_top_placed.png
 
-# build output lives in the machine's cache
+# a fresh checkout builds into a plain folder; a working copy may link build to a cache of its own
 build:
-	mkdir -p $(BUILD_STORE)
-	ln -sfn $(BUILD_STORE) build
+	mkdir -p build
 
 build/platform/%_fast.lib: $(LIB_DIR)/%.lib | build
 	mkdir -p $(@D)
