@@ -16,6 +16,7 @@ include flow/platform.mk
 include flow/ttd_lane/config.mk
 include flow/ttd_top/config.mk
 include tools/flow.mk
+include ci.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-equivalence
 .PHONY: top-synth top-floorplan top-gpl top-place pictures FORCE
