@@ -44,3 +44,10 @@ $(LANE)/equivalence/passed: $(LANE)/equivalence/inputs.sha
 	  status=$$?; tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence not proved: eqcheck exit $$status"; exit 1; fi
 	touch $@
+
+# the programs that the flow and the tests call
+.PHONY: tools-check
+tools-check:
+	@missing=""; for program in gatesyn laypnr eqcheck poppy verilator openroad signoff; do \
+	  command -v $$program > /dev/null || missing="$$missing $$program"; done; \
+	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
