@@ -124,14 +124,20 @@ $(TOP)/place/ttd_top.odb: $(TOP)/place/inputs.sha
 	$(call layout,ttd_top,place,,$(TOP)/gpl/ttd_top.odb)
 $(TOP)/place/ttd_top.def: $(TOP)/place/ttd_top.odb ;
 
-# pictures of the placed levels, drawn by OpenROAD from the DEF
+# pictures of the placed levels, drawn by OpenROAD from the DEF at four times their width
+# and averaged down to a few colours, which keeps them small
+PICTURE_SCALE := 4
 define picture_rules
 build/$(1)/place/picture.sha: build/$(1)/place/$(1).def FORCE
-	@$$(call stamp,$$< flow/scripts/picture.tcl flow/$(1)/config.tcl)
+	@$$(call stamp,$$< flow/scripts/picture.tcl flow/$(1)/config.tcl,$(PICTURE_SCALE))
 doc/images/$(1)_placed.png: build/$(1)/place/picture.sha
 	mkdir -p $$(@D)
-	LEVEL=$(1) DEF_FILE=build/$(1)/place/$(1).def IMAGE=$$@ EXTRA_LEFS='$$($(1)_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) DEF_FILE=build/$(1)/place/$(1).def IMAGE=build/$(1)/place/picture.png PICTURE_SCALE=$(PICTURE_SCALE) \
+	  EXTRA_LEFS='$$($(1)_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/scripts/picture.tcl > build/$(1)/place/picture.log 2>&1
+	convert build/$(1)/place/picture.png -resize $$$$((100 / $(PICTURE_SCALE)))% -colors 16 \
+	  -set comment 'placed layout of $(1), drawn by make pictures from build/$(1)/place/$(1).def' \
+	  -define png:exclude-chunks=date,time $$@
 endef
 $(foreach level,ttd_lane ttd_top,$(eval $(call picture_rules,$(level))))
 

@@ -115,3 +115,71 @@ the top 32,482, 220,952 in all (-22,048), since the top gains some 18% in
 global placement and repair; 6 would then be about 31,000 over.
 
 Not checked: the counts at high effort.
+
+Counts of the finished RTL
+--------------------------
+
+With the RTL of every level finished and ``FARROW_TAPS`` at 6 in the
+package, both levels were synthesized again on the committed constraints
+(tree ``be7de35``, flow changes of the placement run uncommitted), medium
+effort. The other values were built from a copy of the package in the build
+folder. The top's black box is the lane's placed timing view at 6, whose ports
+do not depend on the filter length. Top cells are its own, the 8 lanes and 10
+SRAMs taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FARROW_TAPS``
+     - Lane cells
+     - Lane registers
+     - Top cells
+     - Top registers
+     - 8 x lane + top
+     - Distance to 243,000
+   * - 4
+     - 21,971
+     - 4,171
+     - 26,983
+     - 6,963
+     - 202,751
+     - -40,249
+   * - 5
+     - 29,029
+     - 5,315
+     - 28,895
+     - 7,330
+     - 261,127
+     - +18,127
+   * - 6 (package value)
+     - 27,787
+     - 5,123
+     - 29,817
+     - 7,586
+     - 252,113
+     - +9,113
+   * - 7
+     - 31,819
+     - 6,111
+     - 30,382
+     - 7,800
+     - 284,934
+     - +41,934
+   * - 8
+     - 31,011
+     - 5,801
+     - 31,739
+     - 8,058
+     - 279,827
+     - +36,827
+
+The even lengths still come out smaller than the odd ones below them, and 6 is
+the nearest value to the statement of work's estimate. Placed at 6 (see the
+record of the placement on the committed inputs), the lane has 28,423 cells and
+1,379 taps, the top 35,241 cells and 6,699 taps. Eight lanes and the top then
+hold 262,625 cells (+19,625), or 280,356 with the taps. The top grows in
+timing-driven global placement (+8.9% of its area) and in the repair of slew
+and fanout before legalization (1,130 buffers).
+
+Not checked: the counts at high effort, and the placed counts at other
+values than 6.

@@ -11,3 +11,15 @@ placement-with-constraints,ttd_lane,place,committed with two bring-up lines,2211
 placement-with-constraints,ttd_top,gpl,committed,2211b63 with uncommitted RTL constraints and flow,,,,,,,,0.0999,not run,fails check_setup: 10 forwarded clock ports and 8 lane_rst_n pins unconstrained
 placement-with-constraints,ttd_top,place,committed with three bring-up lines,2211b63 with uncommitted RTL constraints and flow,32316,5488,5223.8,67.1,+32.5 (clk_thru),0,-6.5 (clk_qtr),0.0999,not run,all clocks meet setup; SLVT 3.9%; trial global route one run earlier: 0 overflow 11.7% usage
 first-synthesis-cell-counts,both,synth,committed,2211b63 with uncommitted RTL constraints and flow,,,,,,,,,not run,FARROW_TAPS 4..8 totals 211804/278369/263741/305608/294143
+lane-core-with-scan-flops,ttd_lane,gpl,committed,be7de35 with the floorplan order of be7de35 (scratch copy of the flow),27787,,,64.2,,,,0.0990,not run,core sized before the scan swap: die 60.372 x 120.690; floorplan check fails
+lane-core-with-scan-flops,ttd_lane,gpl,committed,be7de35 with uncommitted flow changes,,,,58.7,,,,0.0990,not run,core sized with scan flops: die 63.072 x 126.090; floorplan check passes
+placement-committed-inputs,ttd_lane,synth,committed,be7de35 with uncommitted flow changes,27787,,4004.4,,-74.0 (synthesis estimate),-6219.8,,,not run,FARROW_TAPS 6; 5123 registers
+placement-committed-inputs,ttd_lane,place,committed,be7de35 with uncommitted flow changes,28423,1379,4483.5,59.4,+44.2 (clk_dac),0,-17.7 (clk_dac),0.0990,not run,clk_half +595.7; dac_clk_out +366.0; SLVT 10.9%; equivalence after gpl passed
+placement-committed-inputs,ttd_top,floorplan,committed,be7de35 with uncommitted flow changes,,,,,,,,,not run,MPL-0041 reference window over feedback window: macro script matched *ref_window*
+lane-reset-timing-view,ttd_top,gpl,committed,be7de35 with uncommitted flow changes,,,,,,,,0.0990,not run,fails check_setup: 8 unconstrained endpoints u_lane0..7/lane_rst_n (views with setup checks on lane_rst_n)
+lane-reset-timing-view,ttd_top,gpl,committed,be7de35 with uncommitted flow changes,,,,,,,,0.0990,not run,views with recovery checks on lane_rst_n: checks pass
+placement-committed-inputs,ttd_top,synth,committed,be7de35 with uncommitted flow changes,29835,,4486.9,,,,,,not run,own cells 29817 and area without lanes and SRAMs; 7586 registers
+placement-committed-inputs,ttd_top,place,committed,be7de35 with uncommitted flow changes,35241,6699,5706.6,67.3,+29.8 (clk_thru),0,-8.0 (forwarded clock ports),0.0990,not run,clk_half +148.9; clk_dac_gated +442.4; hclk +993.2; clk_obs +864.6; clk_qtr +1563.7; SLVT 3.3%; early sign-off PARTIAL
+first-synthesis-cell-counts,ttd_lane,synth,committed,be7de35 with uncommitted flow changes,27787,,4004.4,,,,,,not run,FARROW_TAPS 6; 4/5/7/8 gave 21971/29029/31819/31011 cells; placed at 6: 28423 and 1379 taps
+first-synthesis-cell-counts,ttd_top,synth,committed,be7de35 with uncommitted flow changes,29817,,4486.9,,,,,,not run,own cells at 6; 4/5/7/8 gave 26983/28895/30382/31739; placed at 6: 35241 and 6699 taps
+first-synthesis-cell-counts,both,synth,committed,be7de35 with uncommitted flow changes,,,,,,,,,not run,FARROW_TAPS 4..8 totals 202751/261127/252113/284934/279827; placed at 6: 262625

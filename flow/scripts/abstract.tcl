@@ -4,7 +4,50 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 set corner [lindex $corners 0]
-write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
+set view $out_dir/${level}_$corner.lib
+write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $level $view
+
+# The model writes the recovery checks of an asynchronous input as setup checks, which the top
+# lists as unconstrained because its reset has no clock. They are written back as recovery and
+# removal, once every path from the pin is seen to end on a recovery check.
+foreach pin $asynchronous_inputs {
+  set ends [llength [find_timing_paths -from [get_ports $pin] -path_delay max -corner $corner \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9]]
+  set recovery_ends [llength [find_timing_paths -from [get_ports $pin] -path_group [list asynchronous] \
+    -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9]]
+  if {$ends == 0 || $recovery_ends != $ends} {
+    error "$pin reaches $ends timed ends, of which $recovery_ends are recovery checks"
+  }
+}
+set check_types {setup_rising recovery_rising setup_falling recovery_falling
+                 hold_rising removal_rising hold_falling removal_falling}
+set input [open $view]
+set lines [split [read $input] "\n"]
+close $input
+set pin ""
+set changed {}
+set rewritten {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  }
+  if {$pin in $asynchronous_inputs && [regexp {^(\s*timing_type : )(\w+);} $line -> prefix type]
+      && [dict exists $check_types $type]} {
+    set line "$prefix[dict get $check_types $type];"
+    dict incr changed $pin
+  }
+  lappend rewritten $line
+}
+foreach pin $asynchronous_inputs {
+  if {![dict exists $changed $pin]} {
+    error "the view of $corner has no setup or hold check on the asynchronous input $pin"
+  }
+  puts "view $corner: [dict get $changed $pin] checks on $pin written as recovery and removal"
+}
+set output [open $view w]
+puts -nonewline $output [join $rewritten "\n"]
+close $output
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }

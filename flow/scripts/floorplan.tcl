@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 
+# scan flops first, so that the die is sized with them
+source $flow_dir/scripts/scan_swap.tcl
+
 source $flow_dir/$level/die.tcl
 source $::env(TRACKS_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,12 +12,12 @@ if {[file exists $flow_dir/$level/macros.tcl]} {
 }
 source $flow_dir/$level/pins.tcl
 
-source $flow_dir/scripts/scan_swap.tcl
-
-# taps within 25 um along every row, the rows' ends capped; row pieces narrower than 5 um,
-# as in the channels between lanes, are dropped, since they would hold endcaps and little else
+# taps within 25 um along every row, the rows' ends capped and kept sram_halo clear of
+# every macro; row pieces narrower than 5 um, as in the channels between lanes, are dropped,
+# since they would hold endcaps and little else
+set halo [expr {[info exists sram_halo] ? $sram_halo : 0.0}]
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x 2 -halo_width_y 2 -row_min_width 5.0
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 5.0
 
 source $flow_dir/$level/pdn.tcl
 pdngen

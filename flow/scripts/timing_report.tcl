@@ -5,15 +5,21 @@ set summary {}
 
 proc path_slacks {group delay corner} {
   set slacks {}
-  foreach path [find_timing_paths -path_group $group -path_delay $delay -corner $corner \
+  foreach path [find_timing_paths -path_group [list $group] -path_delay $delay -corner $corner \
                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack] {
     lappend slacks [get_property $path slack]
   }
   return $slacks
 }
 
+# clocks, then the groups of recovery checks and of set_max_delay paths
+set groups {}
 foreach clock [get_clocks *] {
-  set name [get_name $clock]
+  lappend groups [get_name $clock]
+}
+lappend groups asynchronous {path delay}
+
+foreach name $groups {
   set setup [path_slacks $name max slow]
   set hold [path_slacks $name min fast]
   set wns [expr {[llength $setup] ? [lindex $setup 0] : "none"}]
@@ -26,10 +32,11 @@ foreach clock [get_clocks *] {
     }
   }
   set whs [expr {[llength $hold] ? [lindex $hold 0] : "none"}]
-  puts $metrics "setup_wns_ps.$name $wns"
-  puts $metrics "setup_tns_ps.$name [format %.1f $tns]"
-  puts $metrics "setup_failing.$name $failing"
-  puts $metrics "hold_wns_ps.$name $whs"
+  set key [string map {" " _} $name]
+  puts $metrics "setup_wns_ps.$key $wns"
+  puts $metrics "setup_tns_ps.$key [format %.1f $tns]"
+  puts $metrics "setup_failing.$key $failing"
+  puts $metrics "hold_wns_ps.$key $whs"
   lappend summary [format "%-14s setup WNS %9s ps  TNS %11.1f ps  failing %6d  endpoints %6d  hold WNS %9s ps" \
     $name $wns $tns $failing [llength $setup] $whs]
 }
@@ -51,12 +58,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $size}]
     continue
   }
+  set area [expr {$area + $size}]
   if {[string match TAPCELL* [$master getName]]} {
     incr taps
-  } else {
-    incr cells
+    continue
   }
-  set area [expr {$area + $size}]
+  incr cells
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour
   }

@@ -29,6 +29,8 @@ set place_density 0.70
 set setup_margin 0
 set allowed_macro_orientations {R0 MY}
 
+# abstract: inputs whose checks are recovery and removal at their synchronizers
+set asynchronous_inputs {lane_rst_n}
+
 # layout picture
-set picture_layers {M5}
 set picture_width 400

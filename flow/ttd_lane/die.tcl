@@ -1,4 +1,4 @@
-# the core holds the synthesized cells at the starting utilization;
+# the core holds the synthesized cells, scan flops swapped in, at the starting utilization;
 # the die is twice as tall as it is wide
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -8,6 +8,7 @@ set core_margin 1.08
 set spine_gap 4.32
 set sram_offset 6.0
 set window_gap 32.0
+set sram_halo 2.0
 
 # routing to M7; M8 and M9 carry power only
 set signal_layers M2-M7
@@ -38,5 +39,4 @@ set setup_margin 0
 set allowed_macro_orientations {R0 MY}
 
 # layout picture
-set picture_layers {}
 set picture_width 1200

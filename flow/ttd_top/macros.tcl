@@ -63,12 +63,14 @@ foreach inst [instances_of fakeregfile_64x64] {
 set centre [expr {($die_x0 + $die_x1) / 2.0}]
 foreach inst [instances_of fakeram_256x64] {
   lassign [size_of $inst] width height
-  if {[string match *ref_window* [$inst getName]]} {
+  if {[string match *reference_window* [$inst getName]]} {
     set x [on_grid [expr {$centre - $window_gap / 2.0 - $width}] 0.054]
     set orientation MY
-  } else {
+  } elseif {[string match *feedback_window* [$inst getName]]} {
     set x [on_grid [expr {$centre + $window_gap / 2.0}] 0.054]
     set orientation R0
+  } else {
+    error "window SRAM [$inst getName] is neither the reference nor the feedback window"
   }
   place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
