@@ -658,6 +658,83 @@ their pins. Routing is on M1 to M7, with M8 and M9 for power. SRAM pins are on
 their left edge on M4, so the SRAMs stay at R0 or MY with the pin edge facing
 their logic.
 
-The sizes from the first synthesis, the pin counts per edge, the clock
-insertion split and the IR-drop split are derived in the sections below as
-the flow reaches them.
+Sizes
+~~~~~
+
+The outlines follow from the first synthesis at ``FARROW_TAPS`` = 6 (run
+record "Both levels placed on the committed inputs").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Die
+     - Derivation
+   * - ``ttd_lane``
+     - 27,787
+     - 63.072 x 126.090 um
+     - cell area with the scan flops swapped in, over 58% utilization, at a
+       height of twice the width, rounded to the row and track grid
+   * - ``ttd_top``
+     - 29,817 of its own
+     - 571.590 x 190.620 um
+     - eight lane pitches of 69.552 um (the lane width and a channel of
+       6.48 um) and the edge margins, at a height of a third of the width
+
+Eight lanes and the top's own logic come to 252,113 cells at synthesis,
+3.7% above the estimate of 243,000. ``FARROW_TAPS`` = 6 is the accepted value
+nearest the estimate (4 gives 202,751 and 5 gives 261,127). The lane is near
+its planned 28,000 cells, but the top's own logic is 1.6 times its planned
+19,000. The unit runs (run record "Synthesis of the top's units") put about
+16,300 cells in the observation path, of which the aligner's Farrow takes
+5,800 and the observation FIFO 4,100, and 6,700 in the register file, whose
+four banks of lane configuration (shadow, held, holding and applied) hold
+1,616 registers that the update rules need.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - North
+     - West
+     - East
+     - South
+   * - ``ttd_top``
+     - 401: ``clk_dac``, ``dac_data``, ``dac_valid``, ``dac_clk_out``
+     - 387: ``beam_*``, ``clk_thru``, ``thru_in``
+     - 257: ``thru_out``, ``thru_clk_out``
+     - 196: ``clk_obs``, ``obs_*``, ``hclk``, ``ahb_*``, resets, test
+   * - ``ttd_lane``
+     - 50: ``dac_data``, ``dac_valid``, ``dac_clk_out``
+     - none
+     - none
+     - 122: clocks, reset, ``rd_*``, ``cfg_*``, scan
+
+The busiest edge, the top's west edge, holds 387 pins in 190 um, one pin
+every 0.49 um, which the pin layers M4 and M5 place without stacking. Each
+lane's 50 north pins lie within its own 63 um, directly under the top's
+``dac_*`` ports.
+
+Clock insertion and IR-drop budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of ``clk_dac`` is split between the levels: at most
+300 ps from the top's port to a lane's clock pin and at most 280 ps inside the
+lane, which leaves 20 ps of the 600 ps target. ``clk_half`` follows the same
+trunks and gates, so its lane pin arrives within 40 ps of ``clk_dac``'s; the
+lane constraints carry that window on the crossing paths only. The divided
+clocks' target of 710 ps leaves them 110 ps more than ``clk_dac``.
+
+The static IR-drop limit of 3% per rail is shared, because the drops of the
+levels add: 0.4% in the lane and 2.6% at the top. At about 2 W/mm2 over the
+lane row the top's mesh carries the larger share, so it is fed at points along
+each bump's footprint on its M9 straps, with bumps at most 50 um apart over
+the lanes and M8 and M9 straps at least 1.6 um wide. Macro power is taken as
+2 mW for each ``fakeregfile_64x64`` and 3 mW for each ``fakeram_256x64``.
+
+Neither budget has been measured yet: both need the clock trees and the
+routed levels.
