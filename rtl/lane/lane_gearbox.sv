@@ -10,7 +10,6 @@ module lane_gearbox (
   input  logic [15:0]        coef_q,
   input  logic               enable,
   input  logic               toggle,
-  input  logic               live,
   output logic signed [15:0] sample [2],
   output logic               sample_valid,
   output logic               sample_enable,
@@ -30,7 +29,6 @@ module lane_gearbox (
   logic        enable_q;
   logic        toggle_q;
   logic        first;
-  logic        armed;
 
   always_ff @(posedge clk) begin
     word_q <= word;
@@ -42,20 +40,17 @@ module lane_gearbox (
   end
 
   // a toggle change marks the first clk_dac cycle of a word
-  // words count only after the clk_half side has been seen in reset, since a clock stopped in reset holds an old word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid_q <= 1'b0;
       word_update_q <= 1'b0;
       toggle_q <= 1'b0;
       first <= 1'b0;
-      armed <= 1'b0;
     end else begin
       word_valid_q <= word_valid;
       word_update_q <= word_update;
       toggle_q <= toggle;
       first <= toggle ^ toggle_q;
-      armed <= armed | ~live;
     end
   end
 
@@ -72,7 +67,7 @@ module lane_gearbox (
   logic [15:0] word_coef_q;
   logic        word_enable;
 
-  assign update = armed & word_update_q;
+  assign update = word_update_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,8 +101,8 @@ module lane_gearbox (
       previous <= '0;
       previous_valid <= 1'b0;
     end else if (first) begin
-      previous <= armed ? word_q[63:32] : '0;
-      previous_valid <= armed & word_valid_q;
+      previous <= word_q[63:32];
+      previous_valid <= word_valid_q;
     end
   end
 
@@ -137,9 +132,9 @@ module lane_gearbox (
       sample_enable <= 1'b0;
       sample_coef <= '{default: '0};
     end else begin
-      sample[0] <= armed ? chosen[15:0] : '0;
-      sample[1] <= armed ? chosen[31:16] : '0;
-      sample_valid <= armed & chosen_valid;
+      sample[0] <= chosen[15:0];
+      sample[1] <= chosen[31:16];
+      sample_valid <= chosen_valid;
       sample_enable <= word_enable;
       sample_coef[0] <= word_coef_i;
       sample_coef[1] <= word_coef_q;

@@ -17,25 +17,21 @@ module lane_port_regs (
   output logic [15:0] coef_i,
   output logic [15:0] coef_q,
   output logic        enable,
-  output logic        toggle,
-  output logic        live
+  output logic        toggle
 );
 
   // the word and its flags
-  // live is low in reset, so the clk_dac side can tell the reset state from a word held by a stopped clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word <= '0;
       word_valid <= 1'b0;
       word_update <= 1'b0;
       toggle <= 1'b0;
-      live <= 1'b0;
     end else begin
       word <= rd_data;
       word_valid <= rd_valid;
       word_update <= rd_update;
       toggle <= ~toggle;
-      live <= 1'b1;
     end
   end
 

@@ -19,19 +19,21 @@ module ttd_lane (
 );
 
   // resets
+  // the clk_dac side is released only after the clk_half side, because clk_half is stopped
+  // during reset and its registers must see their reset edges before the gearbox reads them
   logic rst_dac_n;
   logic rst_half_n;
-
-  reset_sync u_reset_dac (
-    .clk(clk_dac),
-    .arst_n(lane_rst_n),
-    .rst_n(rst_dac_n)
-  );
 
   reset_sync u_reset_half (
     .clk(clk_half),
     .arst_n(lane_rst_n),
     .rst_n(rst_half_n)
+  );
+
+  reset_sync u_reset_dac (
+    .clk(clk_dac),
+    .arst_n(rst_half_n),
+    .rst_n(rst_dac_n)
   );
 
   // port registers on clk_half
@@ -44,7 +46,6 @@ module ttd_lane (
   logic [15:0] word_coef_q;
   logic        word_enable;
   logic        half_toggle;
-  logic        half_live;
 
   lane_port_regs u_ports (
     .clk(clk_half),
@@ -65,8 +66,7 @@ module ttd_lane (
     .coef_i(word_coef_i),
     .coef_q(word_coef_q),
     .enable(word_enable),
-    .toggle(half_toggle),
-    .live(half_live)
+    .toggle(half_toggle)
   );
 
   // odd shift and gearbox to clk_dac
@@ -88,7 +88,6 @@ module ttd_lane (
     .coef_q(word_coef_q),
     .enable(word_enable),
     .toggle(half_toggle),
-    .live(half_live),
     .sample(x),
     .sample_valid(x_valid),
     .sample_enable(x_enable),
