@@ -103,7 +103,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=delays",
+      "+test=steps",
+      "+test=updates",
+      "+test=resets_dac",
+      "+test=resets_obs",
+      "+test=resets_other",
+      "+test=clock_stop",
+      "+test=observe"
     ]
   },
   "spec": "doc/specification.rst",
