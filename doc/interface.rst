@@ -425,8 +425,8 @@ correlation and alignment results keep their values until the next start.
 Handshake timing
 ----------------
 
-A status read takes 5 to 6 wait states and a window access 8 to 10, with
-``clk_half`` running. The ERROR cases are decided in the address phase, so
+A status read takes 5 to 6 wait states and a window read or high-half
+window write 7 to 10, with ``clk_half`` running. The ERROR cases are decided in the address phase, so
 such an access ends with a two-cycle ERROR at once. The one exception is a
 window access or ``OBS_CMD`` that arrives while the handshake of a previous
 access is still finishing: it waits for that handshake and then ends with
@@ -472,7 +472,8 @@ Two updates
 
 Update against delay-buffer reads
    An applied configuration takes effect on the next word read for that lane,
-   which is marked ``rd_update``. The words before it are read with the old
+   which is marked ``rd_update``. All lanes of one update take their new
+   configuration on the same word. The words before it are read with the old
    configuration. There is no word read with a mixture of the two.
 
 Update during ``clk_half`` reset or with ``clk_dac`` stopped
@@ -497,6 +498,6 @@ Reset against an AHB access
    ``ahb_hresetn`` ends any access at once. A handshake that was in flight is
    cleared on the ``hclk`` side, and the ``clk_half`` side returns to idle
    when it sees the request low. An access in the first cycle after
-   ``ahb_hresetn`` rises is served. If ``clk_half`` has not returned the
-   previous handshake to idle by then, the access is treated as abandoned and
-   ends with ERROR.
+   ``ahb_hresetn`` rises is served: at once for a register on ``hclk``, and
+   after the wait described under "Handshake timing" (about 25 wait states)
+   for an access that needs ``clk_half``.

@@ -218,7 +218,12 @@ synchronously by the AHB fabric, so it is used directly and timed as an AHB
 input. A synchronizer on it would lose the first transfers after release.
 
 Each lane receives ``lane_rst_n`` from ``rst_dac_n`` as an asynchronous input
-and has its own synchronizers on ``clk_dac`` and ``clk_half``.
+and has its own synchronizers on ``clk_dac`` and ``clk_half``. The ``clk_dac``
+synchronizer takes the output of the ``clk_half`` one as its asynchronous
+reset, so both assert at once, but the ``clk_dac`` side is released two
+``clk_dac`` edges after the ``clk_half`` side. Because ``clk_half`` is stopped
+during reset, the gearbox would otherwise read ``clk_half`` registers that had
+not yet been clocked.
 
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,13 +478,37 @@ Nyquist frequency and a stopband attenuation of 52.1 dB.
 Transmit latency
 ~~~~~~~~~~~~~~~~
 
-The transmit latency is the time from the ``clk_qtr`` edge on which
-``beam_in`` registers a sample to the ``clk_dac`` edge on which the lane's
+The transmit latency is counted for the last sample of a beam word, the
+latest of the four to reach a lane. It runs from the ``clk_qtr`` edge on which
+``beam_in`` registers the word to the ``clk_dac`` edge on which the lane's
 output register launches that sample as an even output sample, less the
-programmed delay D, measured with ``F`` = 512 (``U`` = 0) and counted in
-``clk_half`` cycles. The requirement is at most 24 ``clk_half`` cycles. The
-stage-by-stage count and the figure measured by the testbench are in the
-section "Latency".
+programmed delay D, with ``F`` = 0, where the Farrow's output stands for the
+sample at its tap ``N/2 - 1``. It is counted in ``clk_half`` cycles, and the
+requirement is at most 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``clk_half`` cycles
+   * - beam register to the top's lane-port register, sample 3 (unit run of
+       the top's units)
+     - 4
+   * - into the lane's port registers
+     - 1
+   * - lane pipeline, port registers to output register, with the half-band
+       group delay of 8 samples (23 ``clk_dac`` cycles, unit run of the lane)
+     - 11.5
+   * - Farrow tap ``N/2 - 1``, 2 samples at ``N`` = 6
+     - 1
+   * - sample 1 of a lane word, one ``clk_dac`` cycle after sample 0
+     - 0.5
+   * - sum
+     - 18.0
+
+The testbench measures 18.5 ``clk_half`` cycles in every run, which leaves
+5.5 cycles of the requirement. The half cycle between the sum of the unit
+figures and the measurement has not been traced yet.
 
 Observation path
 ----------------
@@ -595,7 +624,9 @@ Accuracy
    ``S`` = 19, ``OBS_TOL`` = 12), the final position lies within 16/1024
    sample of the true loop delay for ``FARROW_TAPS`` = 4, 6 and 8 (the model
    gives errors of 1 to 4). For 5 and 7 it misses by 84 and 66, because of the
-   odd lengths' delay error.
+   odd lengths' delay error. The step shift must suit the signal level: on the
+   testbench's loop signal ``S`` = 19 diverges, while ``S`` = 23 with six passes
+   converges within 34/1024 sample.
 
 Loop latency
    The time from the read of the last feedback word of a block from its
