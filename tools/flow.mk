@@ -51,3 +51,25 @@ tools-check:
 	@missing=""; for program in gatesyn laypnr eqcheck poppy verilator openroad signoff; do \
 	  command -v $$program > /dev/null || missing="$$missing $$program"; done; \
 	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
+
+# simulations in four states, with the kit's cell models for the wrapped cells
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+BENCH_RUNS := workload delays steps updates resets_dac resets_obs resets_other clock_stop observe
+DIVIDER_FILES := rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv rtl/lib/reset_sync.sv rtl/top/clock_divider.sv rtl/top/clocks.sv
+
+.PHONY: bench-four-state divider-phase
+bench-four-state: | build
+	@mkdir -p build/sim
+	@printf '%s\n' $(ttd_top_RTL) rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv $(CELL_MODELS) tb/ttd_tb.sv > build/sim/bench.f
+	@for run in $(BENCH_RUNS); do \
+	  poppy sim -f build/sim/bench.f --top ttd_tb -nospecify +test=$$run +period_ns=0.941176 --cache build/sim/cache > build/sim/$$run.log 2>&1; \
+	  last=$$(tail -n 1 build/sim/$$run.log); echo "$$run: $$last"; \
+	  test "$$last" = "BENCH PASS" || exit 1; \
+	done
+
+divider-phase: | build
+	@mkdir -p build/sim
+	@printf '%s\n' $(DIVIDER_FILES) $(CELL_MODELS) tb/divider_phase_tb.sv > build/sim/divider.f
+	@poppy sim -f build/sim/divider.f --top divider_phase_tb -nospecify --cache build/sim/cache > build/sim/divider.log 2>&1; \
+	  last=$$(tail -n 1 build/sim/divider.log); echo "divider phase: $$last"; test "$$last" = "BENCH PASS"
