@@ -24,6 +24,9 @@ endef
 ci: | build
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); : > $(CI_DIR)/tally
 
+	@$(call ci_step,divider_phase,$(MAKE) --no-print-directory divider-phase)
+	@$(call ci_step,bench_four_state,$(MAKE) --no-print-directory bench-four-state)
+
 	@$(call ci_signoff,lane_function,signoff/ttd_lane.toml --only $(CI_CHECKS))
 	@$(call ci_signoff,top_function,signoff/ttd_top.toml --only $(CI_CHECKS))
 
