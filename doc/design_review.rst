@@ -36,8 +36,8 @@ First review
      - Both pointers are cleared while either side's reset is asserted. Data
        is dropped until both sides are out, and a capture in progress is
        marked invalid.
-     - bench run ``resets_obs`` (``rst_obs_n`` and ``rst_dac_n`` alone with
-       the FIFO partly full, then a capture in the first cycle after release)
+     - bench runs ``resets_obs`` and ``resets_dac`` (each reset alone with the
+       FIFO partly full, then a capture in the first cycle after release)
    * - R3
      - ``rst_dac_n`` stops ``clk_half`` and ``clk_qtr``, so their synchronous
        resets never act. The lane port registers freeze with valid data and
@@ -64,8 +64,9 @@ First review
      - serious
      - Plain two-input clock multiplexers behind a wrapper, selected by the
        static ``test_mode`` and resolved by case analysis.
-     - scan shift simulation with the functional clocks held still; sign-off
-       timing in both modes
+     - scan shift simulation with the functional clocks held still, and
+       sign-off timing in both modes (neither run yet; early sign-off checks
+       the case analysis of both modes)
    * - R6
      - The loop from the delay-buffer read to the feedback input is at least
        38 samples before radio and ADC latency, beyond the correlator's 32
@@ -90,7 +91,7 @@ First review
        low-threshold buffers, a split of 300 ps at the top and 280 ps in the
        lane.
      - clock tree runs at both levels and the insertion and skew script on
-       the flat design
+       the flat design (not run yet)
    * - R9
      - The delayed valid has nowhere to be stored: at a burst end a lane at a
        long delay loses its last samples' valid, and after reset unwritten
@@ -126,7 +127,7 @@ First review
      - The divider's counter has its own synchronizer and is the only logic
        at the root. Lane-facing registers sit on the balanced trunk with
        their own synchronizers.
-     - skew script at crossing registers on the flat design
+     - skew script at crossing registers on the flat design (not run yet)
    * - R13
      - With one source point per bump, the top's IR drop scales to about
        3.4% against its 2.5% share.
@@ -134,7 +135,8 @@ First review
      - Split of 0.4% in the lane and 2.6% at the top, feed points along each
        bump's footprint, bumps at most 50 um apart over the lanes, M8 and M9
        straps at least 1.6 um wide.
-     - sign-off IR drop at both levels with the stated sources
+     - sign-off IR drop at both levels with the stated sources (not run yet;
+       the feed points are in both configurations)
    * - R14
      - With the pass-through's stages at opposite edges, each of the 256
        inputs needs 130 to 170 ps of hold padding at the fast corner.
@@ -142,7 +144,8 @@ First review
      - Both stages at the west edge on a short local tree, and ``thru_out``
        sent east with ``thru_clk_out`` as one bundle of matched length.
      - top placement and clock tree run: pass-through hold and output budget
-       against the pin, with the hold-cell count
+       against the pin, with the hold-cell count (placement done, both stages
+       at the west edge; the clock tree is not built yet)
 
 Second review
 -------------
@@ -177,7 +180,7 @@ Second review
        ``dac_clk_out``, and ``dac_data`` and ``dac_valid`` are constrained
        against it.
      - sign-off timing of the DAC outputs against ``dac_clk_out`` after the
-       clock trees are built
+       clock trees are built (the constraints hold them to it; not run yet)
    * - S3
      - With ``clk_dac`` stopped after reset, nothing tells the register file,
        so a window read waits for ever. A plain time-out is not enough: an
@@ -196,8 +199,8 @@ Second review
      - serious
      - The capture flushes the FIFO at every start, and a FIFO overflow
        while the feedback window is open marks the capture invalid.
-     - bench run ``updates`` (``clk_obs`` fast by a larger amount to fill the
-       FIFO within the run)
+     - bench run ``updates`` (a ten-word FIFO backlog before the start, and a
+       capture whose FIFO overflows)
    * - S5
      - Beam input hold is signed off against the mean internal clock
        arrival, while the beam source is clocked from ``beam_clk_qtr``,
@@ -207,4 +210,4 @@ Second review
      - ``beam_clk_qtr`` is taken from the balanced ``clk_qtr`` tree with a
        port arrival no earlier than the beam registers'.
      - flat check of beam setup and hold against the ``beam_clk_qtr`` port
-       after the clock trees are built
+       after the clock trees are built (not written yet)
