@@ -271,7 +271,13 @@ Beam input
 ``beam_in`` registers ``beam_data`` and ``beam_valid`` on every rising
 ``clk_qtr`` edge. Each registered word becomes two delay-buffer words on
 ``clk_half``: first samples 0 and 1, then samples 2 and 3. A word is valid if
-``beam_valid`` was high. The beam source is clocked by ``beam_clk_qtr``.
+``beam_valid`` was high. The beam source is clocked by ``beam_clk_qtr``, so
+that clock is taken from the balanced ``clk_qtr`` tree and reaches its port no
+earlier than ``clk_qtr`` reaches the beam registers. Otherwise data launched
+with the permitted minimum delay could change up to 280 ps before the capture
+edge, while timing against the mean internal arrival would show no hold miss.
+A flat check of the beam inputs' setup and hold against the ``beam_clk_qtr``
+port covers this once the clock trees are built.
 
 Delay buffer
 ~~~~~~~~~~~~
