@@ -293,8 +293,9 @@ addresses. A transfer starts in a cycle with ``ahb_hsel``, ``ahb_htrans[1]``
 and ``ahb_hready`` high. Every other size, and every address outside the map,
 ends with an ERROR response. An ERROR response takes two cycles, as AMBA
 specifies: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
-Writes to read-only registers are ignored with an OKAY response, and reads of
-write-only registers return zero.
+A transfer that ends with ERROR has no effect. Writes to read-only registers
+are ignored with an OKAY response, and reads of write-only registers return
+zero.
 
 Registers on ``hclk`` answer with no wait state. Accesses marked ``clk_half``
 below are carried to ``clk_half`` by a handshake and insert wait states until

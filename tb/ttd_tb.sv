@@ -328,25 +328,41 @@ module ttd_tb;
     end
   end
 
+  // the other clocks also stop low, so that test_mode can change while every clock is quiet
+  bit others_run = 1'b1;
+  bit test_run = 1'b1;
+
   initial begin
     #1.3;
-    forever #2.0 hclk = ~hclk;
+    forever begin
+      #2.0;
+      if (others_run || hclk) hclk = ~hclk;
+    end
   end
 
   initial begin
     #0.28;
-    forever #(obs_half_ps / 1000.0) clk_obs = ~clk_obs;
+    forever begin
+      #(obs_half_ps / 1000.0);
+      if (others_run || clk_obs) clk_obs = ~clk_obs;
+    end
   end
 
   initial begin
     #0.61;
-    forever #0.941 clk_thru = ~clk_thru;
+    forever begin
+      #0.941;
+      if (others_run || clk_thru) clk_thru = ~clk_thru;
+    end
   end
 
-  // test_clk runs at its scan shift period although test_mode stays low
+  // test_clk runs at its scan shift period, also while test_mode is low
   initial begin
     #2.2;
-    forever #5.0 test_clk = ~test_clk;
+    forever begin
+      #5.0;
+      if (test_run || test_clk) test_clk = ~test_clk;
+    end
   end
 
   // watchdog in simulated time
@@ -1817,6 +1833,7 @@ module ttd_tb;
   endtask
 
   task automatic run_resets_other();
+    logic [31:0] lane_before;
     logic [31:0] status;
     logic [63:0] word;
     int lag;
@@ -1836,14 +1853,22 @@ module ttd_tb;
     rst_thru_n = 1'b1;
 
     // responses of the register file
+    ahb_read(lane_register(2, 0), lane_before);
     ahb_write(REG_ID, 32'h0);
     ahb_expect(REG_ID, 32'h47540001, 32'hFFFFFFFF, "ID after a write to a read-only register");
     ahb_expect(REG_UPDATE, 32'h0, 32'hFFFFFFFF, "write-only UPDATE");
     ahb_expect(REG_OBS_CMD, 32'h0, 32'hFFFFFFFF, "write-only OBS_CMD");
     ahb_expect_error(1'b0, REG_ID, 0, 3'd1, "halfword read");
-    ahb_expect_error(1'b1, REG_OBS_CTRL, 0, 3'd0, "byte write");
+    ahb_expect_error(1'b1, REG_OBS_CTRL, 32'h1D08_0107, 3'd0, "byte write");
+    ahb_expect_error(1'b1, REG_OBS_TOL, 32'h0000_0FFF, 3'd1, "halfword write");
+    ahb_expect_error(1'b1, lane_register(2, 0), 32'h0155_007F, 3'd0, "byte write to a lane register");
     ahb_expect_error(1'b1, 16'h0180, 0, 3'd2, "write outside the map");
     ahb_expect_error(1'b0, 16'h0800, 0, 3'd2, "read outside the map");
+
+    // a transfer that ends with ERROR writes nothing
+    ahb_expect(REG_OBS_CTRL, 32'h0A01_0000, 32'hFFFF_FFFF, "OBS_CTRL after a byte write ended with ERROR");
+    ahb_expect(REG_OBS_TOL, 32'h0, 32'hFFFF_FFFF, "OBS_TOL after a halfword write ended with ERROR");
+    ahb_expect(lane_register(2, 0), lane_before, 32'hFFFF_FFFF, "LANE_DELAY after a byte write ended with ERROR");
     ahb_expect(lane_register(3, 4), 32'h00004000, 32'hFFFFFFFF, "LANE_COEF of an unused lane");
     ahb_write(REG_UPDATE, 32'h0);
     ahb_expect(REG_STATUS, 32'h0, 32'h4, "STATUS.update_pending after an UPDATE with no lanes");
@@ -1920,6 +1945,39 @@ module ttd_tb;
     check_waits = 1'b1;
     obs_check(1'b1, 1'b0, 1'b0, lag);
     expect_call(-1);
+    test_mode_thru();
+  endtask
+
+  // test_mode with scan_en low: test_clk drives every clock root, the pass-through included
+  task automatic test_mode_thru();
+    logic [255:0] sent [4];
+    int edges;
+
+    judge_dac = 1'b0;
+    judge_thru = 1'b0;
+    dac_run = 1'b0;
+    others_run = 1'b0;
+    test_run = 1'b0;
+    #12.0;
+    test_mode = 1'b1;
+    #3.0;
+    test_run = 1'b1;
+    edges = 0;
+    repeat (12) begin
+      @(posedge test_clk);
+      edges++;
+      sent[edges % 4] = thru_in;
+      #1.0;
+      if (thru_clk_out !== 1'b1) fail("thru_clk_out low in the high phase of test_clk with test_mode high");
+      if (edges >= 3 && thru_out !== sent[(edges + 3) % 4])
+        fail($sformatf("thru_out after test_clk edge %0d is not thru_in of the edge before", edges));
+      thru_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      @(negedge test_clk);
+      #1.0;
+      if (thru_clk_out !== 1'b0) fail("thru_clk_out high in the low phase of test_clk with test_mode high");
+      if (edges >= 3 && thru_out !== sent[(edges + 3) % 4])
+        fail($sformatf("thru_out changed in the low phase of test_clk after edge %0d", edges));
+    end
   endtask
 
   task automatic run_clock_stop();

@@ -491,7 +491,7 @@ def workload():
 
 DELAY_COMBINATIONS = [(d, f) for f in (0, 1, 512, 1023) for d in (0, 1, 63, 64, 126, 127)]
 DELAY_COEFS = [(16384, 0), (-16384, 0), (0, 16384), (11585, 11585),
-               (32767, 0), (23170, -23170), (8192, 0), (-11585, 11585)]
+               (-32768, -32768), (23170, -23170), (8192, 0), (-11585, 11585)]
 
 
 def delays():
@@ -499,7 +499,7 @@ def delays():
     rounds = []
     for r in range(3):
         picks = [DELAY_COMBINATIONS[(8 * r + 5 * lane) % 24] for lane in range(8)]
-        rounds.append([config(d, f, DELAY_COEFS[(lane + r) % 8]) for lane, (d, f) in enumerate(picks)])
+        rounds.append([config(d, f, DELAY_COEFS[(lane + r + 4) % 8]) for lane, (d, f) in enumerate(picks)])
     used = sorted({(c.delay, c.frac) for cfgs in rounds for c in cfgs})
     if len(used) != 24:
         raise SystemExit("delays: combinations missing")
