@@ -638,7 +638,31 @@ Loop latency
    The time from the read of the last feedback word of a block from its
    window to the write of the updated ``A`` is at most 14 ``clk_half``
    cycles. The aligner counts it for every block and reports the largest in
-   ``ALIGN_LOOP``, from which the testbench prints its figure.
+   ``ALIGN_LOOP``, from which the testbench prints its figure. The loop takes
+   10 cycles, counted in ``clk_half`` edges from the one that takes the last
+   feedback word of a block from the window:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Edge
+        - Register loaded
+      * - 1
+        - feedback sample from the window output
+      * - 2, 3
+        - derotation, I half then Q half
+      * - 4
+        - ``g`` saturated, and the four sub-filters with their rounding
+      * - 5, 6
+        - Horner ``p2`` and ``p1``
+      * - 7
+        - ``rnd(p0, 2)``
+      * - 8
+        - ``e = sat(y) - r``
+      * - 9
+        - block sum of ``e d``
+      * - 10
+        - ``A``, updated and clipped
 
 Pass-through
 ------------
