@@ -65,6 +65,20 @@ Open, each listed with its figure in signoff/pending or below:
 - scan shift simulation, four-state reset simulation, flat timing, the
   ratio-crossing report and the insertion and skew script.
 
+Known weaknesses of the checks, found while writing them:
+
+- the update handshake's wait that keeps the holding registers still on the
+  edge where a resuming `clk_half` captures them is argued from the design,
+  and no simulation shows it;
+- the testbench checks that the lanes of one update apply no earlier than
+  each other, not that they apply on the same word, and it does not compare
+  the captured feedback window word for word with `obs_data`;
+- `ALIGN_LOOP` is printed as a figure but its value is not checked against
+  the specification's 10 cycles;
+- surviving mutants judged invisible at the outputs (reset values that are
+  always overwritten before use) and low sum bits that change an output only
+  near a rounding boundary are not answered yet.
+
 ## Building and testing
 
 The test command is `make ci` (CI runs `.ci/run`, which installs what it uses
