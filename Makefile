@@ -18,18 +18,26 @@ include flow/ttd_top/config.mk
 include tools/flow.mk
 include ci.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-equivalence
-.PHONY: top-synth top-floorplan top-gpl top-place pictures FORCE
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-equivalence
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-eco top-final pictures FORCE
 lane-synth: $(LANE)/synth/ttd_lane.v
 lane-floorplan: $(LANE)/floorplan/ttd_lane.odb
 lane-gpl: $(LANE)/gpl/ttd_lane.def
 lane-place: $(LANE)/place/ttd_lane.def
+lane-cts: $(LANE)/cts/ttd_lane.odb
+lane-route: $(LANE)/route/ttd_lane.odb
+lane-eco: $(LANE)/eco/ttd_lane.odb
+lane-final: $(LANE)/final/ttd_lane.def $(LANE)/final/ttd_lane.gds
 lane-abstract: $(LANE)/abstract/ttd_lane.lef
 lane-equivalence: $(LANE)/equivalence/passed
 top-synth: $(TOP)/synth/ttd_top.v
 top-floorplan: $(TOP)/floorplan/ttd_top.odb
 top-gpl: $(TOP)/gpl/ttd_top.def
 top-place: $(TOP)/place/ttd_top.def
+top-cts: $(TOP)/cts/ttd_top.odb
+top-route: $(TOP)/route/ttd_top.odb
+top-eco: $(TOP)/eco/ttd_top.odb
+top-final: $(TOP)/final/ttd_top.def $(TOP)/final/ttd_top.gds
 pictures: doc/images/ttd_lane_placed.png doc/images/ttd_top_placed.png
 
 # a fresh checkout builds into a plain folder; a working copy may link build to a cache of its own
@@ -58,7 +66,7 @@ layout = mkdir -p $(@D); find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -
 	$(call layout_session,$(1),$(2),$(3),$(4),$(2))
 
 # $(call layout_session,LEVEL,STAGE,NETLIST,DATABASE,LOG)
-layout_session = LEVEL=$(1) OUT_DIR=$(@D) NETLIST='$(3)' IN_DB='$(4)' SDC_FILE="$${SDC_FILE:-$($(1)_SDC)}" \
+layout_session = LEVEL=$(1) OUT_DIR=$(@D) CLOCK_TREE_BUILT=$(if $(filter route eco final abstract,$(2)),1,0) NETLIST='$(3)' IN_DB='$(4)' SDC_FILE="$${SDC_FILE:-$($(1)_SDC)}" \
 	EXTRA_LEFS='$($(1)_BLOCK_LEFS)' EXTRA_SLOW_LIBS='$($(1)_BLOCK_SLOW_LIBS)' \
 	EXTRA_FAST_LIBS='$($(1)_BLOCK_FAST_LIBS)' EXTRA_TYPICAL_LIBS='$($(1)_BLOCK_TYPICAL_LIBS)' \
 	$(PNR_RUN) flow/scripts/$(2).tcl > $(@D)/$(5).log 2>&1 || { tail -40 $(@D)/$(5).log; exit 1; }
@@ -89,15 +97,48 @@ $(LANE)/place/ttd_lane.odb: $(LANE)/place/inputs.sha
 	$(call layout,ttd_lane,place,,$(LANE)/gpl/ttd_lane.odb)
 $(LANE)/place/ttd_lane.def: $(LANE)/place/ttd_lane.odb ;
 
+$(LANE)/cts/inputs.sha: $(LANE)/place/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/cts.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+$(LANE)/cts/ttd_lane.odb: $(LANE)/cts/inputs.sha
+	$(call layout,ttd_lane,cts,,$(LANE)/place/ttd_lane.odb)
+
+$(LANE)/route/inputs.sha: $(LANE)/cts/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/route.tcl)
+$(LANE)/route/ttd_lane.odb: $(LANE)/route/inputs.sha
+	$(call layout,ttd_lane,route,,$(LANE)/cts/ttd_lane.odb)
+
+# the last misses mended on the routed database
+$(LANE)/eco/inputs.sha: $(LANE)/route/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
+$(LANE)/eco/ttd_lane.odb: $(LANE)/eco/inputs.sha
+	$(call layout,ttd_lane,eco,,$(LANE)/route/ttd_lane.odb)
+
+$(LANE)/final/inputs.sha: $(LANE)/eco/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/final.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+$(LANE)/final/ttd_lane.def: $(LANE)/final/inputs.sha
+	$(call layout,ttd_lane,final,,$(LANE)/eco/ttd_lane.odb)
+$(LANE)/final/ttd_lane.v $(LANE)/final/ttd_lane.spef: $(LANE)/final/ttd_lane.def ;
+
+# GDS: the routed DEF with the cells' own layouts; the abstract SRAMs have none
+PYTHON_EXE ?= python3
+# $(call merge_gds,LEVEL,MORE_LEFS,MORE_GDS)
+merge_gds = $(PYTHON_EXE) scripts/gds_merge.py --def $< --tech $(KLAYOUT_TECH) \
+	$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(2),--lef $(lef)) \
+	$(foreach gds,$(CELL_GDS) $(3),--gds $(gds)) --allow-empty 'fake*' --out $@ > $(@D)/gds.log 2>&1 \
+	|| { tail -20 $(@D)/gds.log; exit 1; }
+
+$(LANE)/final/ttd_lane.gds: $(LANE)/final/ttd_lane.def scripts/gds_merge.py
+	$(call merge_gds,ttd_lane,,)
+
 # the lane's abstract for the top: one timing view per corner, each in a session of its own
-$(LANE)/abstract/inputs.sha: $(LANE)/place/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+$(LANE)/abstract/inputs.sha: $(LANE)/eco/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/abstract.tcl)
 $(LANE)/abstract/ttd_lane.lef: $(LANE)/abstract/inputs.sha
 	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
 	grep -v '^ *set_driving_cell' $(ttd_lane_SDC) > $(@D)/view.sdc
 	for corner in fast typical slow; do \
 	  CORNERS=$$corner SDC_FILE=$(@D)/view.sdc \
-	    $(call layout_session,ttd_lane,abstract,,$(LANE)/place/ttd_lane.odb,abstract_$$corner); \
+	    $(call layout_session,ttd_lane,abstract,,$(LANE)/eco/ttd_lane.odb,abstract_$$corner); \
 	done
 $(LANE)/abstract/ttd_lane_slow.lib $(LANE)/abstract/ttd_lane_fast.lib $(LANE)/abstract/ttd_lane_typical.lib: $(LANE)/abstract/ttd_lane.lef ;
 
@@ -123,6 +164,30 @@ $(TOP)/place/inputs.sha: $(TOP)/gpl/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 $(TOP)/place/ttd_top.odb: $(TOP)/place/inputs.sha
 	$(call layout,ttd_top,place,,$(TOP)/gpl/ttd_top.odb)
 $(TOP)/place/ttd_top.def: $(TOP)/place/ttd_top.odb ;
+
+$(TOP)/cts/inputs.sha: $(TOP)/place/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/cts.tcl flow/ttd_top/clock_trunks.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+$(TOP)/cts/ttd_top.odb: $(TOP)/cts/inputs.sha
+	$(call layout,ttd_top,cts,,$(TOP)/place/ttd_top.odb)
+
+$(TOP)/route/inputs.sha: $(TOP)/cts/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/route.tcl)
+$(TOP)/route/ttd_top.odb: $(TOP)/route/inputs.sha
+	$(call layout,ttd_top,route,,$(TOP)/cts/ttd_top.odb)
+
+$(TOP)/eco/inputs.sha: $(TOP)/route/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
+$(TOP)/eco/ttd_top.odb: $(TOP)/eco/inputs.sha
+	$(call layout,ttd_top,eco,,$(TOP)/route/ttd_top.odb)
+
+$(TOP)/final/inputs.sha: $(TOP)/eco/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/final.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+$(TOP)/final/ttd_top.def: $(TOP)/final/inputs.sha
+	$(call layout,ttd_top,final,,$(TOP)/eco/ttd_top.odb)
+$(TOP)/final/ttd_top.v $(TOP)/final/ttd_top.spef: $(TOP)/final/ttd_top.def ;
+
+$(TOP)/final/ttd_top.gds: $(TOP)/final/ttd_top.def $(LANE)/final/ttd_lane.gds scripts/gds_merge.py
+	$(call merge_gds,ttd_top,$(ttd_top_BLOCK_LEFS),$(LANE)/final/ttd_lane.gds)
 
 # pictures of the placed levels, drawn by OpenROAD from the DEF at four times their width
 # and averaged down to a few colours, which keeps them small

@@ -94,9 +94,14 @@ if {$mode eq "func"} {
 
 } else {
 
-  set shift_inputs [get_ports {rd_data[*] rd_valid rd_update cfg_* lane_rst_n scan_in[*]}]
+  set shift_inputs [get_ports {rd_data[*] rd_valid rd_update cfg_* scan_in[*]}]
   set_input_delay {*}[at_mean_arrival test_clk] -max 2000 $shift_inputs
   set_input_delay {*}[at_mean_arrival test_clk] -min 0 $shift_inputs
+
+  # lane_rst_n stays inactive while the chains shift; its release is bounded as in functional mode
+  set_max_delay -ignore_clock_latency 300 -from [get_ports lane_rst_n]
+  # a synchronizer's first stage has no hold relation to the pin
+  set_false_path -hold -from [get_ports lane_rst_n]
   set shift_outputs [concat $dac_outputs $scan_outputs]
   set_output_delay {*}[at_mean_arrival test_clk] -max 2000 $shift_outputs
   set_output_delay {*}[at_mean_arrival test_clk] -min 0 $shift_outputs

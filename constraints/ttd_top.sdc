@@ -177,12 +177,28 @@ if {$mode eq "func"} {
   # the same for the FIFO read side
   set_false_path -hold -from [get_clocks clk_half] -to [get_clocks clk_obs]
 
+  # The scan chains pass from hclk and clk_half flops into the pass-through flops and from these
+  # into clk_half flops. These links end on scan inputs, which take no data while scan_en is low,
+  # and keep the same one-period bound as the other asynchronous crossings
+  set_max_delay -ignore_clock_latency $half_period -from [get_clocks {hclk clk_half}] -to [get_clocks clk_thru]
+  # the scan links back out of the pass-through
+  set_max_delay -ignore_clock_latency $half_period -from [get_clocks clk_thru] -to [get_clocks clk_half]
+  # scan links have no hold relation across unrelated clocks in functional mode
+  set_false_path -hold -from [get_clocks {hclk clk_half}] -to [get_clocks clk_thru]
+  # the same for the links back out
+  set_false_path -hold -from [get_clocks clk_thru] -to [get_clocks clk_half]
+
 } else {
 
-  set shift_inputs [concat $beam_inputs $thru_inputs $obs_inputs $ahb_inputs $scan_inputs $resets]
+  set shift_inputs [concat $beam_inputs $thru_inputs $obs_inputs $ahb_inputs $scan_inputs]
   set shift_outputs [concat $thru_outputs $ahb_outputs $scan_outputs [get_ports {dac_data[*] dac_valid[*]}]]
   set_input_delay {*}[at_mean_arrival test_clk] -max 2000 $shift_inputs
   set_input_delay {*}[at_mean_arrival test_clk] -min 0 $shift_inputs
+
+  # the resets stay inactive while the chains shift; their release is bounded by one test_clk period
+  set_max_delay -ignore_clock_latency $test_period -from $resets
+  # a synchronizer's first stage has no hold relation to the reset pin
+  set_false_path -hold -from $resets
   set_output_delay {*}[at_mean_arrival test_clk] -max 2000 $shift_outputs
   set_output_delay {*}[at_mean_arrival test_clk] -min 0 $shift_outputs
   set_output_delay -clock test_clk 0 [get_ports {beam_clk_qtr thru_clk_out dac_clk_out[*]}]

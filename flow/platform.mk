@@ -29,8 +29,13 @@ export SRAM_LIBS := $(foreach m,$(SRAM_NAMES),$(LIB_DIR)/$(m).lib)
 # the timer takes one library of a name, so the fast corner reads renamed run-time copies
 export SRAM_FAST_LIBS := $(foreach m,$(SRAM_NAMES),build/platform/$(m)_fast.lib)
 
+# layouts of the cells for the GDS merge, and the layer map of the DEF
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export LAYER_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export PLACE_SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 

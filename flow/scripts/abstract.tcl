@@ -1,7 +1,7 @@
 # one corner a session: with several loaded, a view takes the slow clock-to-output
 source $::env(FLOW_DIR)/scripts/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+extract_wires
 
 set corner [lindex $corners 0]
 set view $out_dir/${level}_$corner.lib

@@ -8,15 +8,42 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 
+# an input port that nothing reads (ahb_htrans[0], which AHB-Lite leaves to the slave) is
+# listed as an unconstrained endpoint once the budgets take a reference pin; it is named, not failed
+proc unread_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 tee -variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
-set listing 0
+set sections {}
+set heading ""
 foreach line [split $setup_report "\n"] {
-  if {[regexp {^Warning: There (is|are) ([0-9]+) (.*)\.$} $line -> verb count what]} {
-    lappend failures "check_setup: $count $what"
-    set listing 1
-  } elseif {$listing > 0 && $listing <= 20 && [string trim $line] ne ""} {
-    lappend failures "  [string trim $line]"
-    incr listing
+  if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb what]} {
+    set heading $what
+    dict set sections $heading {}
+  } elseif {$heading ne "" && [string trim $line] ne ""} {
+    dict lappend sections $heading [string trim $line]
+  }
+}
+dict for {what names} $sections {
+  set kept {}
+  foreach name $names {
+    if {[string match "unconstrained endpoint*" $what] && [unread_input $name]} {
+      puts "checks: $name is an input that nothing reads"
+    } else {
+      lappend kept $name
+    }
+  }
+  if {[llength $kept] > 0 || [llength $names] == 0} {
+    lappend failures "check_setup: [llength $kept] $what"
+    foreach name [lrange $kept 0 19] {
+      lappend failures "  $name"
+    }
   }
 }
 

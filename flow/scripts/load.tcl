@@ -39,8 +39,16 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   link_design $level
 }
 
+# after the tree, port budgets count from its mean arrival and every clock is propagated
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"} {
+  set ::clock_tree_built 1
+}
+
 # constraints, with every unmatched name collected for the checks
 tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # the memories have a typical view only
 foreach sram {fakeregfile_64x64 fakeram_256x64} {
@@ -53,3 +61,11 @@ foreach sram {fakeregfile_64x64 fakeram_256x64} {
 
 source $::env(LAYER_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# extracted wires reach the timer through a SPEF
+proc extract_wires {} {
+  global out_dir
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out_dir/extracted.spef
+  read_spef $out_dir/extracted.spef
+}

@@ -2,7 +2,16 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# slew, load and fanout, then legal sites
+# a buffer at every port but those wired straight to a partition's pin, whose own port
+# buffer serves; then slew, load and fanout, then legal sites
+set kept_nets [get_nets -quiet -of_objects [get_ports -quiet $unbuffered_ports]]
+if {[llength $kept_nets] > 0} {
+  set_dont_touch $kept_nets
+}
+buffer_ports -inputs -outputs
+if {[llength $kept_nets] > 0} {
+  unset_dont_touch $kept_nets
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

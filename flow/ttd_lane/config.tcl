@@ -34,3 +34,24 @@ set asynchronous_inputs {lane_rst_n}
 
 # layout picture
 set picture_width 400
+
+# clock trees: clk_dac and clk_half from their south-edge pins, balanced against each other
+set clock_rc_layer M5
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set hold_margin 10
+
+# routing: the stock adjustment, and the rows closed by decaps and fillers of each threshold flavour
+set route_adjustments {}
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+set eco_hold_margin 4
+
+# every port gets a buffer of its own
+set unbuffered_ports {}

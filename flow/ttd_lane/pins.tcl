@@ -25,4 +25,5 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $south_ports \
   -region [format "bottom:%.3f-%.3f" [expr {$centre - $south_span / 2.0}] [expr {$centre + $south_span / 2.0}]]
 
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+# four tracks between pins leave room for the top's vias and landing pads at each of them
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 4 -min_distance_in_tracks

@@ -40,3 +40,29 @@ set allowed_macro_orientations {R0 MY}
 
 # layout picture
 set picture_width 1200
+
+# clock trunks to the lanes: depth below the lanes' south edge, and the second trunk's offset
+set trunk_depth 2.16
+set trunk_spacing 1.08
+set trunk_buffer_master BUFx12f_ASAP7_75t_SL
+
+# clock trees
+set clock_rc_layer M6
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 24
+set cts_cluster_diameter 20
+set hold_margin 10
+set eco_hold_margin 4
+
+# routing: the stock adjustment, and the rows closed by decaps and fillers of each threshold flavour
+set route_adjustments {}
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+
+# the DAC ports are wired straight to the lanes' output pins, whose buffers drive them
+set unbuffered_ports {dac_data[*] dac_valid[*] dac_clk_out[*]}

@@ -20,6 +20,10 @@ proc size_of {inst} {
 }
 
 # snap to the placement grid so that rows meet the macros' edges cleanly
+# the SRAMs' pins lie on M4 at 0.012 um above a multiple of the 0.048 um track pitch, so their
+# south edges stand on a multiple of 2.16 um, where the M4 tracks and the 0.27 um rows both meet
+set sram_grid_y 2.16
+
 proc on_grid {value step} {
   return [expr {round($value / $step) * $step}]
 }
@@ -53,13 +57,13 @@ foreach inst [instances_of fakeregfile_64x64] {
     set x [on_grid [expr {$lane_centre + $sram_offset}] 0.054]
     set orientation R0
   }
-  set y [on_grid [expr {$die_y1 - $lane_height - $spine_gap - $height}] 0.270]
+  set y [expr {floor(($die_y1 - $lane_height - $spine_gap - $height) / $sram_grid_y) * $sram_grid_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 
-# both window SRAMs at the south centre, flush with the core's south edge, pin edges facing
-# each other across the observation logic between them
+# both window SRAMs at the south centre, on the first SRAM grid line above the core's south
+# edge, pin edges facing each other across the observation logic between them
 set centre [expr {($die_x0 + $die_x1) / 2.0}]
 foreach inst [instances_of fakeram_256x64] {
   lassign [size_of $inst] width height
@@ -72,6 +76,7 @@ foreach inst [instances_of fakeram_256x64] {
   } else {
     error "window SRAM [$inst getName] is neither the reference nor the feedback window"
   }
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
+  set y [expr {ceil($core_y0 / $sram_grid_y) * $sram_grid_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

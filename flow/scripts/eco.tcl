@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the last setup and hold misses, repaired on extracted wires
+extract_wires
+set out_dir_final $out_dir
+set out_dir $out_dir/before
+file mkdir $out_dir
+source $flow_dir/scripts/timing_report.tcl
+set out_dir $out_dir_final
+
+# the incremental route takes the timer back to global-route wires, so the extraction is read again
+remove_fillers
+global_route -start_incremental
+extract_wires
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement
+
+write_db $out_dir/$level.odb
+
+extract_wires
+source $flow_dir/scripts/timing_report.tcl

@@ -1,0 +1,149 @@
+# clk_dac and clk_half reach the lanes through two matched trunks: from a root buffer at the
+# middle of the row, each splits at the middle of each half, of each pair of lanes and then at
+# each lane, so that every lane's clock pin lies the same wire length and the same four
+# buffers from its divider gate. The clk_half trunk copies the clk_dac trunk one track pair
+# lower. The top's own registers stay on the gate's net, where the tree builder balances them
+# against the trunk and the lanes' own trees behind it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc trunk_buffer {name x y input_net} {
+  global trunk_buffer_master dbu
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $trunk_buffer_master]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [trunk_net ${name}_out]
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets $output
+  return $output
+}
+
+proc divider_gate_net {gate} {
+  set inst [[ord::get_db_block] findInst "u_clocks.u_divider.$gate.u_icg"]
+  if {$inst eq "NULL"} {
+    error "clock trunks: no divider gate $gate"
+  }
+  return [[$inst findITerm GCLK] getNet]
+}
+
+# lanes by index, with the middle of their south edge
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ttd_lane" && [regexp {(\d+)$} [$inst getName] -> index]} {
+    dict set lanes $index $inst
+  }
+}
+if {[dict size $lanes] != 8} {
+  error "clock trunks: found [dict size $lanes] lanes, not 8"
+}
+set lane_south [expr {double([[[dict get $lanes 0] getBBox] yMin]) / $dbu}]
+proc lane_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set row_centre [expr {([lane_centre [dict get $lanes 3]] + [lane_centre [dict get $lanes 4]]) / 2.0}]
+set pitch [expr {[lane_centre [dict get $lanes 1]] - [lane_centre [dict get $lanes 0]]}]
+
+set ::trunk_cells {}
+set ::trunk_nets {}
+set trunk_clock_nets {}
+foreach {clock gate pin depth} [list clk_dac u_gate_dac clk_dac $trunk_depth clk_half u_gate_half clk_half [expr {$trunk_depth + $trunk_spacing}]] {
+  set source [divider_gate_net $gate]
+  set y [expr {$lane_south - $depth}]
+  lappend trunk_clock_nets $source
+
+  # root, halves, pairs, lanes: each level halves the span
+  set root [trunk_buffer trunk_${clock}_root $row_centre $y $source]
+  set branches [list [list $row_centre $root]]
+  foreach span [list [expr {2.0 * $pitch}] $pitch [expr {$pitch / 2.0}]] {
+    set split {}
+    foreach node $branches {
+      lassign $node x net
+      foreach side {-1 1} {
+        set branch_x [expr {$x + $side * $span}]
+        set name trunk_${clock}_[expr {int(round($branch_x * 1000))}]
+        lappend split [list $branch_x [trunk_buffer $name $branch_x $y $net]]
+      }
+    }
+    set branches $split
+  }
+
+  # each lane's clock pin moves from the gate's net to the tap under it
+  dict for {index lane} $lanes {
+    set centre [lane_centre $lane]
+    set tap {}
+    foreach node $branches {
+      if {abs([lindex $node 0] - $centre) < 1.0} {
+        set tap [lindex $node 1]
+      }
+    }
+    if {$tap eq ""} {
+      error "clock trunks: no tap under lane $index"
+    }
+    set iterm [$lane findITerm $pin]
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  puts [format "clock trunks: %s from %s, root at %.2f um, 15 buffers, %.1f um to every lane" \
+    $clock [$source getName] $row_centre [expr {3.5 * $pitch + $depth * 0}]]
+}
+
+# the trunks keep their cells and wires through the tree and the repairs
+global_connect
+detailed_placement
+foreach inst $::trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $::trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+# the tree builder works on every net of the clock network but the trunks: the ports' nets,
+# the multiplexers' and gates' outputs, and whatever buffers stand between them
+set cts_nets {}
+set frontier {}
+foreach port {clk_dac clk_obs clk_thru hclk test_clk} {
+  lappend frontier [[$block findBTerm $port] getNet]
+}
+set seen {}
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  if {$net ni $::trunk_nets} {
+    lappend cts_nets [$net getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master] && ![string match *u_mux* [$inst getName]]} {
+      continue
+    }
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+}
+puts "clock trunks: the tree builder takes [llength $cts_nets] clock nets"
