@@ -21,6 +21,11 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
 
 source $flow_dir/$level/pdn.tcl
 pdngen
+if {[info exists pdn_keepouts]} {
+  foreach keepout $pdn_keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
 global_connect
 
 report_design_area

@@ -24,6 +24,10 @@ proc size_of {inst} {
 # south edges stand on a multiple of 2.16 um, where the M4 tracks and the 0.27 um rows both meet
 set sram_grid_y 2.16
 
+# lanes stand on a multiple of 0.432 um, where the 0.054 um sites and the 0.048 um M5 tracks
+# meet, so that their M5 pins lie on the top's tracks
+set lane_grid_x 0.432
+
 proc on_grid {value step} {
   return [expr {round($value / $step) * $step}]
 }
@@ -34,7 +38,7 @@ foreach inst [instances_of ttd_lane] {
   if {![regexp {(\d+)$} [$inst getName] -> index]} {
     error "lane [$inst getName] carries no index"
   }
-  set x [on_grid [expr {$die_x0 + $edge_margin + $index * $lane_pitch}] 0.054]
+  set x [on_grid [expr {$die_x0 + $edge_margin + $index * $lane_pitch}] $lane_grid_x]
   set y [expr {$die_y1 - $lane_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
