@@ -16,6 +16,7 @@ include flow/platform.mk
 include flow/ttd_lane/config.mk
 include flow/ttd_top/config.mk
 include tools/flow.mk
+include tools/sim.mk
 include ci.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-equivalence
@@ -38,7 +39,7 @@ top-cts: $(TOP)/cts/ttd_top.odb
 top-route: $(TOP)/route/ttd_top.odb
 top-eco: $(TOP)/eco/ttd_top.odb
 top-final: $(TOP)/final/ttd_top.def $(TOP)/final/ttd_top.gds
-pictures: doc/images/ttd_lane_placed.png doc/images/ttd_top_placed.png
+pictures: doc/images/ttd_lane_routed.png doc/images/ttd_top_routed.png
 
 # a fresh checkout builds into a plain folder; a working copy may link build to a cache of its own
 build:
@@ -189,19 +190,19 @@ $(TOP)/final/ttd_top.v $(TOP)/final/ttd_top.spef: $(TOP)/final/ttd_top.def ;
 $(TOP)/final/ttd_top.gds: $(TOP)/final/ttd_top.def $(LANE)/final/ttd_lane.gds scripts/gds_merge.py
 	$(call merge_gds,ttd_top,$(ttd_top_BLOCK_LEFS),$(LANE)/final/ttd_lane.gds)
 
-# pictures of the placed levels, drawn by OpenROAD from the DEF at four times their width
+# pictures of the routed levels, drawn by OpenROAD from the final DEF at four times their width
 # and averaged down to a few colours, which keeps them small
 PICTURE_SCALE := 4
 define picture_rules
-build/$(1)/place/picture.sha: build/$(1)/place/$(1).def FORCE
+build/$(1)/final/picture.sha: build/$(1)/final/$(1).def FORCE
 	@$$(call stamp,$$< flow/scripts/picture.tcl flow/$(1)/config.tcl,$(PICTURE_SCALE))
-doc/images/$(1)_placed.png: build/$(1)/place/picture.sha
+doc/images/$(1)_routed.png: build/$(1)/final/picture.sha
 	mkdir -p $$(@D)
-	LEVEL=$(1) DEF_FILE=build/$(1)/place/$(1).def IMAGE=build/$(1)/place/picture.png PICTURE_SCALE=$(PICTURE_SCALE) \
+	LEVEL=$(1) DEF_FILE=build/$(1)/final/$(1).def IMAGE=build/$(1)/final/picture.png PICTURE_SCALE=$(PICTURE_SCALE) \
 	  EXTRA_LEFS='$$($(1)_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/scripts/picture.tcl > build/$(1)/place/picture.log 2>&1
-	convert build/$(1)/place/picture.png -resize $$$$((100 / $(PICTURE_SCALE)))% -colors 16 \
-	  -set comment 'placed layout of $(1), drawn by make pictures from build/$(1)/place/$(1).def' \
+	  openroad -no_splash -exit flow/scripts/picture.tcl > build/$(1)/final/picture.log 2>&1
+	convert build/$(1)/final/picture.png -resize $$$$((100 / $(PICTURE_SCALE)))% -colors 16 \
+	  -set comment 'routed layout of $(1), drawn by make pictures from build/$(1)/final/$(1).def' \
 	  -define png:exclude-chunks=date,time $$@
 endef
 $(foreach level,ttd_lane ttd_top,$(eval $(call picture_rules,$(level))))
