@@ -14,6 +14,7 @@ module ttd_tb;
   localparam int OBS_LOG = 32768;
   localparam int RING = 512;
   localparam int PERIOD_WORDS = 48;
+  localparam int OWN_WORDS = 256;
   localparam longint HASH_PRIME = 64'h100000001B3;
 
   // register map
@@ -205,6 +206,13 @@ module ttd_tb;
   int record_count [MAX_EPOCHS][LANES];
   int record_base [MAX_EPOCHS][LANES][MAX_RECORDS];
 
+  // beam words of an epoch in place of the common table
+  logic [127:0] own_word [OWN_WORDS];
+  int own_total = 0;
+  int own_base [MAX_EPOCHS];
+  int own_first [MAX_EPOCHS] = '{default: 0};
+  int own_count [MAX_EPOCHS] = '{default: 0};
+
   function automatic bit is_header(logic [63:0] word);
     return word[63:56] == 8'hC5;
   endfunction
@@ -284,6 +292,17 @@ module ttd_tb;
           lane = arg & 8'hFF;
           record_base[e][lane][record_count[e][lane]] = i + 1;
           record_count[e][lane]++;
+        end
+        8'h06: begin
+          e = arg;
+          own_first[e] = int'(vec[i + 1]);
+          own_count[e] = (length - 1) / 2;
+          own_base[e] = own_total;
+          if (own_total + own_count[e] > OWN_WORDS) fail("more beam words of its own than the bench stores");
+          for (int w = 0; w < own_count[e] && own_total < OWN_WORDS; w++) begin
+            own_word[own_total] = {vec[i + 3 + 2 * w], vec[i + 2 + 2 * w]};
+            own_total++;
+          end
         end
         default: ;
       endcase
@@ -426,6 +445,8 @@ module ttd_tb;
   int ring_count = 0;
 
   function automatic logic [127:0] beam_word(int q);
+    if (epoch_index >= 0 && q >= own_first[epoch_index] && q < own_first[epoch_index] + own_count[epoch_index])
+      return own_word[own_base[epoch_index] + q - own_first[epoch_index]];
     return beam_table[q % PERIOD_WORDS];
   endfunction
 
@@ -1761,6 +1782,11 @@ module ttd_tb;
     released = $realtime;
     dac_in_reset = 1'b0;
 
+    // word 0 of the next epoch is taken on the fourth clk_qtr edge, one after the first that beam_in takes
+    // out of reset, so valid words reach the lanes ahead of the shadow values applied after the release
+    repeat (3) @(posedge beam_clk_qtr);
+    expect_call(4);
+
     // the first accesses once the domain is out of reset, with words in the obs fifo from before
     for (int k = 0; k < 64; k++) begin
       read_status(status);
@@ -1775,7 +1801,6 @@ module ttd_tb;
     obs_start();
     if ($realtime - released > 400.0) fail("clk_half domain took more than 400 ns to leave reset");
 
-    expect_call(4);
     obs_wait(2000, status);
     obs_check(1'b0, 1'b0, 1'b0, lag);
     expect_call(-1);

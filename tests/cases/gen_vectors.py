@@ -26,6 +26,7 @@ SECTION_OPS = 0x02
 SECTION_EPOCH = 0x03
 SECTION_EXPECT = 0x04
 SECTION_CAND = 0x05
+SECTION_WORDS = 0x06
 SECTION_BEAM = 0x10
 SECTION_COEF = 0x11
 SECTION_ALIGN = 0x12
@@ -126,6 +127,50 @@ def beam_table(seed=7):
 TABLE = beam_table()
 
 
+def rounding_words(cfg, words, amplitude=6000, seed=11):
+    """Beam words that put, sample by sample, one sub-filter sum of a lane at or just above a rounding half.
+
+    The lane runs at cfg with an even delay after zeros. Each sample is chosen so that the sum of the
+    sub-filter and part with the fewest such samples so far lies 0 to 3 above a half of the rounding
+    to 12 bits, and a result one lower would change the lane's even output.
+    """
+    if cfg.delay % 2:
+        raise SystemExit("rounding words need an even delay")
+    h = np.array(tm.farrow_coefficients(TAPS), np.int64)
+    rng = np.random.default_rng(seed)
+    values = np.arange(-amplitude, amplitude + 1)
+    samples = np.zeros((4 * words + TAPS - 1, 2), np.int64)
+    counts = {(l, part): 0 for l in range(4) for part in range(2)}
+
+    def even_output(c):
+        z = tm.gain(tm.horner(c, np.full(c.shape[1], cfg.frac)), cfg.coef_i, cfg.coef_q)
+        return tm.sat(tm.rnd(32768 * z, 19), 12)
+
+    for n in range(4 * words):
+        rest = h[:, 1:] @ samples[n:n + TAPS - 1][::-1]
+        pick = rng.integers(-amplitude, amplitude + 1, 2)
+        for l, part in sorted(counts, key=counts.get):
+            total = h[l, 0] * values + rest[l, part]
+            near = values[(total % 4096 >= 2048) & (total % 4096 < 2052)]
+            if len(near) == 0:
+                continue
+            trial = np.zeros((256 * len(near), 2), np.int64)
+            trial[:, part] = np.repeat(near, 256)
+            trial[:, 1 - part] = rng.integers(-amplitude, amplitude + 1, len(trial))
+            c = tm.rnd(h[:, 0][:, None, None] * trial[None] + rest[:, None, :], 12)
+            before = even_output(c)
+            c[l, :, part] -= 1
+            shown = np.flatnonzero((even_output(c) != before).any(axis=1))
+            if len(shown):
+                pick = trial[shown[rng.integers(len(shown))]]
+                counts[(l, part)] += 1
+                break
+        samples[n + TAPS - 1] = pick
+    if min(counts.values()) < 8:
+        raise SystemExit("rounding words: too few samples at a rounding half %s" % counts)
+    return samples[TAPS - 1:].reshape(words, 4, 2)
+
+
 def header(kind, arg, length):
     return (0xC5 << 56) | (kind << 48) | ((arg & 0xFFFF) << 32) | length
 
@@ -181,10 +226,15 @@ class Epoch:
         self.initial = list(configs)
         self.fixed = {lane: {} for lane in range(8)}
         self.events = []
+        self.own_first = 0
+        self.own_words = np.zeros((0, 4, 2), np.int64)
 
     def beam(self, words=None):
         count = self.length if words is None else words
         beam = TABLE[np.arange(count) % PERIOD_WORDS]
+        own_end = min(count, self.own_first + len(self.own_words))
+        if own_end > self.own_first:
+            beam[self.own_first:own_end] = self.own_words[:own_end - self.own_first]
         valid = np.zeros(count, bool)
         for first, last in self.segments:
             valid[first:min(last, count)] = True
@@ -302,6 +352,13 @@ def epoch_sections(name, epoch):
     body = [(epoch.length << 32) | samples, len(segments)] + segments
     words.append(header(SECTION_EPOCH, epoch.index, len(body)))
     words += body
+    if len(epoch.own_words):
+        body = [epoch.own_first]
+        for entry in epoch.own_words:
+            body += [pack_sample(entry[0]) | (pack_sample(entry[1]) << 32),
+                     pack_sample(entry[2]) | (pack_sample(entry[3]) << 32)]
+        words.append(header(SECTION_WORDS, epoch.index, len(body)))
+        words += body
 
     for lane in range(8):
         events = sorted([e for e in epoch.events if e[1] == lane], key=lambda e: e[2])
@@ -507,6 +564,7 @@ def delays():
     period = 110
     segments = [(r * period, r * period + burst) for r in range(3)]
     epoch = b.epoch(3 * period + 60, segments, rounds[0])
+    epoch.own_words = rounding_words(rounds[0][0], burst)
     b.program_all(rounds[0])
     b.start(epoch)
     for r in (1, 2):
@@ -649,7 +707,7 @@ def resets_dac():
     b.params[P_OBS_CTRL] = obs_ctrl(1, False)
     b.params[P_RESIDUAL] = 0
     before = b.epoch(400, [(0, 340)], RESET_BEFORE)
-    after = b.epoch(300, [(0, 240)], RESET_AFTER)
+    after = b.epoch(300, [(0, 240)], [tm.ZERO_CONFIG] * 8)
     b.program_all(RESET_BEFORE)
     b.start(before)
     b.wait_q(150)
@@ -660,9 +718,12 @@ def resets_dac():
         b.program(lane, RESET_AFTER[lane])
     b.write(REG_UPDATE, 0x0F)
     b.call(3)
-    b.op(OP_WAIT_APPLIED)
+
+    # the beam resumes as beam_in leaves reset, ahead of the shadow values applied after the release
     b.start(after)
+    b.event(after, 0, dict(enumerate(RESET_AFTER)), first=0, count=WINDOW)
     b.call(4)
+    b.op(OP_WAIT_APPLIED)
     b.end()
     return b
 
