@@ -18,6 +18,8 @@ include flow/ttd_top/config.mk
 include tools/flow.mk
 include tools/sim.mk
 include ci.mk
+include timing.mk
+include signoff.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-equivalence
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-eco top-final pictures FORCE
@@ -67,7 +69,7 @@ layout = mkdir -p $(@D); find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -
 	$(call layout_session,$(1),$(2),$(3),$(4),$(2))
 
 # $(call layout_session,LEVEL,STAGE,NETLIST,DATABASE,LOG)
-layout_session = LEVEL=$(1) OUT_DIR=$(@D) CLOCK_TREE_BUILT=$(if $(filter route eco final abstract,$(2)),1,0) NETLIST='$(3)' IN_DB='$(4)' SDC_FILE="$${SDC_FILE:-$($(1)_SDC)}" \
+layout_session = LEVEL=$(1) OUT_DIR=$(@D) CLOCK_TREE_BUILT=$(if $(filter shift_hold route eco final abstract,$(2)),1,0) NETLIST='$(3)' IN_DB='$(4)' SDC_FILE="$${SDC_FILE:-$($(1)_SDC)}" \
 	EXTRA_LEFS='$($(1)_BLOCK_LEFS)' EXTRA_SLOW_LIBS='$($(1)_BLOCK_SLOW_LIBS)' \
 	EXTRA_FAST_LIBS='$($(1)_BLOCK_FAST_LIBS)' EXTRA_TYPICAL_LIBS='$($(1)_BLOCK_TYPICAL_LIBS)' \
 	$(PNR_RUN) flow/scripts/$(2).tcl > $(@D)/$(5).log 2>&1 || { tail -40 $(@D)/$(5).log; exit 1; }
@@ -103,10 +105,16 @@ $(LANE)/cts/inputs.sha: $(LANE)/place/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 $(LANE)/cts/ttd_lane.odb: $(LANE)/cts/inputs.sha
 	$(call layout,ttd_lane,cts,,$(LANE)/place/ttd_lane.odb)
 
-$(LANE)/route/inputs.sha: $(LANE)/cts/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+# hold repair in shift mode, where every domain runs on test_clk
+$(LANE)/shift/inputs.sha: $(LANE)/cts/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/shift_hold.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+$(LANE)/shift/ttd_lane.odb: $(LANE)/shift/inputs.sha
+	export SIGNOFF_MODE=shift; $(call layout,ttd_lane,shift_hold,,$(LANE)/cts/ttd_lane.odb)
+
+$(LANE)/route/inputs.sha: $(LANE)/shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/route.tcl)
 $(LANE)/route/ttd_lane.odb: $(LANE)/route/inputs.sha
-	$(call layout,ttd_lane,route,,$(LANE)/cts/ttd_lane.odb)
+	$(call layout,ttd_lane,route,,$(LANE)/shift/ttd_lane.odb)
 
 # the last misses mended on the routed database
 $(LANE)/eco/inputs.sha: $(LANE)/route/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
@@ -114,10 +122,16 @@ $(LANE)/eco/inputs.sha: $(LANE)/route/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 $(LANE)/eco/ttd_lane.odb: $(LANE)/eco/inputs.sha
 	$(call layout,ttd_lane,eco,,$(LANE)/route/ttd_lane.odb)
 
-$(LANE)/final/inputs.sha: $(LANE)/eco/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+# the same ECO in shift mode, for the hold of paths that only shift times
+$(LANE)/eco_shift/inputs.sha: $(LANE)/eco/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
+$(LANE)/eco_shift/ttd_lane.odb: $(LANE)/eco_shift/inputs.sha
+	export SIGNOFF_MODE=shift; $(call layout,ttd_lane,eco,,$(LANE)/eco/ttd_lane.odb)
+
+$(LANE)/final/inputs.sha: $(LANE)/eco_shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/final.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(LANE)/final/ttd_lane.def: $(LANE)/final/inputs.sha
-	$(call layout,ttd_lane,final,,$(LANE)/eco/ttd_lane.odb)
+	$(call layout,ttd_lane,final,,$(LANE)/eco_shift/ttd_lane.odb)
 $(LANE)/final/ttd_lane.v $(LANE)/final/ttd_lane.spef: $(LANE)/final/ttd_lane.def ;
 
 # GDS: the routed DEF with the cells' own layouts; the abstract SRAMs have none
@@ -132,14 +146,14 @@ $(LANE)/final/ttd_lane.gds: $(LANE)/final/ttd_lane.def scripts/gds_merge.py
 	$(call merge_gds,ttd_lane,,)
 
 # the lane's abstract for the top: one timing view per corner, each in a session of its own
-$(LANE)/abstract/inputs.sha: $(LANE)/eco/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+$(LANE)/abstract/inputs.sha: $(LANE)/eco_shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/abstract.tcl)
 $(LANE)/abstract/ttd_lane.lef: $(LANE)/abstract/inputs.sha
 	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
 	grep -v '^ *set_driving_cell' $(ttd_lane_SDC) > $(@D)/view.sdc
 	for corner in fast typical slow; do \
 	  CORNERS=$$corner SDC_FILE=$(@D)/view.sdc \
-	    $(call layout_session,ttd_lane,abstract,,$(LANE)/eco/ttd_lane.odb,abstract_$$corner); \
+	    $(call layout_session,ttd_lane,abstract,,$(LANE)/eco_shift/ttd_lane.odb,abstract_$$corner); \
 	done
 $(LANE)/abstract/ttd_lane_slow.lib $(LANE)/abstract/ttd_lane_fast.lib $(LANE)/abstract/ttd_lane_typical.lib: $(LANE)/abstract/ttd_lane.lef ;
 
@@ -171,20 +185,32 @@ $(TOP)/cts/inputs.sha: $(TOP)/place/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 $(TOP)/cts/ttd_top.odb: $(TOP)/cts/inputs.sha
 	$(call layout,ttd_top,cts,,$(TOP)/place/ttd_top.odb)
 
-$(TOP)/route/inputs.sha: $(TOP)/cts/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+# hold repair in shift mode, where every domain runs on test_clk
+$(TOP)/shift/inputs.sha: $(TOP)/cts/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/shift_hold.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+$(TOP)/shift/ttd_top.odb: $(TOP)/shift/inputs.sha
+	export SIGNOFF_MODE=shift; $(call layout,ttd_top,shift_hold,,$(TOP)/cts/ttd_top.odb)
+
+$(TOP)/route/inputs.sha: $(TOP)/shift/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/route.tcl)
 $(TOP)/route/ttd_top.odb: $(TOP)/route/inputs.sha
-	$(call layout,ttd_top,route,,$(TOP)/cts/ttd_top.odb)
+	$(call layout,ttd_top,route,,$(TOP)/shift/ttd_top.odb)
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
 $(TOP)/eco/ttd_top.odb: $(TOP)/eco/inputs.sha
 	$(call layout,ttd_top,eco,,$(TOP)/route/ttd_top.odb)
 
-$(TOP)/final/inputs.sha: $(TOP)/eco/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+# the same ECO in shift mode, for the hold of paths that only shift times
+$(TOP)/eco_shift/inputs.sha: $(TOP)/eco/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
+$(TOP)/eco_shift/ttd_top.odb: $(TOP)/eco_shift/inputs.sha
+	export SIGNOFF_MODE=shift; $(call layout,ttd_top,eco,,$(TOP)/eco/ttd_top.odb)
+
+$(TOP)/final/inputs.sha: $(TOP)/eco_shift/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/final.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(TOP)/final/ttd_top.def: $(TOP)/final/inputs.sha
-	$(call layout,ttd_top,final,,$(TOP)/eco/ttd_top.odb)
+	$(call layout,ttd_top,final,,$(TOP)/eco_shift/ttd_top.odb)
 $(TOP)/final/ttd_top.v $(TOP)/final/ttd_top.spef: $(TOP)/final/ttd_top.def ;
 
 $(TOP)/final/ttd_top.gds: $(TOP)/final/ttd_top.def $(LANE)/final/ttd_lane.gds scripts/gds_merge.py

@@ -143,7 +143,9 @@ if {$mode eq "func"} {
   # the timer from listing that pin as an unconstrained endpoint
   set_output_delay -clock clk_qtr 0 [get_ports beam_clk_qtr]
   set_output_delay -clock clk_thru 0 [get_ports thru_clk_out]
-  set_output_delay -clock clk_dac_gated 0 [get_ports {dac_clk_out[*]}]
+  # The DAC clocks are held on their rising edge alone: the falling edge comes a pulse width
+  # later, and comparing it with the next master edge would only weigh the pulse against the period
+  set_output_delay -clock clk_dac_gated -rise 0 [get_ports {dac_clk_out[*]}]
 
   # scan ports carry no data in functional mode; they keep the lanes' clk_half budget
   set_input_delay {*}[at_mean_arrival clk_half] -max 1129.411 $scan_inputs

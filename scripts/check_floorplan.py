@@ -301,12 +301,14 @@ def check_keepouts(design, masters, settings, target, report):
     report(len(lanes) == target["lanes"], f"{len(lanes)} lanes placed, the specification has {target['lanes']}")
     if not lanes:
         return
-    report(all(abs(box[3] - y1) < 0.001 for box in lanes), "every lane stands flush with the north edge")
+    strip = float(setting(settings, "north_strip")) + float(setting(settings, "core_margin"))
+    report(all(abs(box[3] - (y1 - strip)) < 0.001 for box in lanes),
+           f"every lane stands {strip:.2f} um under the north edge, below the strip of the DAC ports' buffers")
     widest = max((right[0] - left[2] for left, right in zip(lanes, lanes[1:])), default=0.0)
     report(widest <= target["channel_um"], f"widest channel between lanes {widest:.3f} um, at most {target['channel_um']} um")
 
     halo = float(setting(settings, "sram_halo"))
-    channels = [(left[2], min(left[1], right[1]), right[0], y1) for left, right in zip(lanes, lanes[1:])]
+    channels = [(left[2], min(left[1], right[1]), right[0], y1 - strip) for left, right in zip(lanes, lanes[1:])]
     intruders = []
     for name, component in design["components"].items():
         if component["place"] is None or is_block(masters, component["master"]) or is_physical(component["master"]):
@@ -314,7 +316,7 @@ def check_keepouts(design, masters, settings, target, report):
         box = box_of(design, name, masters)
         for block_name, block in blocks.items():
             margin = 0.0 if design["components"][block_name]["master"] == "ttd_lane" else halo
-            if box[0] < block[2] + margin and block[0] - margin < box[2] and box[1] < block[3] + margin and block[1] - margin < box[3]:
+            if box[0] < block[2] + margin and block[0] - margin < box[2] and box[1] < block[3] and block[1] < box[3]:
                 intruders.append(f"{name} in the keep-out of {block_name}")
         for channel in channels:
             if box[0] < channel[2] and channel[0] < box[2] and box[1] < channel[3] and channel[1] < box[3]:

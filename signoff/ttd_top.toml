@@ -51,6 +51,12 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.941176]
 
+# AHB-Lite's htrans[0] tells a SEQ transfer from a NONSEQ one, which the slave treats alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on htrans[1] alone, since it answers SEQ and NONSEQ transfers alike"
+
 # resets
 [[crossing]]
 scheme = "other"
@@ -124,9 +130,9 @@ reason = "scan flops are swapped in after the floorplan and the top's own flops 
 macro_mw.fakeregfile_64x64 = 2.0
 macro_mw.fakeram_256x64 = 3.0
 
-# One bump a rail every 40 um in both directions, over the lanes and the spine, each a 16 um pad
-# centred on one of its rail's M9 straps (VDD at 7.608 + 20k um, VSS at 2.608 + 20k um), with the
-# VSS bumps midway between the VDD ones. Each pad feeds its strap at five points along its footprint.
+# One bump a rail every 40 um in both directions over the whole die, each a 16 um pad centred
+# on one of its rail's M9 straps (VDD at 7.608 + 40k um, VSS midway at 22.608 + 40k um), in five
+# rows 40 um apart. Each pad feeds its strap at five points, 4 um apart, along its footprint.
 sources.VDD = [
   ["M9", 7.608, 12], ["M9", 7.608, 16], ["M9", 7.608, 20], ["M9", 7.608, 24], ["M9", 7.608, 28],
   ["M9", 47.608, 12], ["M9", 47.608, 16], ["M9", 47.608, 20], ["M9", 47.608, 24], ["M9", 47.608, 28],
@@ -141,6 +147,8 @@ sources.VDD = [
   ["M9", 407.608, 12], ["M9", 407.608, 16], ["M9", 407.608, 20], ["M9", 407.608, 24], ["M9", 407.608, 28],
   ["M9", 447.608, 12], ["M9", 447.608, 16], ["M9", 447.608, 20], ["M9", 447.608, 24], ["M9", 447.608, 28],
   ["M9", 487.608, 12], ["M9", 487.608, 16], ["M9", 487.608, 20], ["M9", 487.608, 24], ["M9", 487.608, 28],
+  ["M9", 527.608, 12], ["M9", 527.608, 16], ["M9", 527.608, 20], ["M9", 527.608, 24], ["M9", 527.608, 28],
+  ["M9", 567.608, 12], ["M9", 567.608, 16], ["M9", 567.608, 20], ["M9", 567.608, 24], ["M9", 567.608, 28],
   ["M9", 7.608, 52], ["M9", 7.608, 56], ["M9", 7.608, 60], ["M9", 7.608, 64], ["M9", 7.608, 68],
   ["M9", 47.608, 52], ["M9", 47.608, 56], ["M9", 47.608, 60], ["M9", 47.608, 64], ["M9", 47.608, 68],
   ["M9", 87.608, 52], ["M9", 87.608, 56], ["M9", 87.608, 60], ["M9", 87.608, 64], ["M9", 87.608, 68],
@@ -154,6 +162,8 @@ sources.VDD = [
   ["M9", 407.608, 52], ["M9", 407.608, 56], ["M9", 407.608, 60], ["M9", 407.608, 64], ["M9", 407.608, 68],
   ["M9", 447.608, 52], ["M9", 447.608, 56], ["M9", 447.608, 60], ["M9", 447.608, 64], ["M9", 447.608, 68],
   ["M9", 487.608, 52], ["M9", 487.608, 56], ["M9", 487.608, 60], ["M9", 487.608, 64], ["M9", 487.608, 68],
+  ["M9", 527.608, 52], ["M9", 527.608, 56], ["M9", 527.608, 60], ["M9", 527.608, 64], ["M9", 527.608, 68],
+  ["M9", 567.608, 52], ["M9", 567.608, 56], ["M9", 567.608, 60], ["M9", 567.608, 64], ["M9", 567.608, 68],
   ["M9", 7.608, 92], ["M9", 7.608, 96], ["M9", 7.608, 100], ["M9", 7.608, 104], ["M9", 7.608, 108],
   ["M9", 47.608, 92], ["M9", 47.608, 96], ["M9", 47.608, 100], ["M9", 47.608, 104], ["M9", 47.608, 108],
   ["M9", 87.608, 92], ["M9", 87.608, 96], ["M9", 87.608, 100], ["M9", 87.608, 104], ["M9", 87.608, 108],
@@ -167,6 +177,8 @@ sources.VDD = [
   ["M9", 407.608, 92], ["M9", 407.608, 96], ["M9", 407.608, 100], ["M9", 407.608, 104], ["M9", 407.608, 108],
   ["M9", 447.608, 92], ["M9", 447.608, 96], ["M9", 447.608, 100], ["M9", 447.608, 104], ["M9", 447.608, 108],
   ["M9", 487.608, 92], ["M9", 487.608, 96], ["M9", 487.608, 100], ["M9", 487.608, 104], ["M9", 487.608, 108],
+  ["M9", 527.608, 92], ["M9", 527.608, 96], ["M9", 527.608, 100], ["M9", 527.608, 104], ["M9", 527.608, 108],
+  ["M9", 567.608, 92], ["M9", 567.608, 96], ["M9", 567.608, 100], ["M9", 567.608, 104], ["M9", 567.608, 108],
   ["M9", 7.608, 132], ["M9", 7.608, 136], ["M9", 7.608, 140], ["M9", 7.608, 144], ["M9", 7.608, 148],
   ["M9", 47.608, 132], ["M9", 47.608, 136], ["M9", 47.608, 140], ["M9", 47.608, 144], ["M9", 47.608, 148],
   ["M9", 87.608, 132], ["M9", 87.608, 136], ["M9", 87.608, 140], ["M9", 87.608, 144], ["M9", 87.608, 148],
@@ -180,6 +192,23 @@ sources.VDD = [
   ["M9", 407.608, 132], ["M9", 407.608, 136], ["M9", 407.608, 140], ["M9", 407.608, 144], ["M9", 407.608, 148],
   ["M9", 447.608, 132], ["M9", 447.608, 136], ["M9", 447.608, 140], ["M9", 447.608, 144], ["M9", 447.608, 148],
   ["M9", 487.608, 132], ["M9", 487.608, 136], ["M9", 487.608, 140], ["M9", 487.608, 144], ["M9", 487.608, 148],
+  ["M9", 527.608, 132], ["M9", 527.608, 136], ["M9", 527.608, 140], ["M9", 527.608, 144], ["M9", 527.608, 148],
+  ["M9", 567.608, 132], ["M9", 567.608, 136], ["M9", 567.608, 140], ["M9", 567.608, 144], ["M9", 567.608, 148],
+  ["M9", 7.608, 172], ["M9", 7.608, 176], ["M9", 7.608, 180], ["M9", 7.608, 184], ["M9", 7.608, 188],
+  ["M9", 47.608, 172], ["M9", 47.608, 176], ["M9", 47.608, 180], ["M9", 47.608, 184], ["M9", 47.608, 188],
+  ["M9", 87.608, 172], ["M9", 87.608, 176], ["M9", 87.608, 180], ["M9", 87.608, 184], ["M9", 87.608, 188],
+  ["M9", 127.608, 172], ["M9", 127.608, 176], ["M9", 127.608, 180], ["M9", 127.608, 184], ["M9", 127.608, 188],
+  ["M9", 167.608, 172], ["M9", 167.608, 176], ["M9", 167.608, 180], ["M9", 167.608, 184], ["M9", 167.608, 188],
+  ["M9", 207.608, 172], ["M9", 207.608, 176], ["M9", 207.608, 180], ["M9", 207.608, 184], ["M9", 207.608, 188],
+  ["M9", 247.608, 172], ["M9", 247.608, 176], ["M9", 247.608, 180], ["M9", 247.608, 184], ["M9", 247.608, 188],
+  ["M9", 287.608, 172], ["M9", 287.608, 176], ["M9", 287.608, 180], ["M9", 287.608, 184], ["M9", 287.608, 188],
+  ["M9", 327.608, 172], ["M9", 327.608, 176], ["M9", 327.608, 180], ["M9", 327.608, 184], ["M9", 327.608, 188],
+  ["M9", 367.608, 172], ["M9", 367.608, 176], ["M9", 367.608, 180], ["M9", 367.608, 184], ["M9", 367.608, 188],
+  ["M9", 407.608, 172], ["M9", 407.608, 176], ["M9", 407.608, 180], ["M9", 407.608, 184], ["M9", 407.608, 188],
+  ["M9", 447.608, 172], ["M9", 447.608, 176], ["M9", 447.608, 180], ["M9", 447.608, 184], ["M9", 447.608, 188],
+  ["M9", 487.608, 172], ["M9", 487.608, 176], ["M9", 487.608, 180], ["M9", 487.608, 184], ["M9", 487.608, 188],
+  ["M9", 527.608, 172], ["M9", 527.608, 176], ["M9", 527.608, 180], ["M9", 527.608, 184], ["M9", 527.608, 188],
+  ["M9", 567.608, 172], ["M9", 567.608, 176], ["M9", 567.608, 180], ["M9", 567.608, 184], ["M9", 567.608, 188],
 ]
 sources.VSS = [
   ["M9", 22.608, 12], ["M9", 22.608, 16], ["M9", 22.608, 20], ["M9", 22.608, 24], ["M9", 22.608, 28],
@@ -194,6 +223,8 @@ sources.VSS = [
   ["M9", 382.608, 12], ["M9", 382.608, 16], ["M9", 382.608, 20], ["M9", 382.608, 24], ["M9", 382.608, 28],
   ["M9", 422.608, 12], ["M9", 422.608, 16], ["M9", 422.608, 20], ["M9", 422.608, 24], ["M9", 422.608, 28],
   ["M9", 462.608, 12], ["M9", 462.608, 16], ["M9", 462.608, 20], ["M9", 462.608, 24], ["M9", 462.608, 28],
+  ["M9", 502.608, 12], ["M9", 502.608, 16], ["M9", 502.608, 20], ["M9", 502.608, 24], ["M9", 502.608, 28],
+  ["M9", 542.608, 12], ["M9", 542.608, 16], ["M9", 542.608, 20], ["M9", 542.608, 24], ["M9", 542.608, 28],
   ["M9", 22.608, 52], ["M9", 22.608, 56], ["M9", 22.608, 60], ["M9", 22.608, 64], ["M9", 22.608, 68],
   ["M9", 62.608, 52], ["M9", 62.608, 56], ["M9", 62.608, 60], ["M9", 62.608, 64], ["M9", 62.608, 68],
   ["M9", 102.608, 52], ["M9", 102.608, 56], ["M9", 102.608, 60], ["M9", 102.608, 64], ["M9", 102.608, 68],
@@ -206,6 +237,8 @@ sources.VSS = [
   ["M9", 382.608, 52], ["M9", 382.608, 56], ["M9", 382.608, 60], ["M9", 382.608, 64], ["M9", 382.608, 68],
   ["M9", 422.608, 52], ["M9", 422.608, 56], ["M9", 422.608, 60], ["M9", 422.608, 64], ["M9", 422.608, 68],
   ["M9", 462.608, 52], ["M9", 462.608, 56], ["M9", 462.608, 60], ["M9", 462.608, 64], ["M9", 462.608, 68],
+  ["M9", 502.608, 52], ["M9", 502.608, 56], ["M9", 502.608, 60], ["M9", 502.608, 64], ["M9", 502.608, 68],
+  ["M9", 542.608, 52], ["M9", 542.608, 56], ["M9", 542.608, 60], ["M9", 542.608, 64], ["M9", 542.608, 68],
   ["M9", 22.608, 92], ["M9", 22.608, 96], ["M9", 22.608, 100], ["M9", 22.608, 104], ["M9", 22.608, 108],
   ["M9", 62.608, 92], ["M9", 62.608, 96], ["M9", 62.608, 100], ["M9", 62.608, 104], ["M9", 62.608, 108],
   ["M9", 102.608, 92], ["M9", 102.608, 96], ["M9", 102.608, 100], ["M9", 102.608, 104], ["M9", 102.608, 108],
@@ -218,6 +251,8 @@ sources.VSS = [
   ["M9", 382.608, 92], ["M9", 382.608, 96], ["M9", 382.608, 100], ["M9", 382.608, 104], ["M9", 382.608, 108],
   ["M9", 422.608, 92], ["M9", 422.608, 96], ["M9", 422.608, 100], ["M9", 422.608, 104], ["M9", 422.608, 108],
   ["M9", 462.608, 92], ["M9", 462.608, 96], ["M9", 462.608, 100], ["M9", 462.608, 104], ["M9", 462.608, 108],
+  ["M9", 502.608, 92], ["M9", 502.608, 96], ["M9", 502.608, 100], ["M9", 502.608, 104], ["M9", 502.608, 108],
+  ["M9", 542.608, 92], ["M9", 542.608, 96], ["M9", 542.608, 100], ["M9", 542.608, 104], ["M9", 542.608, 108],
   ["M9", 22.608, 132], ["M9", 22.608, 136], ["M9", 22.608, 140], ["M9", 22.608, 144], ["M9", 22.608, 148],
   ["M9", 62.608, 132], ["M9", 62.608, 136], ["M9", 62.608, 140], ["M9", 62.608, 144], ["M9", 62.608, 148],
   ["M9", 102.608, 132], ["M9", 102.608, 136], ["M9", 102.608, 140], ["M9", 102.608, 144], ["M9", 102.608, 148],
@@ -230,4 +265,20 @@ sources.VSS = [
   ["M9", 382.608, 132], ["M9", 382.608, 136], ["M9", 382.608, 140], ["M9", 382.608, 144], ["M9", 382.608, 148],
   ["M9", 422.608, 132], ["M9", 422.608, 136], ["M9", 422.608, 140], ["M9", 422.608, 144], ["M9", 422.608, 148],
   ["M9", 462.608, 132], ["M9", 462.608, 136], ["M9", 462.608, 140], ["M9", 462.608, 144], ["M9", 462.608, 148],
+  ["M9", 502.608, 132], ["M9", 502.608, 136], ["M9", 502.608, 140], ["M9", 502.608, 144], ["M9", 502.608, 148],
+  ["M9", 542.608, 132], ["M9", 542.608, 136], ["M9", 542.608, 140], ["M9", 542.608, 144], ["M9", 542.608, 148],
+  ["M9", 22.608, 172], ["M9", 22.608, 176], ["M9", 22.608, 180], ["M9", 22.608, 184], ["M9", 22.608, 188],
+  ["M9", 62.608, 172], ["M9", 62.608, 176], ["M9", 62.608, 180], ["M9", 62.608, 184], ["M9", 62.608, 188],
+  ["M9", 102.608, 172], ["M9", 102.608, 176], ["M9", 102.608, 180], ["M9", 102.608, 184], ["M9", 102.608, 188],
+  ["M9", 142.608, 172], ["M9", 142.608, 176], ["M9", 142.608, 180], ["M9", 142.608, 184], ["M9", 142.608, 188],
+  ["M9", 182.608, 172], ["M9", 182.608, 176], ["M9", 182.608, 180], ["M9", 182.608, 184], ["M9", 182.608, 188],
+  ["M9", 222.608, 172], ["M9", 222.608, 176], ["M9", 222.608, 180], ["M9", 222.608, 184], ["M9", 222.608, 188],
+  ["M9", 262.608, 172], ["M9", 262.608, 176], ["M9", 262.608, 180], ["M9", 262.608, 184], ["M9", 262.608, 188],
+  ["M9", 302.608, 172], ["M9", 302.608, 176], ["M9", 302.608, 180], ["M9", 302.608, 184], ["M9", 302.608, 188],
+  ["M9", 342.608, 172], ["M9", 342.608, 176], ["M9", 342.608, 180], ["M9", 342.608, 184], ["M9", 342.608, 188],
+  ["M9", 382.608, 172], ["M9", 382.608, 176], ["M9", 382.608, 180], ["M9", 382.608, 184], ["M9", 382.608, 188],
+  ["M9", 422.608, 172], ["M9", 422.608, 176], ["M9", 422.608, 180], ["M9", 422.608, 184], ["M9", 422.608, 188],
+  ["M9", 462.608, 172], ["M9", 462.608, 176], ["M9", 462.608, 180], ["M9", 462.608, 184], ["M9", 462.608, 188],
+  ["M9", 502.608, 172], ["M9", 502.608, 176], ["M9", 502.608, 180], ["M9", 502.608, 184], ["M9", 502.608, 188],
+  ["M9", 542.608, 172], ["M9", 542.608, 176], ["M9", 542.608, 180], ["M9", 542.608, 184], ["M9", 542.608, 188],
 ]

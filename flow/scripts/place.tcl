@@ -2,17 +2,15 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# a buffer at every port but those wired straight to a partition's pin, whose own port
-# buffer serves; then slew, load and fanout, then legal sites
-set kept_nets [get_nets -quiet -of_objects [get_ports -quiet $unbuffered_ports]]
-if {[llength $kept_nets] > 0} {
-  set_dont_touch $kept_nets
-}
+# a buffer at every port, then slew, load and fanout, then legal sites. scan_en and test_mode
+# are constants under both modes' case analysis, which hides their loads from the repair, so
+# they get their buffer trees with the case analysis lifted, and the constraints are read again
 buffer_ports -inputs -outputs
-if {[llength $kept_nets] > 0} {
-  unset_dont_touch $kept_nets
+foreach port $static_ports {
+  unset_case_analysis [get_ports $port]
 }
 repair_design
+tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
 detailed_placement
 estimate_parasitics -placement
 

@@ -53,5 +53,6 @@ foreach flavour {L R SL} {
 }
 set eco_hold_margin 4
 
-# every port gets a buffer of its own
-set unbuffered_ports {}
+
+# ports held constant by case analysis in both modes
+set static_ports {scan_en}

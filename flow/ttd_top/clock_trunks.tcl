@@ -13,10 +13,10 @@ proc trunk_net {name} {
   return $net
 }
 
-proc trunk_buffer {name x y input_net} {
-  global trunk_buffer_master dbu
+proc trunk_buffer {name x y input_net master_name} {
+  global dbu
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $trunk_buffer_master]
+  set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -64,16 +64,18 @@ foreach {clock gate pin depth} [list clk_dac u_gate_dac clk_dac $trunk_depth clk
   lappend trunk_clock_nets $source
 
   # root, halves, pairs, lanes: each level halves the span
-  set root [trunk_buffer trunk_${clock}_root $row_centre $y $source]
+  # the root and the halves drive the longest wires and take the strongest cells
+  set root [trunk_buffer trunk_${clock}_root $row_centre $y $source $trunk_strong_master]
   set branches [list [list $row_centre $root]]
   foreach span [list [expr {2.0 * $pitch}] $pitch [expr {$pitch / 2.0}]] {
+    set master [expr {$span > $pitch ? $trunk_strong_master : $trunk_buffer_master}]
     set split {}
     foreach node $branches {
       lassign $node x net
       foreach side {-1 1} {
         set branch_x [expr {$x + $side * $span}]
         set name trunk_${clock}_[expr {int(round($branch_x * 1000))}]
-        lappend split [list $branch_x [trunk_buffer $name $branch_x $y $net]]
+        lappend split [list $branch_x [trunk_buffer $name $branch_x $y $net $master]]
       }
     }
     set branches $split
@@ -95,8 +97,8 @@ foreach {clock gate pin depth} [list clk_dac u_gate_dac clk_dac $trunk_depth clk
     $iterm disconnect
     $iterm connect $tap
   }
-  puts [format "clock trunks: %s from %s, root at %.2f um, 15 buffers, %.1f um to every lane" \
-    $clock [$source getName] $row_centre [expr {3.5 * $pitch + $depth * 0}]]
+  puts [format "clock trunks: %s from %s, root at %.2f um, 15 buffers, %.1f um of trunk to every lane" \
+    $clock [$source getName] $row_centre [expr {3.5 * $pitch}]]
 }
 
 # the trunks keep their cells and wires through the tree and the repairs

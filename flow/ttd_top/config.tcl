@@ -1,4 +1,6 @@
-# floorplan: one row of lanes flush with the north edge, a channel between them
+# floorplan: one row of lanes under a strip of eight rows along the north edge, which holds the
+# DAC ports' buffers, and a channel between the lanes
+set north_strip 2.16
 set lane_channel 6.48
 set edge_margin 10.8
 set die_aspect 3.0
@@ -45,6 +47,7 @@ set picture_width 1200
 set trunk_depth 2.16
 set trunk_spacing 1.08
 set trunk_buffer_master BUFx12f_ASAP7_75t_SL
+set trunk_strong_master BUFx24_ASAP7_75t_SL
 
 # clock trees
 set clock_rc_layer M6
@@ -64,5 +67,6 @@ foreach flavour {L R SL} {
   }
 }
 
-# the DAC ports are wired straight to the lanes' output pins, whose buffers drive them
-set unbuffered_ports {dac_data[*] dac_valid[*] dac_clk_out[*]}
+
+# ports held constant by case analysis in both modes
+set static_ports {scan_en test_mode}

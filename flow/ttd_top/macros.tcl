@@ -32,14 +32,14 @@ proc on_grid {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# lanes in one row flush with the north edge, west to east by index
+# lanes in one row under the north strip, west to east by index
 set lane_x {}
 foreach inst [instances_of ttd_lane] {
   if {![regexp {(\d+)$} [$inst getName] -> index]} {
     error "lane [$inst getName] carries no index"
   }
   set x [on_grid [expr {$die_x0 + $edge_margin + $index * $lane_pitch}] $lane_grid_x]
-  set y [expr {$die_y1 - $lane_height}]
+  set y [expr {$core_y1 - $north_strip - $lane_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   dict set lane_x $index $x
@@ -61,7 +61,7 @@ foreach inst [instances_of fakeregfile_64x64] {
     set x [on_grid [expr {$lane_centre + $sram_offset}] 0.054]
     set orientation R0
   }
-  set y [expr {floor(($die_y1 - $lane_height - $spine_gap - $height) / $sram_grid_y) * $sram_grid_y}]
+  set y [expr {floor(($core_y1 - $north_strip - $lane_height - $spine_gap - $height) / $sram_grid_y) * $sram_grid_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -23,15 +23,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # lanes: their M5 supply pins meet the top's M6 straps
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ttd_lane -halo {0 0 0 0}
 
-# The top's M5 straps stop short of the lanes' south pins, so that these leave straight down
-# on M5 between them: a keep-out under each lane's pin span holds the straps off while the grid
-# is built, and is taken away after it
+# The top's M5 straps stop short of the lanes' south pins, and the M5 and M7 straps stay out of
+# the north strip over their DAC pins, so that these pins leave straight down or up between them
+# and the DAC ports on M7 meet no strap: a keep-out at each lane's pin spans holds the straps off
+# while the grid is built, and is taken away after it
 set pdn_keepouts {}
 set keepout_depth 2.16
 set keepout_half_width 17.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m5 [[ord::get_db_tech] findLayer M5]
+set m7 [[ord::get_db_tech] findLayer M7]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ttd_lane"} {
     continue
@@ -41,10 +43,14 @@ foreach inst [$block getInsts] {
   set half [expr {round($keepout_half_width * $dbu)}]
   lappend pdn_keepouts [odb::dbObstruction_create $block $m5 [expr {$centre - $half}] \
     [expr {[$box yMin] - round($keepout_depth * $dbu)}] [expr {$centre + $half}] [$box yMin]]
+  foreach layer [list $m5 $m7] {
+    lappend pdn_keepouts [odb::dbObstruction_create $block $layer [expr {$centre - $half}] \
+      [$box yMax] [expr {$centre + $half}] [[$block getDieArea] yMax]]
+  }
 }
 add_pdn_connect -grid lanes -layers {M5 M6}
 
-# SRAMs: their M4 supply pins meet the top's M5 straps
+# SRAMs: their M4 supply pins meet the top's M5 straps; the halo keeps to the pin sides, as the rows do
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram_256x64} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0 2.0 0}
 add_pdn_connect -grid srams -layers {M4 M5}

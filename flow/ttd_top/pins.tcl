@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
 set centre [expr {($die_x0 + $die_x1) / 2.0}]
-set spine_top [expr {$die_y1 - $lane_height}]
+lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+set spine_top [expr {$core_y1 - $north_strip - $lane_height}]
 
 proc region {edge from to} {
   return [format "%s:%.3f-%.3f" $edge $from $to]
