@@ -13,37 +13,49 @@ comma := ,
 space := $(subst x, ,x)
 EQ_LIBS = $(SLOW_LIBS)
 
-$(LANE)/equivalence/inputs.sha: $(LANE)/gpl/ttd_lane.v $(LANE)/synth/ttd_lane.v FORCE
-	@$(call stamp,$(LANE)/gpl/ttd_lane.v $(ttd_lane_RTL) tools/flow.mk,$(EQ_BUDGET_S))
-$(LANE)/equivalence/passed: $(LANE)/equivalence/inputs.sha
-	rm -rf $(@D)/in $(@D)/passed $(@D)/job.yaml
-	mkdir -p $(@D)/in
-	gatesyn ref --top ttd_lane $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(ttd_lane_RTL) > $(@D)/ref.log 2>&1
+# $(call equivalence_rules,FOLDER,NETLIST): eqcheck on one of the lane's netlists
+define equivalence_rules
+$(LANE)/$(1)/inputs.sha: $(2) $(LANE)/synth/ttd_lane.v FORCE
+	@$$(call stamp,$(2) $$(ttd_lane_RTL) tools/flow.mk,$$(EQ_BUDGET_S))
+$(LANE)/$(1)/passed: $(LANE)/$(1)/inputs.sha
+	rm -rf $$(@D)/in $$(@D)/passed $$(@D)/job.yaml
+	mkdir -p $$(@D)/in
+	gatesyn ref --top ttd_lane $$(foreach lib,$$(SYNTH_LIBS),--lib $$(lib)) --remove-port scan_out \
+	  -o $$(@D)/in/ref.v --findings $$(@D)/in/ref.findings $$(ttd_lane_RTL) > $$(@D)/ref.log 2>&1
 	perl -0pe 's/,\s*scan_out\s*\);/);/; s/\bscan_out,\s*(?=[^;]*\);)//; s/\boutput\s+\[3:0\]\s+scan_out;/wire [3:0] scan_out;/' \
-	  $(LANE)/gpl/ttd_lane.v > $(@D)/in/net.v
-	cp -r $(LANE)/synth/stages $(@D)/in/stages
+	  $(2) > $$(@D)/in/net.v
+	cp -r $(LANE)/synth/stages $$(@D)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'ttd_lane'"; \
 	  echo "verilog_design2_top: 'ttd_lane'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(EQ_LIBS),'$$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_dac', 'clk_half']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "ignored_cells: ['$(TAP_CELL)']"; \
+	  echo "ignored_cells: [$$(subst $$(space),$$(comma) ,$$(foreach cell,$$(EQ_IGNORED_CELLS),'$$(cell)'))]"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
-	  echo "threads: $(THREADS)"; } > $(@D)/job.yaml
-	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence not proved: eqcheck exit $$status"; exit 1; fi
-	touch $@
+	  echo "budget_wall_s: $$(EQ_BUDGET_S)"; \
+	  echo "threads: $$(THREADS)"; } > $$(@D)/job.yaml
+	cd $$$$(realpath $$(@D)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$$$?; tail -5 eqcheck.log; \
+	  if [ $$$$status -ne 0 ]; then echo "equivalence not proved: eqcheck exit $$$$status"; exit 1; fi
+	touch $$@
+endef
+
+# the netlist after global placement (in CI) and the routed one (at sign-off); the routed one
+# carries taps, fillers and decaps, which have no function
+EQ_IGNORED_CELLS = $(TAP_CELL) FILLER* DECAP*
+$(eval $(call equivalence_rules,equivalence,$(LANE)/gpl/ttd_lane.v))
+$(eval $(call equivalence_rules,equivalence_final,$(LANE)/final/ttd_lane.v))
+
+.PHONY: lane-equivalence-final
+lane-equivalence-final: $(LANE)/equivalence_final/passed
 
 # the programs that the flow and the tests call
 .PHONY: tools-check
