@@ -427,7 +427,11 @@ Handshake timing
 ----------------
 
 A status read takes 5 to 6 wait states and a window read or high-half
-window write 7 to 10, with ``clk_half`` running. The ERROR cases are decided in the address phase, so
+window write 6 to 10, with ``clk_half`` running. The count follows the phase
+of ``clk_half`` against ``hclk``: an idle window access takes 6 wait states
+when the first ``clk_half`` edge after the request comes within 0.47 ns
+(8 ns less four ``clk_half`` periods) of the ``hclk`` edge that raised it, and
+7 otherwise. The ERROR cases are decided in the address phase, so
 such an access ends with a two-cycle ERROR at once. The one exception is a
 window access or ``OBS_CMD`` that arrives while the handshake of a previous
 access is still finishing: it waits for that handshake and then ends with
@@ -437,7 +441,10 @@ The toggle that shows ``clk_half`` running changes every fourth ``clk_half``
 cycle. ``STATUS.half_stopped`` is set after 8 ``hclk`` cycles (32 ns) with no
 change and clears on the next change, so a ``clk_half`` slower than about
 140 MHz is reported as stopped. It is also set while the ``clk_half`` domain
-is in reset, because the toggle is held there.
+is in reset, because the toggle is held there. The toggle's counter is reset
+on ``clk_half`` edges, so while ``clk_dac`` has not run since power-up it
+holds whatever value it powered up with, and the first ``clk_half`` edge after
+``clk_dac`` starts may count as one change.
 
 A request that is cut because ``clk_half`` stopped or entered reset sets
 ``STATUS.abandoned``. No new request leaves ``hclk`` until it has seen 8

@@ -1007,8 +1007,8 @@ module ttd_tb;
     if (check_waits && begun - half_access_end >= 40.0) begin
       if (status && (waits < 5 || waits > 6))
         fail($sformatf("status read of 0x%04h with %0d wait states, expected 5 to 6", addr, waits));
-      if (window && (waits < 7 || waits > 10))
-        fail($sformatf("window access to 0x%04h with %0d wait states, expected 7 to 10", addr, waits));
+      if (window && (waits < 6 || waits > 10))
+        fail($sformatf("window access to 0x%04h with %0d wait states, expected 6 to 10", addr, waits));
     end
     half_access_end = $realtime;
   endfunction
