@@ -1,5 +1,5 @@
 CI_DIR := build/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF ?= signoff
 PYTHON3 ?= /usr/bin/python3
 ci_comma := ,

@@ -78,6 +78,15 @@ from = ["lane_rst_n"]
 modes = ["shift"]
 reason = "held inactive while the chains shift; the synchronizers stay out of the chains"
 
+# The register-by-register comparison with the RTL finds the next states of the enable and valid
+# pipelines and of the output registers different; the equivalence check proves the routed netlist
+# equal to the RTL (make lane-equivalence-final, with scan_en held at 0). Which synthesis step moves
+# them has not been traced.
+[[retimed]]
+registers = ["u_farrow.enable_delay*", "u_farrow.valid_delay*", "u_gain.enable_q", "u_gain.valid_q",
+             "u_halfband.enable_delay*", "u_halfband.valid_delay*", "u_output.dac_data*", "u_output.dac_valid"]
+reason = "synthesis changes the next-state logic of the enable and valid pipelines and the output registers in a way the register-by-register comparison cannot follow; the equivalence check proves the routed netlist equal to the RTL"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

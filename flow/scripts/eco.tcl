@@ -13,6 +13,16 @@ set out_dir $out_dir_final
 remove_fillers
 global_route -start_incremental
 extract_wires
+
+# the trees of the ports under case analysis, scan_en and test_mode, are mended with the case
+# analysis lifted, since the repairs since placement do not see their loads
+foreach port $static_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design
+tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+set_propagated_clock [all_clocks]
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

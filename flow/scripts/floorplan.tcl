@@ -13,13 +13,13 @@ if {[file exists $flow_dir/$level/macros.tcl]} {
 source $flow_dir/$level/pins.tcl
 
 # taps within 25 um along every row, the rows' ends capped and kept sram_halo clear of the
-# macros' sides, where the SRAMs have their pins; rows run up to the macros' north and south
-# edges, where the lanes' port buffers and the clock trunks' taps stand. Row pieces narrower
-# than 5 um, as in the channels between lanes, are dropped, since they would hold endcaps and
-# little else
+# macros' sides, where the SRAMs have their pins. Above and below a macro one row stays free,
+# which keeps the row's rail off the macro's obstruction, and the next rows hold the lanes'
+# port buffers and the clock trunks' taps. Row pieces narrower than 5 um, as in the channels
+# between lanes, are dropped, since they would hold endcaps and little else
 set halo [expr {[info exists sram_halo] ? $sram_halo : 0.0}]
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $halo -halo_width_y 0 -row_min_width 5.0
+  -halo_width_x $halo -halo_width_y 0.27 -row_min_width 5.0
 
 source $flow_dir/$level/pdn.tcl
 pdngen
