@@ -1,0 +1,232 @@
+set port_budgets 0
+source [file join [file dirname [info script]] flat_load.tcl]
+
+if {$clocks ne "propagated"} {
+  error "insertion delay and skew need propagated clocks, CLOCKS is $clocks"
+}
+
+set undivided_target $::env(INSERTION_UNDIVIDED_PS)
+set divided_target $::env(INSERTION_DIVIDED_PS)
+set top_share_target $::env(TOP_SHARE_PS)
+set lane_share_target $::env(LANE_SHARE_PS)
+set skew_target $::env(SKEW_PS)
+set crossing_skew_target $::env(CROSSING_SKEW_PS)
+set window_target $::env(HALF_WINDOW_PS)
+
+set name clock_tree_${mode}_$corner
+set report [open $out_dir/$name.rpt w]
+foreach line $header {
+  puts $report $line
+}
+puts $report "arrivals in ps from the rising edge at the clock's port, divided clocks from clk_dac's port"
+puts $report "skew is the spread of late arrivals, or of early ones where that is wider"
+if {$mode eq "func"} {
+  puts $report "clk_dac clocks the divider's registers only, clk_dac_gated the rest of the domain from its always-enabled gate"
+}
+puts $report ""
+
+set failures 0
+proc item {verdict text} {
+  upvar report report failures failures
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts $report [format "%-4s  %s" $verdict $text]
+}
+proc judge {figure limit} {
+  expr {$figure <= $limit ? "PASS" : "FAIL"}
+}
+
+# every clock of the mode that clocks registers, with its insertion target
+if {$mode eq "func"} {
+  set domains [dict create clk_dac $undivided_target clk_dac_gated $undivided_target \
+    clk_half $divided_target clk_qtr $divided_target \
+    clk_obs $undivided_target clk_thru $undivided_target hclk $undivided_target]
+  set lane_clocks {clk_dac clk_dac_gated clk_half clk_half}
+} else {
+  set domains [dict create test_clk $undivided_target]
+  set lane_clocks {clk_dac test_clk clk_half test_clk}
+}
+
+# register clock pins of each clock; macros have no place in the tree's skew and are listed apart
+set sinks {}
+set macro_pins {}
+set unclocked {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set found [pin_arrivals $pin]
+  if {![dict size $found]} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  set macro [expr {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]}]
+  dict for {clock times} $found {
+    if {![dict exists $domains $clock]} {
+      error "[get_full_name $pin] is clocked by $clock, which is none of [dict keys $domains]"
+    }
+    if {$macro} {
+      dict lappend macro_pins $clock [list [get_full_name $pin] {*}$times]
+    } else {
+      dict lappend sinks $clock [list [get_full_name $pin] {*}$times]
+    }
+  }
+}
+
+if {[llength $unclocked]} {
+  item FAIL "registers that no clock of the mode reaches: [llength $unclocked], e.g. [lrange $unclocked 0 4]"
+} else {
+  item PASS "registers that no clock of the mode reaches: 0"
+}
+
+# insertion delay and skew in each domain
+puts $report "\ninsertion delay and skew"
+dict for {clock target} $domains {
+  if {![dict exists $sinks $clock]} {
+    item FAIL "$clock reaches no register"
+    continue
+  }
+  set pins [dict get $sinks $clock]
+  set by_early [lsort -real -index 1 $pins]
+  set by_late [lsort -real -index 2 $pins]
+  lassign [lindex $by_late end] latest_pin - latest
+  lassign [lindex $by_early 0] earliest_pin earliest
+  item [judge $latest $target] [format "%-14s insertion latest %7.1f (%s), earliest %7.1f (%s), %d registers, target %s" \
+    $clock $latest $latest_pin $earliest $earliest_pin [llength $pins] $target]
+  set late_spread [expr {$latest - [lindex $by_late 0 2]}]
+  set early_spread [expr {[lindex $by_early end 1] - $earliest}]
+  set skew [expr {max($late_spread, $early_spread)}]
+  item [judge $skew $skew_target] [format "%-14s skew %7.1f (late %.1f, early %.1f), target %s" \
+    $clock $skew $late_spread $early_spread $skew_target]
+}
+
+if {[dict size $macro_pins]} {
+  puts $report "\nmacro clock pins, outside the skew figures"
+  dict for {clock pins} $macro_pins {
+    foreach sink $pins {
+      lassign $sink pin early late
+      puts $report [format "info  %-14s %s early %.1f late %.1f" $clock $pin $early $late]
+    }
+  }
+}
+
+# register clock pins behind a clock pin's buffers and inverters
+proc tree_sinks {pins} {
+  set sinks {}
+  set seen {}
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set pin [lindex $pins $index]
+    if {[get_property $pin is_register_clock]} {
+      lappend sinks $pin
+      continue
+    }
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {$net in {"" NULL}} continue
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {![dict exists $seen [get_full_name $load]]} {
+          dict set seen [get_full_name $load] 1
+          lappend pins $load
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# the levels' shares at each lane's clock pins, measured at the lane's first cells on the pin's net
+puts $report "\nshares of the levels"
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
+  foreach {port clock} $lane_clocks {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $lane/$port]] {
+      set pin_name [get_full_name $pin]
+      if {[string match $lane/* $pin_name] && [get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    if {![llength $loads]} {
+      item FAIL "$lane/$port drives no cell in the lane"
+      continue
+    }
+    set at_pin {}
+    foreach pin $loads {
+      lappend at_pin [lindex [clock_arrival $pin $clock] 1]
+    }
+    set top_share [tcl::mathfunc::max {*}$at_pin]
+    dict set pin_arrival $lane $port $top_share
+    set lane_latest {}
+    foreach pin [tree_sinks $loads] {
+      lappend lane_latest [lindex [clock_arrival $pin $clock] 1]
+    }
+    if {![llength $lane_latest]} {
+      item FAIL "$lane has no register on $clock"
+      continue
+    }
+    set lane_share [expr {[tcl::mathfunc::max {*}$lane_latest] - [tcl::mathfunc::min {*}$at_pin]}]
+    if {$port eq "clk_dac"} {
+      item [judge $top_share $top_share_target] [format "%-8s %-9s top share %7.1f, target %s" \
+        $lane $port $top_share $top_share_target]
+    } else {
+      puts $report [format "info  %-8s %-9s top share %7.1f" $lane $port $top_share]
+    }
+    item [judge $lane_share $lane_share_target] [format "%-8s %-9s lane share %7.1f over %d registers, target %s" \
+      $lane $port $lane_share [llength $lane_latest] $lane_share_target]
+  }
+  if {$mode eq "func"} {
+    set window [expr {[dict get $pin_arrival $lane clk_half] - [dict get $pin_arrival $lane clk_dac]}]
+    item [judge [expr {abs($window)}] $window_target] [format "%-8s clk_half at the pin minus clk_dac %7.1f, window +-%s" \
+      $lane $window $window_target]
+  }
+}
+
+# skew between related clocks at the registers of each crossing, launch minus capture
+if {$mode eq "func"} {
+  puts $report "\nskew at crossing registers, launch minus capture"
+  set required {{clk_half clk_dac_gated top} {clk_qtr clk_half top}}
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
+    lappend required [list clk_half clk_dac_gated $lane]
+  }
+  set found {}
+  foreach {from to} {clk_half clk_dac_gated clk_dac_gated clk_half clk_qtr clk_half clk_half clk_qtr
+                     clk_qtr clk_dac_gated clk_dac_gated clk_qtr} {
+    # register pairs first: the timer frees the paths at its next report
+    set pairs {}
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint -slack_max 1e30] {
+      if {[scan_input [get_property $path endpoint]]} continue
+      set launch [register_clock_pin [get_property $path startpoint]]
+      set capture [get_property $path endpoint_clock_pin]
+      dict set pairs [list [get_full_name $launch] [get_full_name $capture]] [list $launch $capture]
+    }
+    set worst {}
+    foreach pair [dict values $pairs] {
+      lassign $pair launch capture
+      set launch_level [level_of $launch]
+      set capture_level [level_of $capture]
+      set where [expr {$launch_level eq $capture_level ? $capture_level : "$launch_level to $capture_level"}]
+      set difference [expr {[lindex [clock_arrival $launch $from] 1] - [lindex [clock_arrival $capture $to] 1]}]
+      if {![dict exists $worst $where] || abs($difference) > abs([lindex [dict get $worst $where] 0])} {
+        dict set worst $where [list $difference [get_full_name $launch] [get_full_name $capture]]
+      }
+    }
+    foreach where [lsort [dict keys $worst]] {
+      lassign [dict get $worst $where] difference launch capture
+      item [judge [expr {abs($difference)}] $crossing_skew_target] [format "%-8s %s to %s %7.1f (%s, %s), target %s" \
+        $where $from $to $difference $launch $capture $crossing_skew_target]
+      dict set found [list $from $to $where] 1
+    }
+  }
+  foreach crossing $required {
+    if {![dict exists $found $crossing]} {
+      item FAIL "[lindex $crossing 2] has no path from [lindex $crossing 0] to [lindex $crossing 1]"
+    }
+  }
+}
+
+puts $report "\n$failures failed"
+close $report
+set report_text [read [set channel [open $out_dir/$name.rpt]]]
+close $channel
+puts -nonewline $report_text
+if {$failures} {
+  exit 1
+}

@@ -1,0 +1,153 @@
+# flat timing of the hierarchy, clock tree figures, SLVT share and the ratio-crossing report
+TIMING_STAGE ?= final
+TIMING_DIR := build/timing
+TIMING_OUT = $(TIMING_DIR)/$(TIMING_STAGE)
+TIMING_THREADS ?= 4
+PYTHON3 ?= /usr/bin/python3
+
+TIMING_LANE_NETLIST ?= $(LANE)/$(TIMING_STAGE)/ttd_lane.v
+TIMING_TOP_NETLIST ?= $(TOP)/$(TIMING_STAGE)/ttd_top.v
+TIMING_LANE_DEF ?= $(LANE)/$(TIMING_STAGE)/ttd_lane.def
+TIMING_TOP_DEF ?= $(TOP)/$(TIMING_STAGE)/ttd_top.def
+TIMING_LANE_LEF ?= $(ttd_top_BLOCK_LEFS)
+TIMING_SDC ?= $(ttd_top_SDC)
+
+# Every session of a run reads one copy of the layouts, so that the flow can move on meanwhile.
+# The first rule that needs the copy takes it; make timing-inputs takes a new one.
+TIMING_INPUTS = $(TIMING_OUT)/inputs
+timing_sources = $(TIMING_LANE_NETLIST) $(TIMING_LANE_DEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_DEF) $(TIMING_LANE_LEF)
+timing_copies = ttd_lane.v ttd_lane.def ttd_top.v ttd_top.def ttd_lane.lef
+
+# A routed layout is extracted from its DEF, a placed one estimated. Sign-off's files can stand
+# in: the word CORNER in these paths is replaced by slow or fast.
+TIMING_PARASITICS ?= $(if $(filter final,$(TIMING_STAGE)),extract,estimate)
+TIMING_LANE_SPEF ?= $(TIMING_OUT)/parasitics/ttd_lane.spef
+TIMING_TOP_SPEF ?= $(TIMING_OUT)/parasitics/ttd_top.spef
+TIMING_CLOCKS ?= $(if $(filter final,$(TIMING_STAGE)),propagated,ideal)
+
+# targets
+INSERTION_UNDIVIDED_PS ?= 600
+INSERTION_DIVIDED_PS ?= 710
+TOP_SHARE_PS ?= 300
+LANE_SHARE_PS ?= 280
+SKEW_PS ?= 100
+CROSSING_SKEW_PS ?= 100
+HALF_WINDOW_PS ?= 40
+SLVT_LIMIT_PCT ?= 28
+
+timing_spefs = $(filter $(TIMING_OUT)/parasitics/%,$(TIMING_LANE_SPEF) $(TIMING_TOP_SPEF))
+
+# a file that changes while it is copied fails the copy
+define timing_copy
+rm -rf $(TIMING_INPUTS); mkdir -p $(TIMING_INPUTS)
+@set -- $(timing_copies); for source in $(timing_sources); do \
+  test -f $$source || { echo "$$source not found"; exit 1; }; \
+  before=$$(sha256sum < $$source); cp $$source $(TIMING_INPUTS)/$$1; after=$$(sha256sum < $(TIMING_INPUTS)/$$1); \
+  test "$$before" = "$$after" || { echo "$$source changed while it was copied"; exit 1; }; \
+  echo "$${after%% *}  $$1  $$source" >> $(TIMING_INPUTS)/inputs.tmp; shift; \
+done
+@mv $(TIMING_INPUTS)/inputs.tmp $(TIMING_INPUTS)/inputs.sha256
+@cat $(TIMING_INPUTS)/inputs.sha256
+endef
+
+.PHONY: timing-inputs
+timing-inputs: | build
+	$(timing_copy)
+$(TIMING_INPUTS)/inputs.sha256: | build
+	$(timing_copy)
+
+# $(call timing_parasitics,LEVEL,BLOCK_LEFS)
+timing_parasitics = mkdir -p $(@D); LEVEL=$(1) DEF=$(TIMING_INPUTS)/$(1).def BLOCK_LEFS='$(2)' \
+	SPEF=$@.tmp PARASITICS=$(TIMING_PARASITICS) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules THREADS=$(TIMING_THREADS) \
+	openroad -no_splash -exit scripts/timing/parasitics.tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; rm -f $@.tmp; exit 1; }; \
+	mv $@.tmp $@
+
+$(TIMING_OUT)/parasitics/ttd_lane.spef: $(TIMING_INPUTS)/inputs.sha256 scripts/timing/parasitics.tcl
+	$(call timing_parasitics,ttd_lane,)
+$(TIMING_OUT)/parasitics/ttd_top.spef: $(TIMING_INPUTS)/inputs.sha256 scripts/timing/parasitics.tcl
+	$(call timing_parasitics,ttd_top,$(TIMING_INPUTS)/ttd_lane.lef)
+
+# $(call timing_session,SCRIPT,MODE,CORNER,OUT_DIR): one sta session on the flat design
+timing_session = mkdir -p $(4); lane_spef='$(TIMING_LANE_SPEF)'; top_spef='$(TIMING_TOP_SPEF)'; \
+	THREADS=$(TIMING_THREADS) SIGNOFF_MODE=$(2) CORNER=$(3) OUT_DIR=$(4) CLOCKS=$(TIMING_CLOCKS) \
+	LANE_NETLIST=$(TIMING_INPUTS)/ttd_lane.v TOP_NETLIST=$(TIMING_INPUTS)/ttd_top.v SDC_FILE=$(TIMING_SDC) \
+	LANE_SPEF="$${lane_spef//CORNER/$(3)}" TOP_SPEF="$${top_spef//CORNER/$(3)}" \
+	INSERTION_UNDIVIDED_PS=$(INSERTION_UNDIVIDED_PS) INSERTION_DIVIDED_PS=$(INSERTION_DIVIDED_PS) \
+	TOP_SHARE_PS=$(TOP_SHARE_PS) LANE_SHARE_PS=$(LANE_SHARE_PS) SKEW_PS=$(SKEW_PS) \
+	CROSSING_SKEW_PS=$(CROSSING_SKEW_PS) HALF_WINDOW_PS=$(HALF_WINDOW_PS) \
+	sta -no_splash -exit scripts/timing/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
+
+.PHONY: timing-parasitics flat-timing clock-tree-report slvt-share ratio-crossings
+.PHONY: clock-tree-fault slvt-share-fault timing-faults
+timing-parasitics: $(timing_spefs)
+
+flat-timing: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(call timing_session,flat_timing,$${mode},$${corner},$(TIMING_OUT)) \
+	    || { tail -20 $(TIMING_OUT)/flat_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON3) scripts/timing/tabulate.py flat --dir $(TIMING_OUT) --out $(TIMING_OUT)/flat_summary.rst
+
+# Insertion and skew are measured on propagated clocks, on a placed design too, where they
+# show only the unbuffered nets. Every session runs, and the rule fails after the last if any
+# item failed or a session could not run.
+clock-tree-report clock-tree-fault: TIMING_CLOCKS = propagated
+clock-tree-report: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	  rm -f $(TIMING_OUT)/clock_tree_$${mode}_$$corner.rpt; \
+	  if $(call timing_session,clock_tree,$${mode},$${corner},$(TIMING_OUT)); then status=0; else status=$$?; fi; \
+	  report=$(TIMING_OUT)/clock_tree_$${mode}_$$corner.rpt; \
+	  if [ $$status -le 1 ] && grep -Eq '^[0-9]+ failed$$' $$report 2>/dev/null; then \
+	    echo "$$mode $$corner: $$(tail -n 1 $$report), see $$report"; grep '^FAIL' $$report | head -n 12; \
+	  else \
+	    echo "$$mode $$corner: could not run"; tail -20 $(TIMING_OUT)/clock_tree_$${mode}_$$corner.log; \
+	    status=1; \
+	  fi; \
+	  test $$status -eq 0 || failed=1; \
+	done; done; test $$failed -eq 0
+
+slvt-share: $(TIMING_INPUTS)/inputs.sha256
+	$(PYTHON3) scripts/timing/slvt_share.py --level ttd_lane $(TIMING_INPUTS)/ttd_lane.def 8 \
+	  --level ttd_top $(TIMING_INPUTS)/ttd_top.def 1 --limit $(SLVT_LIMIT_PCT) | tee $(TIMING_OUT)/slvt_share.txt
+
+ratio-crossings: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
+	@for corner in slow fast; do \
+	  $(call timing_session,ratio_crossings,func,$${corner},$(TIMING_OUT)) \
+	    || { tail -20 $(TIMING_OUT)/ratio_crossings_func_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON3) scripts/timing/tabulate.py crossings --dir $(TIMING_OUT) --out $(TIMING_OUT)/ratio_crossings.rst
+
+# The checks must fail on bad inputs: every clock target tightened to 1 ps (the window to 0),
+# and a layout in which half the logic cells are SLVT.
+timing-faults: clock-tree-fault slvt-share-fault
+
+clock-tree-fault: INSERTION_UNDIVIDED_PS = 1
+clock-tree-fault: INSERTION_DIVIDED_PS = 1
+clock-tree-fault: TOP_SHARE_PS = 1
+clock-tree-fault: LANE_SHARE_PS = 1
+clock-tree-fault: SKEW_PS = 1
+clock-tree-fault: CROSSING_SKEW_PS = 1
+clock-tree-fault: HALF_WINDOW_PS = 0
+clock-tree-fault: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
+	@rm -rf $(TIMING_DIR)/faults/clock_tree_*
+	@if $(call timing_session,clock_tree,func,slow,$(TIMING_DIR)/faults); then \
+	  echo "the clock tree check passed with its targets tightened"; exit 1; fi; \
+	report=$(TIMING_DIR)/faults/clock_tree_func_slow.rpt; \
+	grep -Eq '^[1-9][0-9]* failed$$' $$report \
+	  || { echo "the clock tree check did not run"; tail -20 $(TIMING_DIR)/faults/clock_tree_func_slow.log; exit 1; }; \
+	for pattern in 'clk_dac_gated +insertion' 'clk_half +insertion' 'clk_dac_gated +skew' \
+	    'u_lane0 +clk_dac +top share' 'u_lane0 +clk_dac +lane share' 'u_lane0 +clk_half at the pin' \
+	    'u_lane0 +clk_half to clk_dac_gated' 'top +clk_qtr to clk_half'; do \
+	  grep -Eq "^FAIL  $$pattern" $$report || { echo "no failing line '$$pattern' in $$report"; exit 1; }; \
+	done; \
+	echo "the clock tree check failed as expected, $$(tail -n 1 $$report), see $$report"
+
+slvt-share-fault:
+	@mkdir -p $(TIMING_DIR)/faults
+	@if $(PYTHON3) scripts/timing/slvt_share.py --level ttd_lane tests/cases/slvt_swapped.def 1 --limit $(SLVT_LIMIT_PCT) \
+	    > $(TIMING_DIR)/faults/slvt_share.txt; then status=0; else status=$$?; fi; \
+	cat $(TIMING_DIR)/faults/slvt_share.txt; \
+	test $$status -eq 1 && grep -q '^FAIL  ttd_lane, logic cells: SLVT 50.0%' $(TIMING_DIR)/faults/slvt_share.txt \
+	  || { echo "the SLVT check did not fail on the swapped layout"; exit 1; }; \
+	echo "the SLVT check failed as expected"
