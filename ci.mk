@@ -34,12 +34,14 @@ ci: | build
 	@$(call ci_step,lane_equivalence,$(MAKE) --no-print-directory lane-equivalence)
 	@$(call ci_signoff,lane_early,signoff/ttd_lane.toml --early $(LANE)/gpl/ttd_lane.def)
 
-	@$(call ci_step,top_synthesis,$(MAKE) --no-print-directory top-synth)
-	@$(call ci_signoff,top_early,signoff/ttd_top.toml --early $(TOP)/synth/ttd_top.v)
+	@# the top is placed too: its scan-link exceptions match paths only once the chains are stitched,
+	@# and its keep-outs can be judged only on legal positions
+	@$(call ci_step,top_place,$(MAKE) --no-print-directory top-place)
+	@$(call ci_signoff,top_early,signoff/ttd_top.toml --early $(TOP)/place/ttd_top.def)
 
 	@# a miss listed in signoff/pending leaves the step open, as sign-off does with its own rows
 	@$(call ci_step,floorplan,{ $(PYTHON3) scripts/check_floorplan.py --level ttd_lane --def $(LANE)/gpl/ttd_lane.def \
-	  && $(PYTHON3) scripts/check_floorplan.py --level ttd_top --only settings; }; status=$$?; \
+	  && $(PYTHON3) scripts/check_floorplan.py --level ttd_top --def $(TOP)/place/ttd_top.def; }; status=$$?; \
 	  if grep -q '^check_floorplan[[:space:]]' signoff/pending; then \
 	    if [ $$status -eq 0 ]; then echo "nothing fails under the pending row check_floorplan: remove the row"; false; \
 	    else echo "OPEN: the misses above stand in signoff/pending"; fi; \
