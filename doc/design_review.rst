@@ -90,8 +90,10 @@ First review
      - Divider built from matched clock gates, trunks on M6 and M7 with
        low-threshold buffers, a split of 300 ps at the top and 280 ps in the
        lane.
-     - clock tree runs at both levels and the insertion and skew script on
-       the flat design (not run yet)
+     - clock tree script on the routed flat design (run record "First routed
+       pass"): ``clk_dac`` reaches the lanes' registers in 504 ps at the slow
+       corner, of which the lane takes 142 ps and the top 353 to 362 ps, over
+       its 300 ps share (open)
    * - R9
      - The delayed valid has nowhere to be stored: at a burst end a lane at a
        long delay loses its last samples' valid, and after reset unwritten
@@ -127,7 +129,10 @@ First review
      - The divider's counter has its own synchronizer and is the only logic
        at the root. Lane-facing registers sit on the balanced trunk with
        their own synchronizers.
-     - skew script at crossing registers on the flat design (not run yet)
+     - ratio-crossing report on the routed flat design: 49 to 56 ps in the
+       lanes; 116 ps between ``clk_qtr`` and ``clk_half`` at the top's input
+       gearbox at the slow corner (open). The top has no ``clk_dac`` register,
+       so its half-to-dac crossing does not exist
    * - R13
      - With one source point per bump, the top's IR drop scales to about
        3.4% against its 2.5% share.
@@ -135,17 +140,20 @@ First review
      - Split of 0.4% in the lane and 2.6% at the top, feed points along each
        bump's footprint, bumps at most 50 um apart over the lanes, M8 and M9
        straps at least 1.6 um wide.
-     - sign-off IR drop at both levels with the stated sources (not run yet;
-       the feed points are in both configurations)
+     - sign-off IR drop at both levels with the stated sources: lane 0.21%;
+       top 2.56%, after the top's M7 to M9 straps were brought to 10 um (4.25% at 20 um)
    * - R14
      - With the pass-through's stages at opposite edges, each of the 256
        inputs needs 130 to 170 ps of hold padding at the fast corner.
      - moderate
      - Both stages at the west edge on a short local tree, and ``thru_out``
        sent east with ``thru_clk_out`` as one bundle of matched length.
-     - top placement and clock tree run: pass-through hold and output budget
-       against the pin, with the hold-cell count (placement done, both stages
-       at the west edge; the clock tree is not built yet)
+     - top layout and sign-off: both stages stand at the west edge and meet
+       setup and hold, but the ``clk_thru`` tree runs through its test
+       multiplexer, which the placer put at the south centre with the other
+       clock multiplexers, so it reaches the stages 280 to 330 ps after the
+       pin and the 256 inputs carry 859 hold buffers (up to 22 on one). Open:
+       the multiplexer belongs beside the pin
 
 Second review
 -------------
@@ -179,8 +187,8 @@ Second review
      - Each lane forwards ``clk_dac`` from its output registers' tree as
        ``dac_clk_out``, and ``dac_data`` and ``dac_valid`` are constrained
        against it.
-     - sign-off timing of the DAC outputs against ``dac_clk_out`` after the
-       clock trees are built (the constraints hold them to it; not run yet)
+     - sign-off timing of the DAC outputs against ``dac_clk_out`` at every
+       corner: met, by 356 ps at the slow corner in the layout's report
    * - S3
      - With ``clk_dac`` stopped after reset, nothing tells the register file,
        so a window read waits for ever. A plain time-out is not enough: an
@@ -211,3 +219,54 @@ Second review
        port arrival no earlier than the beam registers'.
      - flat check of beam setup and hold against the ``beam_clk_qtr`` port
        after the clock trees are built (not written yet)
+
+Layout review
+-------------
+
+The first routed pass changed the floorplan, and the change was read against
+the requirements and the plan in the same way, by a reading that had no part
+in it. Its findings were fixed before the runs recorded in "First routed
+pass".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - With the lanes flush with the north edge, the top's ``dac_*`` ports
+       have no buffer of their own, which sign-off's electrical check fails
+       (368 ports). Added by the layout, the buffers can only stand below
+       the lanes, 128 um from their pins, so each DAC output runs about
+       260 um out of the 60 ps that the budget leaves the top.
+     - serious
+     - The lanes stand under a strip of eight rows along the north edge that
+       holds the DAC port buffers, each between its lane pin and its port,
+       with a core margin above it. The die grows by 3.24 um.
+     - top sign-off, electrical and DAC output timing; the floorplan check
+       in CI
+   * - L2
+     - The tap step keeps rows 2 um clear of every macro, so with a strip of
+       2.16 um no row over a lane would survive, and the buffers would go to
+       the channels, 21 to 38 um from their pins.
+     - serious
+     - Rows keep clear of the macros' sides only, where the SRAMs have their
+       pins; they run up to the macros' north and south edges.
+     - top placement: every DAC buffer stands in the strip above its lane
+   * - L3
+     - The top's M7 straps run up to the north edge, where 26 of the 400 DAC
+       ports on M7 fall on a strap or closer to one than its spacing.
+     - serious
+     - The M5 and M7 straps are kept out of the strip over each lane's pin
+       span.
+     - top detailed route (no violation)
+   * - L4
+     - With the core reaching the die's north edge, the top row's rails and
+       the buffers' supply pins stand 0.009 um beyond the die.
+     - minor
+     - A core margin of 1.08 um above the strip.
+     - top DRC

@@ -709,21 +709,26 @@ south edge near its centre. Its data flow runs south to north: port registers
 and gearbox at the south, Farrow and gain in the middle, interpolator and
 output registers at the north.
 
-The top is about 3:1, wider east-west. The eight lanes stand in one row flush
-with the north edge, at a pitch of the lane width plus a channel of at most
-10 um, so their ``dac_*`` pins lie directly under the top's. The SRAM spine
-runs below them, one ``fakeregfile_64x64`` under each lane with its read
+The top is about 3:1, wider east-west. The eight lanes stand in one row at a
+pitch of the lane width plus a channel of at most 10 um, under a strip of eight
+rows along the north edge. The strip holds the buffers of the top's ``dac_*``
+ports, each between the lane pin that drives it and the port above it, so
+every DAC output leaves through a port buffer on a wire of a few micrometres.
+The SRAM spine runs below the lanes, one ``fakeregfile_64x64`` under each lane with its read
 logic. The beam input sits at the west end of the spine, the divider at its
 centre, and the observation path and register file in the south half near
 their pins. Routing is on M1 to M7, with M8 and M9 for power. SRAM pins are on
 their left edge on M4, so the SRAMs stay at R0 or MY with the pin edge facing
-their logic.
+their logic. SRAMs stand on a 2.16 um grid in y and lanes on a 0.432 um grid
+in x, where the rows meet the M4 and M5 tracks, so that their pins lie on the
+top's tracks. The top's M5 straps stop short of the lanes' south pins, and
+its M5 and M7 straps stay out of the north strip over the DAC pins.
 
 Sizes
 ~~~~~
 
-The outlines follow from the first synthesis at ``FARROW_TAPS`` = 6 (run
-record "Both levels placed on the committed inputs").
+The outlines follow from the synthesis at ``FARROW_TAPS`` = 6 (run record
+"First routed pass").
 
 .. list-table::
    :header-rows: 1
@@ -733,18 +738,19 @@ record "Both levels placed on the committed inputs").
      - Die
      - Derivation
    * - ``ttd_lane``
-     - 27,787
-     - 63.072 x 126.090 um
+     - 27,504
+     - 62.856 x 125.820 um
      - cell area with the scan flops swapped in, over 58% utilization, at a
        height of twice the width, rounded to the row and track grid
    * - ``ttd_top``
-     - 29,817 of its own
-     - 571.590 x 190.620 um
-     - eight lane pitches of 69.552 um (the lane width and a channel of
-       6.48 um) and the edge margins, at a height of a third of the width
+     - 29,882 of its own
+     - 569.808 x 193.050 um
+     - eight lane pitches of 69.336 um (the lane width and a channel of
+       6.48 um) and the edge margins, at a height of a third of the width,
+       with the north strip (2.16 um) and a core margin above it
 
-Eight lanes and the top's own logic come to 252,113 cells at synthesis,
-3.7% above the estimate of 243,000. ``FARROW_TAPS`` = 6 is the accepted value
+Eight lanes and the top's own logic come to 249,914 cells at synthesis,
+2.8% above the estimate of 243,000. ``FARROW_TAPS`` = 6 is the accepted value
 nearest the estimate (4 gives 202,751 and 5 gives 261,127). The lane is near
 its planned 28,000 cells, but the top's own logic is 1.6 times its planned
 19,000. The unit runs (run record "Synthesis of the top's units") put about
@@ -797,5 +803,31 @@ each bump's footprint on its M9 straps, with bumps at most 50 um apart over
 the lanes and M8 and M9 straps at least 1.6 um wide. Macro power is taken as
 2 mW for each ``fakeregfile_64x64`` and 3 mW for each ``fakeram_256x64``.
 
-Neither budget has been measured yet: both need the clock trees and the
-routed levels.
+The lane's grid has rails on M1 and M2 and straps on M5 every 4.32 um, which
+are its supply pins. The top's grid has rails on M1 and M2, straps on M5 and
+M6 every 5.4 um, and straps on M7, M8 and M9 every 10 um, with the bumps one
+rail every 40 um over the whole die in five rows, each fed at five points along
+its 16 um footprint. In the workload each lane takes 18.5 mW, a third more
+than the estimate behind the split (run record "First routed pass").
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_dac`` enters on the north edge in the channel between lanes 3 and 4 and
+runs down to the test multiplexers and the divider at the centre of the spine.
+From the divider's gates, ``clk_dac`` and ``clk_half`` each reach the eight
+lanes through a trunk of fifteen buffers: a root at the middle of the row, a
+buffer at the middle of each half, at the middle of each pair of lanes, and
+one under each lane's clock pins. Every lane pin therefore lies four buffers
+and the same 243 um of trunk (3.5 lane pitches) from its gate, and the
+``clk_half`` trunk repeats the ``clk_dac`` trunk 1.08 um lower. The root and
+the halves, which drive the longest wires, are ``BUFx24`` cells, the others
+``BUFx12f``, all of super-low threshold. The trunks are built and fixed before
+the tree builder runs, which then builds every other clock net: the ports'
+nets, the multiplexers' and gates' outputs with the top's own registers, and
+the other domains near their pins. Each lane builds its ``clk_dac`` and
+``clk_half`` trees from its south-edge pins, balanced against each other.
+
+In shift mode every domain runs on ``test_clk`` through its own tree, so paths
+between domains that are unrelated in functional mode, and the scan links
+between them, are repaired for hold in shift mode too.

@@ -23,3 +23,11 @@ placement-committed-inputs,ttd_top,place,committed,be7de35 with uncommitted flow
 first-synthesis-cell-counts,ttd_lane,synth,committed,be7de35 with uncommitted flow changes,27787,,4004.4,,,,,,not run,FARROW_TAPS 6; 4/5/7/8 gave 21971/29029/31819/31011 cells; placed at 6: 28423 and 1379 taps
 first-synthesis-cell-counts,ttd_top,synth,committed,be7de35 with uncommitted flow changes,29817,,4486.9,,,,,,not run,own cells at 6; 4/5/7/8 gave 26983/28895/30382/31739; placed at 6: 35241 and 6699 taps
 first-synthesis-cell-counts,both,synth,committed,be7de35 with uncommitted flow changes,,,,,,,,,not run,FARROW_TAPS 4..8 totals 202751/261127/252113/284934/279827; placed at 6: 262625
+first-routed-pass,ttd_lane,route,committed,4f3084f with uncommitted flow changes,,,,,,,,0,57 (router),M5 strap ends beside the signal pins at the die edge; straps now stop at the core edge
+first-routed-pass,ttd_lane,eco,committed,4f3084f with uncommitted flow changes,,,,,+53.0 (clk_dac),0,-17.8 (clk_half),0,0 (router),extraction reached no timer until written as SPEF and read back; the ECO saw placement estimates
+first-routed-pass,ttd_top,route,committed,4f3084f with uncommitted flow changes,,,,,,,,,DRT-0073 on 1942 SRAM pins,SRAM pins off the M4 tracks; SRAMs now on a 2.16 um grid in y
+first-routed-pass,ttd_top,route,committed,4f3084f with uncommitted flow changes,,,,,,,,,1741 then 154 (router),lanes half a track off the M5 tracks and M5 straps under their south pins
+first-routed-pass,ttd_top,signoff,committed,e952c4e with uncommitted flow changes,,,,,,,,,,electrical failed (scan_en slew 1.9 ns at 619 pins); shift hold -176 ps at 668 endpoints before the shift stage; IR 3.32%/3.71% with no bumps at the east end
+first-routed-pass,ttd_top,signoff,committed,a1d4006,,,,,,,,,,IR 4.25%/4.24% with M7 to M9 straps every 20 um; not kept
+first-routed-pass,ttd_lane,final,committed,45cbffb,29716 placed (27497 logic),1376,4551.9,61.2,+22.5 (sign-off SS),0,+7.5 (sign-off FF),0,0 (router and deck),SIGNOFF PASS; 981 hold buffers; IR 0.21%; 18.5 mW; SLVT 6.3%
+first-routed-pass,ttd_top,final,committed,45cbffb,51725 placed (29880 logic),6584,7001.4,68.1,+40.5 (sign-off SS),0,+10.3 (sign-off FF),0,0 (router and deck),SIGNOFF PASS; 12526 hold buffers (4992 for shift); IR 2.56%; 214 mW with the lanes; SLVT 5.3%

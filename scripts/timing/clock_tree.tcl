@@ -181,7 +181,19 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
 # skew between related clocks at the registers of each crossing, launch minus capture
 if {$mode eq "func"} {
   puts $report "\nskew at crossing registers, launch minus capture"
-  set required {{clk_half clk_dac_gated top} {clk_qtr clk_half top}}
+  # the top's half-to-dac crossing is required only while the top owns a clk_dac register
+  set required {{clk_qtr clk_half top}}
+  set top_dac_registers 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_dac_gated]] {
+    if {![string match u_lane* [get_full_name $pin]]} {
+      incr top_dac_registers
+    }
+  }
+  if {$top_dac_registers > 0} {
+    lappend required {clk_half clk_dac_gated top}
+  } else {
+    item info "top      owns no clk_dac_gated register, so it has no half-to-dac crossing"
+  }
   foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
     lappend required [list clk_half clk_dac_gated $lane]
   }

@@ -32,6 +32,7 @@ def rst_table(header, rows):
 def flat(directory, modes, corners):
     header = ["mode", "corner", "group", "setup WNS", "setup TNS", "failing", "hold WNS", "hold TNS", "failing"]
     rows = []
+    missing = []
     for mode in modes:
         for corner in corners:
             path = os.path.join(directory, f"flat_{mode}_{corner}.tsv")
@@ -44,6 +45,9 @@ def flat(directory, modes, corners):
                 if len(fields) != 7:
                     raise ValueError(f"{path}: line not understood: {line}")
                 cells = [mode, corner, fields[0].replace("_", " ")]
+                for check, count, worst in (("setup", fields[3], fields[1]), ("hold", fields[6], fields[4])):
+                    if number(count, path) not in ("none", 0):
+                        missing.append(f"{mode} {corner} {fields[0]}: {count} {check} endpoints fail, worst {worst} ps")
                 for index, field in enumerate(fields[1:]):
                     value = number(field, path)
                     if isinstance(value, str):
@@ -53,7 +57,7 @@ def flat(directory, modes, corners):
                     else:
                         cells.append(f"{value:.1f}")
                 rows.append(cells)
-    return rst_table(header, rows)
+    return rst_table(header, rows), missing
 
 
 def top_dac_registers(directory, corner):
@@ -124,7 +128,7 @@ def main():
 
     missing = []
     if arguments.table == "flat":
-        text = flat(arguments.dir, arguments.modes.split(), corners)
+        text, missing = flat(arguments.dir, arguments.modes.split(), corners)
     else:
         header, rows, missing, notes = crossings(arguments.dir, corners)
         with open(os.path.splitext(arguments.out)[0] + ".csv", "w", newline="") as handle:

@@ -12,49 +12,65 @@ beamformer passes through. The block is a hierarchy of one lane partition,
 `ttd_lane`, placed eight times, and a top, `ttd_top`, that holds the shared
 logic and all ten SRAMs.
 
-![Placed top level: eight lanes along the north edge, the delay-buffer SRAM spine below them, the window SRAMs at the south centre](doc/images/ttd_top_placed.png)
+![Routed top level: eight lanes under the strip of DAC port buffers along the north edge, the delay-buffer SRAM spine below them, the observation path and register file in the south half](doc/images/ttd_top_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size and meet setup at the slow corner after placement. Clock trees, routing,
-GDS and the full sign-off runs are not done yet. The layout figures come from
-the run record runs/placement-committed-inputs.rst (commit `9626ded`), the
-testbench and mutant figures from sign-off's function checks at commit
-`6284d8f`.
+**Status: not signed off.** Both levels are routed to GDS at full size.
+Sign-off gives SIGNOFF PASS at both levels, in both modes at every corner,
+but three of the project's own clock-tree figures miss their targets (listed
+below and in signoff/pending), and `make signoff` has not yet run as one run
+from a clean checkout. The figures below come from the sign-off runs and the
+project's own scripts on the layout of commit `45cbffb` (run record
+runs/first-routed-pass.rst, verdict lines in runs/first-routed-pass-signoff.txt).
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Clock | clk_dac 1.0625 GHz (0.941176 ns) | lane clk_dac +44.2 ps, top clk_half +148.9 ps, every clock positive, placed, slow corner, ideal clocks | runs/placement-committed-inputs.rst |
-| Hold | 8 ps uncertainty | lane -17.7 ps (scan links), top -8.0 ps, before hold repair | same |
-| Size | about 243,000 cells and 10 SRAMs | 252,113 cells at synthesis (+3.7%), 262,625 placed; lane 27,787, top's own 29,817 (planned 19,000) | runs/first-synthesis-cell-counts.rst |
+| Clock | clk_dac 1.0625 GHz (0.941176 ns) | setup met at every corner and mode: lane +22.5 ps, top +40.5 ps; flat hierarchy +24.6 ps, no failing endpoint in functional mode | sign-off slack; flat timing |
+| Hold | 8 ps uncertainty | lane +7.5 ps, top +10.3 ps; flat +10.4 ps in functional mode | same |
+| Size | about 243,000 cells and 10 SRAMs | 249,914 cells at synthesis (+2.8%); lane 27,504, top's own 29,882 (planned 19,000) | synthesis |
 | Lane output rate | 2.125 GS/s, two samples per clk_dac cycle | 2.0 samples per cycle on every lane | bench, workload run |
 | Transmit latency | at most 24 clk_half cycles beyond the programmed delay | 18.5 | bench |
 | Aligner loop | at most 14 clk_half cycles | 10 | bench |
-| SLVT share | at most 28% of cells | lane 10.9%, top 3.3% | runs/placement-committed-inputs.rst |
-| Lane utilization | 58% at the start | 58.0% at the floorplan | same |
-| Top aspect and channels | about 3:1, channels at most 10 um | 571.6 x 190.6 um (3.0:1), channels 6.48 um | same |
-| Insertion delay and skew | 600 / 710 ps, 100 ps | not measured: no clock trees yet | |
-| Static IR drop | 3% per rail (0.4% lane, 2.6% top) | not measured: no routed levels yet | |
-| Mutants | 85% of 30, 70% of 20 in control | top 87% (26 of 30) and control passing; lane 83% (25 of 30), control passing | sign-off mutant check |
-| Coverage | 90% of lines and branches | not run yet (from RTL freeze on) | |
+| Insertion delay | 600 ps undivided, 710 ps divided | clk_dac 530 ps at the lanes' registers; clk_half 493, clk_qtr 362; clk_obs 177, clk_thru 331, hclk 212 | clock tree script, flat, slow corner |
+| Insertion split (plan) | top 300 ps, lane 280 ps | lane 142 ps; top 379 to 388 ps (open) | same |
+| Skew in each domain | 100 ps | at most 37 ps in functional mode; test_clk over all domains in shift 365 ps (open) | same |
+| Skew at crossing registers | 100 ps | lanes' half-to-dac 54 to 58 ps; top's qtr-to-half 127 ps (open) | ratio-crossing report |
+| SLVT share | at most 28% of cells | 6.1% of the hierarchy's logic cells (lane 6.3%, top 5.3%) | SLVT script |
+| Static IR drop | 3% per rail: 0.4% lane, 2.6% top | lane 0.21%, top 2.56% | sign-off ir |
+| Lane utilization | 58% at the start | 58% at the floorplan, 61.2% routed | sign-off placement |
+| Top aspect and channels | about 3:1, channels at most 10 um | 569.8 x 193.1 um (2.95:1), channels 6.48 um | floorplan check |
+| Mutants | 85% of 30, 70% of 20 in control | lane 90% and 85%; top 87% and 75% | sign-off mutants |
+| Coverage | 90% of lines and branches | lane 100% and 100%; top 96.4% and 95.4% | sign-off coverage |
 
 ## What is closed and what is open
 
-Closed in this state: the specification, interface specification and review
-table (doc/), the bit-exact reference model (model/), the full-size RTL of
-every unit, the self-checking testbench with every run passing on the RTL,
-the constraints of both levels in both modes, synthesis and placement of both
-levels within the setup target, and early sign-off (constraints and taps) at
-both levels.
+Closed: the specification, interface specification and review table (doc/);
+the bit-exact reference model (model/); the RTL of every unit, frozen (below);
+the self-checking testbench; constraints of both levels in both modes;
+both levels synthesized, placed, with clock trees, routed with no router
+violation, and written to GDS, with the lane's LEF and timing views; sign-off
+in full at both levels, in both modes at every corner, with SIGNOFF PASS
+(figures recorded in runs/signoff.csv); the scan chains flushed on the routed
+netlists; no control output unknown after reset; the divider's reset phase on
+the routed top; flat timing of the hierarchy with no failing endpoint in
+functional mode; the ratio-crossing report.
 
-Open, each listed with its figure in signoff/pending or below:
+Open, each with its figure in signoff/pending:
 
-- the lane's mutant score, 83% against 85% (signoff/pending);
-- clock trees, routing, GDS, lane views from the routed lane, and the full
-  sign-off runs at both levels and in both modes;
-- the top's own logic is 1.6 times its planned 19,000 cells
-  (runs/top-unit-synthesis.rst);
+- the top's share of the `clk_dac` insertion: 379 to 388 ps at the slow
+  corner against the plan's 300 ps, of which the port's net, the test
+  multiplexer, the divider's gate and the tree builder's buffers before the
+  trunk take about 225 ps; the whole insertion, 530 ps, meets 600;
+- the skew between `clk_qtr` and `clk_half` at the top's input gearbox,
+  127 ps against 100;
+- the skew of `test_clk` over all domains in shift, 365 ps against 100;
+  shift-mode hold is met by 4,992 hold buffers at the top;
+- the pass-through's tree runs through its test multiplexer at the south
+  centre, so its 256 inputs carry 859 hold buffers (review table, R14);
+- the flat check of the beam inputs against `beam_clk_qtr` (review table, S5)
+  is not written;
+- the top's own logic is 1.6 times its planned 19,000 cells;
 - the Farrow's usable bandwidth reaches 0.716 of Nyquist at -20 dBc but only
   0.225 at -40 dBc (the specification, section "Filter design");
 - the reference model's self-check `python3 model/test_model.py` fails its
@@ -62,42 +78,61 @@ Open, each listed with its figure in signoff/pending or below:
   66/1024 sample, against 16/1024); the committed length, 6, passes;
 - the transmit latency's stage count and the testbench's figure differ by
   half a `clk_half` cycle (the specification, section "Transmit latency");
-- scan shift simulation, four-state reset simulation, flat timing, the
-  ratio-crossing report and the insertion and skew script.
+- `make signoff` has not run as one run from a clean checkout.
 
-Known weaknesses of the checks, found while writing them:
+Known weaknesses of the checks:
 
-- the update handshake's wait that keeps the holding registers still on the
-  edge where a resuming `clk_half` captures them is argued from the design,
-  and no simulation shows it;
-- the testbench checks that the lanes of one update apply no earlier than
-  each other, not that they apply on the same word, and it does not compare
-  the captured feedback window word for word with `obs_data`;
-- `ALIGN_LOOP` is printed as a figure but its value is not checked against
-  the specification's 10 cycles;
-- surviving mutants judged invisible at the outputs (reset values that are
-  always overwritten before use) and low sum bits that change an output only
-  near a rounding boundary are not answered yet.
+- the testbench checks the window access wait states on two accesses only,
+  both in the `clock_stop` run, and their phase against `hclk` decides
+  whether the 6 or the 7 case is seen;
+- the bench checks that the lanes of one update apply no earlier than each
+  other, not on the same word, and does not compare the captured feedback
+  window word for word with `obs_data`;
+- `ALIGN_LOOP` is printed as a figure but not checked against the
+  specification's 10 cycles;
+- the lane's surviving mutants (held configuration reset values, the first
+  cycle of the odd shift, the gain's low sum bit, a reset synchronizer's
+  first stage, the Farrow's coefficient delay reset) change no output that
+  the specification defines, as argued in the survivors' notes of the
+  mutant runs; no proof of that was completed;
+- the divider phase and the known-outputs runs on netlists run without
+  delays, so they check the logical phase, not the edges' timing;
+- the register comparison of the routed lane with the RTL rests, for the 87
+  registers under `[[retimed]]`, on the equivalence proof; which synthesis
+  step changes them was not traced.
+
+## RTL freeze
+
+The RTL is frozen at commit `b7a0789` (the last change to rtl/). Coverage is
+100% of lines and branches in the lane and 96.4% and 95.4% at the top, and the
+mutant bars pass at both levels. From here an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs `.ci/run`, which installs what it uses
-and calls it). It runs the function checks of sign-off at both levels, the
-lane through global placement with its equivalence proof, early sign-off at
-both levels and the floorplan check.
+and calls it). It runs the function checks of sign-off at both levels
+(lock, design, bench, mutants, coverage), the lane through global placement
+with its equivalence proof, early sign-off at both levels and the floorplan
+check.
 
 | Target | Does |
 | --- | --- |
-| `make lane-synth`, `lane-floorplan`, `lane-gpl`, `lane-place`, `lane-abstract` | the lane's stages, each from the last one whose inputs changed |
-| `make top-synth`, `top-floorplan`, `top-gpl`, `top-place` | the top's stages |
-| `make lane-equivalence` | proves the lane's placed netlist equal to the RTL |
+| `make lane-final`, `make top-final` | each level to its routed DEF, netlist, SPEF and GDS, from the last stage whose inputs changed (stages synth, floorplan, gpl, place, cts, shift, route, eco, eco_shift, final) |
+| `make lane-abstract` | the lane's LEF and one Liberty view per corner, from its routed database |
+| `make lane-equivalence`, `lane-equivalence-final` | proves the lane's placed or routed netlist equal to the RTL |
+| `make signoff` | builds both levels to GDS, runs sign-off at each (recording figures) and the project's own scripts below; fails if any step fails |
+| `make scan-shift-lane`, `scan-shift-top` | flushes every scan chain of the routed netlists at 100 MHz, and checks that a broken chain fails |
+| `make reset-known`, `divider-phase-netlist` | no control output unknown after reset; the divider's phase on the routed top |
+| `make flat-timing`, `clock-tree-report`, `ratio-crossings`, `slvt-share` | flat timing of the hierarchy, insertion and skew, the ratio-crossing report, the SLVT share |
 | `make pictures` | the layout pictures in doc/images |
 | `python3 tests/cases/gen_vectors.py` | regenerates the testbench vectors from the reference model |
 
-The project needs the machine's `signoff` command, which is its sign-off, and
-the synthesis, place-and-route, simulation and equivalence programs named in
-[tools/README.rst](tools/README.rst), with OpenROAD-flow-scripts' ASAP7
-platform under `$FLOW_HOME`. Build output goes to `build/`.
+The project needs the machine's `signoff` command, which is its sign-off, the
+synthesis, place-and-route, simulation and equivalence programs named in
+[tools/README.rst](tools/README.rst), OpenROAD and OpenSTA, KLayout's Python
+module for the GDS merge, and OpenROAD-flow-scripts' ASAP7 platform under
+`$FLOW_HOME`. Build output goes to `build/`.
 
 ## Layout of the repository
 
@@ -106,10 +141,10 @@ platform under `$FLOW_HOME`. Build output goes to `build/`.
 | doc/ | specification, interface specification, design review, pictures |
 | rtl/ | RTL: lane/, top/, obs/ (observation path), regfile/, lib/ (wrappers), models/ (SRAM models) |
 | model/ | bit-exact reference model and filter coefficient generator |
-| tb/, tests/cases/ | testbench and its vectors, with their generator |
+| tb/, tests/cases/ | testbench, scan shift, reset and divider benches, and the vectors with their generator |
 | constraints/ | SDC of both levels, functional and scan shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan and placement scripts and settings |
-| tools/ | the tool layer: synthesis script, make include, versions |
+| flow/ | floorplan, pins, macros, power grid, scan, placement, clock tree, routing and ECO scripts and settings |
+| tools/ | the tool layer: synthesis script, make includes, versions |
 | signoff/ | sign-off configurations, locked limits and the pending list |
-| scripts/ | the floorplan and scan target check |
-| runs/ | run table and run records |
+| scripts/ | GDS merge, floorplan check, scan chain tracing, timing scripts (timing/) |
+| runs/ | run table, sign-off figures and run records |
