@@ -4,7 +4,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := build/signoff
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-known divider-phase-netlist divider-phase \
-	flat-timing clock-tree-report slvt-share ratio-crossings timing-faults
+	flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs timing-faults
 
 # $(call signoff_step,NAME,COMMAND)
 define signoff_step

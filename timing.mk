@@ -78,8 +78,8 @@ timing_session = mkdir -p $(4); lane_spef='$(TIMING_LANE_SPEF)'; top_spef='$(TIM
 	CROSSING_SKEW_PS=$(CROSSING_SKEW_PS) HALF_WINDOW_PS=$(HALF_WINDOW_PS) \
 	sta -no_splash -exit scripts/timing/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
 
-.PHONY: timing-parasitics flat-timing clock-tree-report slvt-share ratio-crossings
-.PHONY: clock-tree-fault slvt-share-fault timing-faults
+.PHONY: timing-parasitics flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs
+.PHONY: clock-tree-fault slvt-share-fault beam-inputs-fault timing-faults
 timing-parasitics: $(timing_spefs)
 
 flat-timing: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
@@ -118,9 +118,24 @@ ratio-crossings: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	done
 	$(PYTHON3) scripts/timing/tabulate.py crossings --dir $(TIMING_OUT) --out $(TIMING_OUT)/ratio_crossings.rst
 
+# the beam inputs against the beam_clk_qtr port, where their source takes its clock; the timer
+# can't replace a delay given with a reference pin, so they are read from a copy of the
+# constraints without the beam inputs' own delays
+$(TIMING_OUT)/beam_inputs.sdc: $(ttd_top_SDC)
+	mkdir -p $(@D)
+	grep -v -E '^ *set_input_delay .*\$$beam_inputs$$' $< > $@
+	test $$(grep -c -E '^ *set_input_delay .*\$$beam_inputs$$' $<) -eq 2
+beam-inputs: TIMING_SDC = $(TIMING_OUT)/beam_inputs.sdc
+beam-inputs: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs) $(TIMING_OUT)/beam_inputs.sdc
+	@failed=0; for corner in slow fast; do \
+	  $(call timing_session,beam_inputs,func,$${corner},$(TIMING_OUT)) || failed=1; \
+	  grep -E '^(PASS|FAIL)' $(TIMING_OUT)/beam_inputs_$$corner.rpt 2>/dev/null | sed "s/^/$$corner: /" \
+	    || { echo "$$corner: could not run"; tail -20 $(TIMING_OUT)/beam_inputs_func_$$corner.log; failed=1; }; \
+	done; test $$failed -eq 0
+
 # The checks must fail on bad inputs: every clock target tightened to 1 ps (the window to 0),
 # and a layout in which half the logic cells are SLVT.
-timing-faults: clock-tree-fault slvt-share-fault
+timing-faults: clock-tree-fault slvt-share-fault beam-inputs-fault
 
 clock-tree-fault: INSERTION_UNDIVIDED_PS = 1
 clock-tree-fault: INSERTION_DIVIDED_PS = 1
@@ -151,3 +166,13 @@ slvt-share-fault:
 	test $$status -eq 1 && grep -q '^FAIL  ttd_lane, logic cells: SLVT 50.0%' $(TIMING_DIR)/faults/slvt_share.txt \
 	  || { echo "the SLVT check did not fail on the swapped layout"; exit 1; }; \
 	echo "the SLVT check failed as expected"
+
+# the beam check must fail when the source may change its data 100 ps before the port's edge
+beam-inputs-fault: TIMING_SDC = $(TIMING_OUT)/beam_inputs.sdc
+beam-inputs-fault: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs) $(TIMING_OUT)/beam_inputs.sdc
+	@mkdir -p $(TIMING_DIR)/faults
+	@if export BEAM_MIN_PS=-100; $(call timing_session,beam_inputs,func,fast,$(TIMING_DIR)/faults); then \
+	  echo "the beam check passed a source that changes its data 100 ps early"; exit 1; fi
+	@grep -q '^FAIL  hold' $(TIMING_DIR)/faults/beam_inputs_fast.rpt \
+	  || { echo "the beam check failed without a hold miss"; tail -20 $(TIMING_DIR)/faults/beam_inputs_func_fast.log; exit 1; }
+	@grep '^FAIL  hold' $(TIMING_DIR)/faults/beam_inputs_fast.rpt

@@ -218,7 +218,9 @@ Second review
      - ``beam_clk_qtr`` is taken from the balanced ``clk_qtr`` tree with a
        port arrival no earlier than the beam registers'.
      - flat check of beam setup and hold against the ``beam_clk_qtr`` port
-       after the clock trees are built (not written yet)
+       (``make beam-inputs``) on the routed hierarchy: setup +1417.5 ps and
+       hold +122.8 ps at the slow corner, +1538.9 ps and +55.0 ps at the fast
+       one
 
 Layout review
 -------------

@@ -277,7 +277,7 @@ earlier than ``clk_qtr`` reaches the beam registers. Otherwise data launched
 with the permitted minimum delay could change up to 280 ps before the capture
 edge, while timing against the mean internal arrival would show no hold miss.
 A flat check of the beam inputs' setup and hold against the ``beam_clk_qtr``
-port covers this once the clock trees are built.
+port covers this on the routed hierarchy.
 
 Delay buffer
 ~~~~~~~~~~~~

@@ -159,6 +159,11 @@ The ratio-crossing report is ``build/timing/final/ratio_crossings.rst``;
 both corners in every lane and at the top. The top owns no ``clk_dac``
 register, so it has no half-to-dac crossing.
 
+The beam inputs, held to 2000 ps and 0 ps against the ``beam_clk_qtr`` port
+where their source takes its clock (``make beam-inputs``), meet setup by
+1417.5 ps and hold by 122.8 ps at the slow corner, and by 1538.9 ps and
+55.0 ps at the fast one.
+
 The scan chains (four of 1,279 and 1,280 flops in the lane, sixteen of 3,028
 to 3,030 at the top) flushed on the routed netlists at 100 MHz, and the broken
 copies failed. No control output of the top was unknown after reset, and the
@@ -178,8 +183,6 @@ Not run or not met
   (review table, R14).
 * Shift mode's hold is met by 4,992 hold buffers at the top, between domains
   whose trees were built for functional mode alone.
-* The flat check of the beam inputs against the ``beam_clk_qtr`` port (review
-  table, S5) is not written.
 * ``make signoff`` was not run as one run from a clean checkout: the levels
   were built and signed off step by step in the working copy, on the same
   committed inputs.

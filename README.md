@@ -54,7 +54,8 @@ in full at both levels, in both modes at every corner, with SIGNOFF PASS
 (figures recorded in runs/signoff.csv); the scan chains flushed on the routed
 netlists; no control output unknown after reset; the divider's reset phase on
 the routed top; flat timing of the hierarchy with no failing endpoint in
-functional mode; the ratio-crossing report.
+functional mode; the ratio-crossing report; the beam inputs timed against the
+`beam_clk_qtr` port (hold +55.0 ps at the fast corner).
 
 Open, each with its figure in signoff/pending:
 
@@ -68,8 +69,6 @@ Open, each with its figure in signoff/pending:
   shift-mode hold is met by 4,992 hold buffers at the top;
 - the pass-through's tree runs through its test multiplexer at the south
   centre, so its 256 inputs carry 859 hold buffers (review table, R14);
-- the flat check of the beam inputs against `beam_clk_qtr` (review table, S5)
-  is not written;
 - the top's own logic is 1.6 times its planned 19,000 cells;
 - the Farrow's usable bandwidth reaches 0.716 of Nyquist at -20 dBc but only
   0.225 at -40 dBc (the specification, section "Filter design");
@@ -124,7 +123,8 @@ check.
 | `make signoff` | builds both levels to GDS, runs sign-off at each (recording figures) and the project's own scripts below; fails if any step fails |
 | `make scan-shift-lane`, `scan-shift-top` | flushes every scan chain of the routed netlists at 100 MHz, and checks that a broken chain fails |
 | `make reset-known`, `divider-phase-netlist` | no control output unknown after reset; the divider's phase on the routed top |
-| `make flat-timing`, `clock-tree-report`, `ratio-crossings`, `slvt-share` | flat timing of the hierarchy, insertion and skew, the ratio-crossing report, the SLVT share |
+| `make flat-timing`, `clock-tree-report`, `ratio-crossings`, `beam-inputs`, `slvt-share` | flat timing of the hierarchy, insertion and skew, the ratio-crossing report, the beam inputs against their port's clock, the SLVT share |
+| `make timing-faults` | shows the clock-tree, beam-input and SLVT checks failing on bad inputs |
 | `make pictures` | the layout pictures in doc/images |
 | `python3 tests/cases/gen_vectors.py` | regenerates the testbench vectors from the reference model |
 
