@@ -148,12 +148,13 @@ First review
      - moderate
      - Both stages at the west edge on a short local tree, and ``thru_out``
        sent east with ``thru_clk_out`` as one bundle of matched length.
-     - top layout and sign-off: both stages stand at the west edge and meet
-       setup and hold, but the ``clk_thru`` tree runs through its test
-       multiplexer, which the placer put at the south centre with the other
-       clock multiplexers, so it reaches the stages 280 to 330 ps after the
-       pin and the 256 inputs carry 859 hold buffers (up to 22 on one). Open:
-       the multiplexer belongs beside the pin
+     - top layout and sign-off: the pass-through meets setup and hold, but
+       nothing held its stages at the west edge: the placer put the first at
+       x = 158 to 232 um and the second by the east pins, so ``clk_thru``
+       reaches them 280 to 330 ps after its pin and the 256 inputs carry 859
+       hold buffers. Open; a region at the west edge, tried to the clock
+       tree stage, shortens the tree by 120 ps (run record "Pass-through
+       stages held at the west edge")
 
 Second review
 -------------

@@ -177,10 +177,10 @@ Not run or not met
 * The top's share of the ``clk_dac`` insertion, the skew at the top's
   qtr-to-half crossing and the skew of ``test_clk`` in shift are listed in
   ``signoff/pending`` with their figures.
-* The pass-through's tree runs through its test multiplexer, which the placer
-  put at the south centre with the other clock multiplexers, so it reaches the
-  stages 280 to 330 ps after the pin and the 256 inputs carry 859 hold buffers
-  (review table, R14).
+* Nothing holds the pass-through's stages at the west edge: the placer put
+  the second stage by the east pins, so ``clk_thru`` reaches the stages 280 to
+  330 ps after its pin and the 256 inputs carry 859 hold buffers (review
+  table, R14; run record "Pass-through stages held at the west edge").
 * Shift mode's hold is met by 4,992 hold buffers at the top, between domains
   whose trees were built for functional mode alone.
 * ``make signoff`` was not run as one run from a clean checkout: the levels

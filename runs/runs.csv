@@ -31,3 +31,5 @@ first-routed-pass,ttd_top,signoff,committed,e952c4e with uncommitted flow change
 first-routed-pass,ttd_top,signoff,committed,a1d4006,,,,,,,,,,IR 4.25%/4.24% with M7 to M9 straps every 20 um; not kept
 first-routed-pass,ttd_lane,final,committed,45cbffb,29716 placed (27497 logic),1376,4551.9,61.2,+22.5 (sign-off SS),0,+7.5 (sign-off FF),0,0 (router and deck),SIGNOFF PASS; 981 hold buffers; IR 0.21%; 18.5 mW; SLVT 6.3%
 first-routed-pass,ttd_top,final,committed,45cbffb,51725 placed (29880 logic),6584,7001.4,68.1,+40.5 (sign-off SS),0,+10.3 (sign-off FF),0,0 (router and deck),SIGNOFF PASS; 12526 hold buffers (4992 for shift); IR 2.56%; 214 mW with the lanes; SLVT 5.3%
+pass-through-west-region,ttd_top,cts,scratch,9f0885a with the multiplexers moved beside their pins,,,,,+374.1 (clk_thru),0,+18.2 (clk_thru),,not run,clk_thru 210 to 358 ps; 4612 hold buffers at the tree stage; not kept
+pass-through-west-region,ttd_top,cts,scratch,9f0885a with the multiplexers moved and a west region for u_passthru,,,,,+472.9 (clk_thru),0,+12.8 (clk_thru),,not run,clk_thru 121 to 229 ps; 3532 hold buffers at the tree stage; the fix for the next pass

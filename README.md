@@ -67,8 +67,11 @@ Open, each with its figure in signoff/pending:
   127 ps against 100;
 - the skew of `test_clk` over all domains in shift, 365 ps against 100;
   shift-mode hold is met by 4,992 hold buffers at the top;
-- the pass-through's tree runs through its test multiplexer at the south
-  centre, so its 256 inputs carry 859 hold buffers (review table, R14);
+- nothing holds the pass-through's stages at the west edge, so the placer
+  spread them over the die, `clk_thru`'s tree reaches them 280 to 330 ps after
+  its pin and the 256 inputs carry 859 hold buffers (review table, R14); a
+  region at the west edge, tried to the clock tree stage, is the fix for the
+  next pass (runs/pass-through-west-region.rst);
 - the top's own logic is 1.6 times its planned 19,000 cells;
 - the Farrow's usable bandwidth reaches 0.716 of Nyquist at -20 dBc but only
   0.225 at -40 dBc (the specification, section "Filter design");
