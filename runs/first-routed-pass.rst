@@ -183,6 +183,10 @@ Not run or not met
   table, R14; run record "Pass-through stages held at the west edge").
 * Shift mode's hold is met by 4,992 hold buffers at the top, between domains
   whose trees were built for functional mode alone.
-* ``make signoff`` was not run as one run from a clean checkout: the levels
-  were built and signed off step by step in the working copy, on the same
-  committed inputs.
+* ``make signoff`` from a clean clone of ``590d723`` (88 min on a loaded
+  machine, 11 steps passed and 2 failed) rebuilt both levels, gave SIGNOFF
+  PASS at both with figures equal to ``runs/signoff.csv``, and passed its
+  scan, reset, divider, SLVT, ratio-crossing and fault steps; its flat-timing
+  step failed on the shift-mode hold at the pass-through outputs (-38.3 ps,
+  261 endpoints) and its clock-tree step on the misses listed above, as in the
+  working copy.

@@ -15,12 +15,15 @@ logic and all ten SRAMs.
 ![Routed top level: eight lanes under the strip of DAC port buffers along the north edge, the delay-buffer SRAM spine below them, the observation path and register file in the south half](doc/images/ttd_top_routed.png)
 
 **Status: not signed off.** Both levels are routed to GDS at full size.
-Sign-off gives SIGNOFF PASS at both levels, in both modes at every corner,
-but three of the project's own clock-tree figures miss their targets (listed
-below and in signoff/pending), and `make signoff` has not yet run as one run
-from a clean checkout. The figures below come from the sign-off runs and the
-project's own scripts on the layout of commit `45cbffb` (run record
-runs/first-routed-pass.rst, verdict lines in runs/first-routed-pass-signoff.txt).
+`make signoff`, run from a clean clone of commit `590d723`, rebuilt both
+levels to GDS and gave SIGNOFF PASS at both levels, in both modes at every
+corner, with the same figures as runs/signoff.csv; but the project's own
+clock-tree and flat-timing scripts find four misses, listed below and in
+signoff/pending, so the run ends with two failed steps. The figures below
+come from those runs on the layout of commit `45cbffb`, which `590d723`
+builds unchanged (run record runs/first-routed-pass.rst, verdict lines in
+runs/first-routed-pass-signoff.txt). The beam-input check came after that run
+and was run on the same layout.
 
 ## Targets and results
 
@@ -80,7 +83,8 @@ Open, each with its figure in signoff/pending:
   66/1024 sample, against 16/1024); the committed length, 6, passes;
 - the transmit latency's stage count and the testbench's figure differ by
   half a `clk_half` cycle (the specification, section "Transmit latency");
-- `make signoff` has not run as one run from a clean checkout.
+- `make signoff` fails at its flat-timing and clock-tree steps on the misses
+  above; every other step passes.
 
 Known weaknesses of the checks:
 
