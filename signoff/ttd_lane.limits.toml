@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.3]
 [[goal]]
 figure = "bench_lane_samples_per_cycle"
 min = 2.0
+
+# outline: the 1:2 partition at 58% starting utilization, 7,909 um2 at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7950

@@ -110,3 +110,8 @@ max = 24
 [[goal]]
 figure = "bench_max_aligner_loop_half_cycles"
 max = 14
+
+# outline: about 3:1, set by the lane row's pitch, 110,001 um2 at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 110500
