@@ -27,6 +27,13 @@ Correction for Time-Interleaved ADCs Achieving Delay Tuning Range of
   j = l and 0 otherwise, j = 0..2.  It is the least change weighted by the
   window.  Without it the truncation leaves an error floor near -28 dBc at
   low frequency.
+* The same correction also sets to zero the odd moments of H_0 and H_2 and
+  the even moments of H_1 and H_3, for j up to N - 2.  Even lengths meet
+  these by symmetry and are unchanged.  An odd length is asymmetric about
+  the midpoint, and without them its H_0 keeps a third moment that moves
+  the delay of every word the same way (0.04 sample at a quarter of
+  Nyquist for N = 5), so the errors of the lane and the aligner add
+  instead of cancelling.  Degree 3 alone is too few for N = 7.
 * The half-band filter and R use the same Kaiser family.
 
 The output of the Farrow with delay word F approximates
@@ -108,11 +115,13 @@ def farrow_real(taps, beta=FARROW_BETA):
     h = np.array([signs[l] * orders[l][margin:margin + taps] * window / math.factorial(l)
                   for l in range(FARROW_SUBFILTERS)])
 
-    # moment correction: exact for polynomials up to EXACT_DEGREE, change shaped by the window
-    powers = np.array([tau ** j for j in range(EXACT_DEGREE + 1)])
+    # moment correction: exact for polynomials up to EXACT_DEGREE, symmetric moments up to taps - 2
     weight = np.diag(window)
     for l in range(FARROW_SUBFILTERS):
-        target = np.array([(-1.0) ** j * (j == l) for j in range(EXACT_DEGREE + 1)])
+        degrees = [j for j in range(max(EXACT_DEGREE, taps - 2) + 1)
+                   if j <= EXACT_DEGREE or (j - l) % 2]
+        powers = np.array([tau ** j for j in degrees])
+        target = np.array([(-1.0) ** j * (j == l) for j in degrees])
         residual = target - powers @ h[l]
         h[l] += weight @ powers.T @ np.linalg.solve(powers @ weight @ powers.T, residual)
     return h
