@@ -273,3 +273,32 @@ pass".
      - minor
      - A core margin of 1.08 um above the strip.
      - top DRC
+
+Plan changes
+------------
+
+A figure of the plan that the measured design overturned is corrected in the
+specification and listed here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The plan gave the top 19,000 cells of its own, the estimate in the
+       requirements, with no share for any unit. The top synthesizes to
+       29,882 cells, 1.6 times as many. More than half of them go to the
+       aligner's Farrow, the observation FIFO's entries in flip-flops and the
+       register file's four banks of lane configuration.
+     - minor
+     - The plan gives the top 30,000 cells of its own, with the cells,
+       registers and reason of each unit (specification, section "Sizes").
+       The design is unchanged.
+     - unit runs of the top (run record "Synthesis of the top's units",
+       commit ``a9a440a``) and the top's synthesis in the first routed pass:
+       29,882 cells, 7,586 registers

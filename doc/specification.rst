@@ -31,7 +31,7 @@ Levels
    * - Top
      - ``ttd_top``
      - 1
-     - 19,000 of its own, and all ten SRAMs
+     - 30,000 of its own (section "Sizes"), and all ten SRAMs
 
 The sizing parameter ``FARROW_TAPS`` (the length of every Farrow sub-filter,
 in the lanes and in the aligner) stands in the package ``ttd_pkg``. Its planned
@@ -424,6 +424,16 @@ where ``U = 0``.
 * Each sub-filter then gets the least window-weighted change that makes the
   bank exact for polynomial signals up to degree 2. Without it the cut leaves
   an error floor near -28 dBc at low frequencies.
+* The same change also brings to zero the odd moments
+  ``sum_k H_l[k] t_k^j`` of sub-filters 0 and 2 and the even moments of
+  sub-filters 1 and 3, for ``j`` up to ``N - 2``. Even lengths meet these
+  conditions by symmetry, so their coefficients are unchanged. An odd length
+  cannot be symmetric about the midpoint, because the lane's delay and the
+  aligner's read index are both defined from tap ``N/2 - 1``. Without the
+  conditions its sub-filter 0 keeps a third moment, which shifts the delay of
+  every delay word the same way (0.041 sample at a quarter of Nyquist for
+  ``N`` = 5 and ``F`` = 512). The errors of the lane's Farrow and the
+  aligner's Farrow then add instead of cancelling.
 
 The half-band filter is a Kaiser-windowed (beta 5.0) ideal half-band low-pass
 of order 30. Its 16 odd-phase coefficients are symmetric and sum to exactly
@@ -451,32 +461,66 @@ printed by ``model/coefficients.py`` with the quantized coefficients.
      - 0.261
      - -8.7 dBc
    * - 5
-     - 0.434
-     - 0.244
-     - 0.159
-     - -16.3 dBc
+     - 0.504
+     - 0.376
+     - 0.282
+     - -9.4 dBc
    * - 6
      - 0.716
      - 0.340
      - 0.225
      - -22.8 dBc
    * - 7
-     - 0.772
-     - 0.231
-     - 0.144
-     - -24.5 dBc
+     - 0.461
+     - 0.300
+     - 0.214
+     - -23.7 dBc
    * - 8
      - 0.787
      - 0.324
      - 0.211
      - -24.8 dBc
 
-Note that this method does not reach -40 dBc beyond a quarter of Nyquist. A
-cubic Taylor expansion over half a sample either side limits that level to
-about 0.45 of Nyquist whatever the length, so a tighter criterion would need
-another design method than the reference paper's. The odd lengths 5 and 7
-also carry a delay error of about 0.07 sample at mid-band, which moves the
-aligner's result by up to 84/1024 sample (see the section "Aligner").
+Note that this method does not reach -40 dBc beyond 0.29 of Nyquist at any
+length. A cubic Taylor expansion over half a sample either side limits that
+level to about 0.45 of Nyquist whatever the length, so a tighter criterion
+would need another design method than the reference paper's. Length 7 stays
+below length 6 at every level. Its error rises to -18.6 dBc at 0.54 of
+Nyquist and is below -20 dBc again from 0.61 to 0.75.
+
+The model's self-check (``python3 model/test_model.py``) runs the aligner
+case of the section "Aligner" at every length and requires the final position
+within 16/1024 sample of the true loop delay. All five lengths pass. Without
+the added moment conditions, lengths 5 and 7 miss by -84 and +66 and the check
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FARROW_TAPS``
+     - Final position
+     - True loop delay
+     - Miss (1/1024 sample)
+   * - 4
+     - 5419
+     - 5420
+     - -1
+   * - 5
+     - 5426
+     - 5420
+     - +6
+   * - 6
+     - 6440
+     - 6444
+     - -4
+   * - 7
+     - 6439
+     - 6444
+     - -5
+   * - 8
+     - 7466
+     - 7468
+     - -2
 
 The half-band filter has a passband ripple of 0.022 dB up to 0.8 of the input
 Nyquist frequency and a stopband attenuation of 52.1 dB.
@@ -512,9 +556,12 @@ requirement is at most 24.
    * - sum
      - 18.0
 
-The testbench measures 18.5 ``clk_half`` cycles in every run, which leaves
-5.5 cycles of the requirement. The half cycle between the sum of the unit
-figures and the measurement has not been traced yet.
+The testbench measures 18.0 ``clk_half`` cycles in every run, which leaves
+6 cycles of the requirement. It finds the offset in ``clk_dac`` cycles
+between each lane's output and the reference model's, and adds the model's
+own count from the ``clk_qtr`` edge of a word to sample 3 as an even output
+with D = 0: 3 samples, ``N/2 - 1`` in the Farrow and 8 in the half-band
+filter. A run fails if the figure differs from the sum of the table.
 
 Observation path
 ----------------
@@ -638,7 +685,7 @@ Loop latency
    The time from the read of the last feedback word of a block from its
    window to the write of the updated ``A`` is at most 14 ``clk_half``
    cycles. The aligner counts it for every block and reports the largest in
-   ``ALIGN_LOOP``, from which the testbench prints its figure. The loop takes
+   ``ALIGN_LOOP``, which the testbench requires to be 10. The loop takes
    10 cycles, counted in ``clk_half`` edges from the one that takes the last
    feedback word of a block from the window:
 
@@ -752,12 +799,106 @@ The outlines follow from the synthesis at ``FARROW_TAPS`` = 6 (run record
 Eight lanes and the top's own logic come to 249,914 cells at synthesis,
 2.8% above the estimate of 243,000. ``FARROW_TAPS`` = 6 is the accepted value
 nearest the estimate (4 gives 202,751 and 5 gives 261,127). The lane is near
-its planned 28,000 cells, but the top's own logic is 1.6 times its planned
-19,000. The unit runs (run record "Synthesis of the top's units") put about
-16,300 cells in the observation path, of which the aligner's Farrow takes
-5,800 and the observation FIFO 4,100, and 6,700 in the register file, whose
-four banks of lane configuration (shadow, held, holding and applied) hold
-1,616 registers that the update rules need.
+its planned 28,000 cells.
+
+The top was first planned at 19,000 cells of its own, the estimate in the
+requirements, which gave no share to any unit. Its synthesis gives
+29,882, so the plan is corrected to 30,000. With the lanes at 28,000 the
+corrected plan adds up to 254,000, 4.5% above 243,000. The design itself
+stays within 2.8% because the eight lanes synthesize 3,968 cells below their
+plan.
+
+The cells of each unit come from unit runs at the slow corner (run record
+"Synthesis of the top's units", commit ``a9a440a``), which add up to 29,691,
+0.6% below the top's own synthesis. The registers come from the top's
+synthesis in the first routed pass (run record "First routed pass"), which
+keeps 7,586 registers and removes 15 unused ones. Because the estimate had
+no share for any unit, the table gives for each unit what takes its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Cells
+     - Registers
+     - Reason
+   * - observation FIFO
+     - not split
+     - 4,075
+     - 1,211
+     - The 16 entries of 64 bits are flip-flops, each entry with its own
+       write enable, and they are read through a 64-bit multiplexer of 16
+       inputs.
+   * - aligner's Farrow
+     - not split
+     - 5,841
+     - 1,380
+     - Four sub-filters of six taps in transposed form make 24 constant
+       multipliers of the 16-bit feedback. I and Q take turns through one
+       filter, so every delay holds two registers of the full chain width
+       (1,259 registers in the sub-filters). Horner's rule adds three
+       multipliers by the 10-bit delay word.
+   * - aligner control, correlator, differentiator and derotation
+     - not split
+     - 5,498
+     - 991
+     - The derotation takes two 16-bit multipliers, and the update a 17 by
+       16-bit multiplier, a 40-bit block sum and a 40-bit variable shift by
+       ``S``. The differentiator keeps 18 half samples of the reference
+       for four constant multipliers. The correlator runs one lag at a time,
+       two sign-data terms a cycle into 26-bit sums.
+   * - capture, run sequence and window ports
+     - not split
+     - about 900, not in the run record (the observation path's 16,300 less
+       the three parts above)
+     - 108
+     - The reference word is held for a cycle, counters run both windows and
+       the feedback offset, and the ports of the two window SRAMs are shared
+       by capture, correlator, aligner and AHB.
+   * - register file
+     - not split
+     - 6,708
+     - 2,011
+     - Lane configuration takes four banks of 400 bits, 1,616 registers with
+       their masks. These are the shadow registers written over AHB, the held
+       copy of a request made while another is in flight, the holding
+       registers frozen until the acknowledge, and the applied copy on
+       ``clk_half``, and the update rules (section "Register file") need
+       all four. The access handshake holds a request's 64 data and 10
+       address bits on ``hclk`` and the window data and observation control
+       on ``clk_half`` (272 registers).
+   * - beam input, delay buffer, pass-through and clocks
+     - not split
+     - 6,683 together, not recorded apart
+     - 1,885
+     - The delay buffer (1,167 registers) keeps the 64 valid flags in
+       flip-flops, read through a 64-to-1 multiplexer for each lane, and
+       registers the 110 port bits of every lane on the top's side. The
+       pass-through holds two stages of 256 bits (512 registers), the beam
+       input a 128-bit word on ``clk_qtr`` and a 64-bit word on ``clk_half``
+       (196), and the clocks 10 registers besides six clock multiplexers and
+       three clock gates.
+   * - top's own logic
+     - 19,000, corrected to 30,000
+     - 29,882 in the top's synthesis
+     - 7,586
+     - the units above, in one synthesis
+
+Registers weigh more in the cell count than their number suggests. The
+ASAP7 flip-flop has an inverted output only, and synthesis keeps every
+register by name and in its own polarity, so a register whose output the
+following logic cannot take inverted brings an inverter with it. In the
+netlist of the top's synthesis, 5,039 of the 7,586 registers drive an
+inverter directly, among them 1,800 of the register file's 2,011 and 1,094
+of the delay buffer's 1,167. The FIFO's entries have almost none, because
+their read multiplexer takes the inverted outputs.
+
+The corrected plan follows the function. Two savings of about 3,600 cells
+together were measured on the units and not taken (run record "Synthesis of
+the top's units"). A direct-form Farrow in the aligner departs from the
+transposed form of the filters, and a clock gate for each FIFO entry needs a
+test enable on the observation path.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -831,3 +972,146 @@ the other domains near their pins. Each lane builds its ``clk_dac`` and
 In shift mode every domain runs on ``test_clk`` through its own tree, so paths
 between domains that are unrelated in functional mode, and the scan links
 between them, are repaired for hold in shift mode too.
+
+Verification
+------------
+
+The testbench drives ``ttd_top`` at its ports alone. It compares every
+lane's output sample by sample with the reference model's, and the
+observation results with its own correlator and aligner, which must first
+reproduce the model's cases. The checks below hold the counts of this
+specification and of the interface specification exactly, in the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+     - Runs
+   * - All lanes of one update take it on the same word (interface
+       specification, "Where requests meet")
+     - Around each update, every lane's output must fit exactly one word
+       boundary, and all lanes of the update the same one.
+     - every run with an update; ``updates`` ends with one update of all
+       eight lanes
+   * - The feedback window holds the words that entered on ``obs_data``
+       (section "Capture")
+     - A capture of a known word pattern with alignment off, after which all
+       256 words of the feedback window are read and compared with the words
+       sent.
+     - ``observe``
+   * - Loop latency of 10 ``clk_half`` cycles, at most 14 (section
+       "Aligner")
+     - ``ALIGN_LOOP`` must read 10 after every run with alignment.
+     - ``workload``, ``observe``
+   * - Transmit latency (section "Transmit latency")
+     - The measured figure must equal the sum of the stage table, 18.0
+       ``clk_half`` cycles at ``N`` = 6, and stay within 24.
+     - all
+   * - Wait states of window accesses (interface specification, "Handshake
+       timing")
+     - Every window read and high-half window write that ends with OKAY
+       must take 6 to 10 wait states. One that finds the handshake idle must
+       take 6 or 7, as its phase against ``clk_half`` gives. The testbench
+       finds the ``clk_half`` edges from ``beam_clk_qtr``.
+     - all; ``observe`` must see each of 6 to 9
+
+Window access wait states
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feedback window of the ``observe`` run is read with three patterns in
+turn: a word after an idle gap of 12 ``hclk`` cycles, a word read as two
+single transfers, and a word read as a burst of both halves. Over the run's
+556 window accesses the counts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait states
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Accesses
+     - 26
+     - 214
+     - 258
+     - 58
+     - 0
+
+No access can take 10 with ``clk_half`` at its rated period. An idle access
+raises its request two ``hclk`` edges after its address phase and ends 4 or 5
+``hclk`` cycles later, which gives 6 or 7. An access that arrives while the
+previous handshake finishes waits until that acknowledge has fallen and has
+passed the two-stage synchronizer, which moves its request by one or two
+``hclk`` cycles at most, so it takes 7 to 9. The count of 10 in the
+interface specification is therefore a margin that the testbench accepts but
+does not require. Status reads are held to 5 to 6 wait states only when they
+find the handshake idle. A status read that follows another access within
+40 ns waits for that handshake like a window access, and is not judged.
+
+Lane mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six of the mutants that sign-off draws in ``ttd_lane`` survive every run,
+because no port of the block can show them while ``ttd_top`` drives the lane.
+Sign-off's proof does not decide them within its time. They are answered
+here and not by a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+     - What the logic is for
+   * - Reset value of ``u_gearbox.held_frac`` changed (0 to 4)
+     - Until the first ``rd_update`` after a reset the held coefficient is
+       zero too, so every sample leaves the gain as zero whatever its
+       fraction, and the lane is disabled.
+     - The section "Element lane" gives a fraction of 0 until the first
+       ``rd_update``. The reset keeps the fraction known in four-state
+       simulation.
+   * - ``u_gearbox.held_frac`` taken in every cycle instead of with
+       ``rd_update``
+     - ``ttd_top`` changes ``cfg_frac_delay`` only with ``rd_update``
+       (interface specification, "Lane ports"), and after a reset the held
+       coefficient is zero. The four-state run of the testbench does show
+       it: ``cfg_frac_delay`` is unknown until the first update, and the
+       unknown fraction reaches ``dac_data`` through the interpolator's
+       history.
+     - The lane takes ``cfg_*`` only with a word marked ``rd_update``, so
+       that it does not depend on how the level above holds them.
+   * - ``u_gearbox.first`` stuck at 1 in the choice of the valid bit
+     - In the second ``clk_dac`` cycle of a word, ``previous_valid`` has
+       just been loaded from the same word and equals ``word_valid_q``. They
+       could differ only if a word lasted other than two ``clk_dac`` cycles,
+       which the fixed ratio of the clocks rules out.
+     - Each sample keeps the valid bit of the word it came from (item 2 of
+       "Element lane").
+   * - Bit 1 of the gain's ``Q`` sum stuck at 0
+     - ``rnd(., 14)`` adds 8192, whose low 13 bits are zero, and the shift
+       drops them, so bits 0 to 12 of the sum never reach ``z``. Only their
+       carries count, and those are formed inside the adder.
+     - The sum is exact, as item 5 of "Element lane" requires.
+   * - ``u_reset_dac.stage1`` never reset
+     - The ``clk_dac`` side is released one ``clk_dac`` edge after the
+       ``clk_half`` side instead of two. In that edge the ``clk_half``
+       registers still hold their reset values, so every ``clk_dac``
+       register takes a value equal to its reset value.
+     - The section "Resets" releases the ``clk_dac`` side two edges after
+       the ``clk_half`` side. The lane uses the same two-stage wrapper as
+       every other reset, whose first stage must reset for a release to take
+       two edges.
+   * - Reset of ``u_farrow.coef_delay`` removed
+     - A stale coefficient could only outlast a ``rst_dac_n`` shorter than
+       the eight stages of the coefficient pipeline, and the sample that
+       carries it is disabled. After any ``rst_dac_n`` the lane stays
+       disabled until the register file applies the configuration. In the
+       ``resets_dac`` run the first enabled sample reaches the interpolator
+       44 ``clk_dac`` cycles after the release, when its 16-sample history
+       holds only zeros.
+     - The Horner registers have no reset, so every sample in flight at a
+       reset must carry a zero coefficient for the lane filters to be cleared
+       (section "Resets", ``rst_dac_n`` alone), however soon the first
+       update follows.

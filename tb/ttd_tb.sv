@@ -11,11 +11,16 @@ module ttd_tb;
   localparam int MAX_CANDIDATES = 128;
   localparam int MAX_SEGMENTS = 8;
   localparam int MAX_EPOCHS = 4;
-  localparam int OBS_LOG = 32768;
+  localparam int OBS_LOG = 65536;
   localparam int RING = 512;
   localparam int PERIOD_WORDS = 48;
   localparam int OWN_WORDS = 256;
   localparam longint HASH_PRIME = 64'h100000001B3;
+
+  // stage counts of the specification, in clk_half cycles
+  localparam int ALIGN_LOOP_CYCLES = 10;
+  localparam int ALIGN_LOOP_LIMIT = 14;
+  localparam real TX_LATENCY_LIMIT = 24.0;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -386,8 +391,8 @@ module ttd_tb;
 
   // watchdog in simulated time
   initial begin
-    #60000;
-    fail("watchdog: the run did not end within 60 us");
+    #100000;
+    fail("watchdog: the run did not end within 100 us");
     finish_run();
   end
 
@@ -431,6 +436,9 @@ module ttd_tb;
   longint unsigned cand_hash [LANES][MAX_CANDIDATES];
   int event_word [64][LANES];
   bit event_seen [64][LANES] = '{default: '{default: 1'b0}};
+  bit event_expected [64][LANES] = '{default: '{default: 1'b0}};
+  int event_first_word [64][LANES];
+  logic [MAX_CANDIDATES-1:0] event_alive [64][LANES];
 
   // throughput
   int valid_cycles [LANES];
@@ -495,6 +503,7 @@ module ttd_tb;
         rec_event[l][r] = int'(vec[p + 1][31:0]);
         rec_new[l][r] = p + 2;
         rec_list[l][r] = p + 2 + (rec_high[l][r] - rec_low[l][r]);
+        event_expected[rec_event[l][r]][l] = 1'b1;
       end
       valid_cycles[l] = 0;
       span_first[l] = -1;
@@ -514,6 +523,7 @@ module ttd_tb;
     logic [48:0] fresh;
     int alive;
     int first_alive;
+    logic [MAX_CANDIDATES-1:0] alive_set;
 
     if (m < 0) begin
       if (got !== 49'd0) fail($sformatf("lane %0d before the epoch's output: %s, expected zero and invalid", l, show(got)));
@@ -558,11 +568,15 @@ module ttd_tb;
       if (m == rec_high[l][r] - 1) begin
         alive = 0;
         first_alive = -1;
+        alive_set = '0;
         for (int c = 0; c < rec_count[l][r]; c++)
           if (cand_alive[l][c]) begin
             alive++;
+            alive_set[c] = 1'b1;
             if (first_alive < 0) first_alive = c;
           end
+        event_alive[rec_event[l][r]][l] = alive_set;
+        event_first_word[rec_event[l][r]][l] = int'(vec[rec_list[l][r]]) / 2;
         if (alive == 0) begin
           fail($sformatf("lane %0d update %0d: the output matches no update applied at one word boundary in samples %0d to %0d",
                          l, rec_event[l][r], rec_low[l][r], rec_high[l][r]));
@@ -838,6 +852,32 @@ module ttd_tb;
     end
   end
 
+  // clk_half edges, from the clk_qtr edges seen on beam_clk_qtr; a stop or a reset of the divider
+  // restarts the count
+  realtime qtr_edge_time = -1.0;
+  realtime half_steady_since = 1.0e9;
+  initial begin
+    forever begin
+      @(posedge clk_dac);
+      #0.01;
+      if (beam_clk_qtr === 1'b1) begin
+        if (qtr_edge_time < 0.0 || $realtime - 0.01 - qtr_edge_time > 4.0 * dac_period + 0.01)
+          half_steady_since = $realtime - 0.01;
+        qtr_edge_time = $realtime - 0.01;
+      end
+    end
+  end
+
+  // time from an hclk edge to the first clk_half edge after it
+  function automatic real half_phase(realtime raised);
+    realtime next_edge;
+    if (qtr_edge_time < 0.0) return -1.0;
+    next_edge = qtr_edge_time;
+    while (next_edge > raised) next_edge -= 4.0 * dac_period;
+    while (next_edge <= raised) next_edge += 2.0 * dac_period;
+    return next_edge - raised;
+  endfunction
+
   // AHB-Lite master
 
   int xfer_write [32];
@@ -847,6 +887,8 @@ module ttd_tb;
   logic [31:0] xfer_rdata [32];
   int xfer_resp [32];
   int xfer_waits [32];
+  realtime xfer_time [32];  // the hclk edge that takes the address phase
+  realtime xfer_end [32];
   int wait_limit = 64;
 
   initial begin
@@ -891,6 +933,7 @@ module ttd_tb;
       ahb_haddr = xfer_addr[0];
       ahb_hwrite = xfer_write[0][0];
       ahb_hsize = xfer_size[0];
+      xfer_time[0] = $realtime + 2.0;
       address_phase = 0;
       next = 1;
     end
@@ -919,6 +962,7 @@ module ttd_tb;
           end
           xfer_rdata[data_phase] = ahb_hrdata;
           xfer_waits[data_phase] = waits;
+          xfer_end[data_phase] = $realtime;
           data_phase = -1;
           waits = 0;
           error_first = 1'b0;
@@ -953,6 +997,7 @@ module ttd_tb;
           ahb_haddr = xfer_addr[next];
           ahb_hwrite = xfer_write[next][0];
           ahb_hsize = xfer_size[next];
+          xfer_time[next] = $realtime + 3.9;
           address_phase = next;
           next++;
         end else begin
@@ -976,11 +1021,27 @@ module ttd_tb;
 
   realtime half_access_end = 0.0;
   bit check_waits = 1'b1;
+  int window_waits [16] = '{default: 0};
+  int idle_judged = 0;
+
+  // an idle window access raises its request two hclk edges after its address phase, and takes 6 wait
+  // states when the next clk_half edge follows within 8 ns less four clk_half periods, else 7; phases
+  // within 20 ps of that bound or of an edge are not judged
+  function automatic void idle_phase_rule(logic [15:0] addr, int waits, realtime raised);
+    real delta;
+    real bound;
+    if (raised - 4.0 < half_steady_since) return;
+    delta = half_phase(raised);
+    bound = 8.0 - 8.0 * dac_period;
+    if (delta < 0.02 || delta > 2.0 * dac_period - 0.02 || (delta > bound - 0.02 && delta < bound + 0.02)) return;
+    idle_judged++;
+    if (waits != (delta <= bound ? 6 : 7))
+      fail($sformatf("idle window access to 0x%04h, next clk_half edge %0.3f ns after its request: %0d wait states, expected %0d",
+                     addr, delta, waits, delta <= bound ? 6 : 7));
+  endfunction
 
   task automatic ahb_access(bit write, logic [15:0] addr, logic [31:0] wdata, logic [2:0] size,
                             output logic [31:0] rdata, output int resp);
-    realtime begun;
-    begun = $realtime;
     xfer_write[0] = write;
     xfer_addr[0] = addr;
     xfer_wdata[0] = wdata;
@@ -988,29 +1049,40 @@ module ttd_tb;
     ahb_run(1);
     rdata = xfer_rdata[0];
     resp = xfer_resp[0];
-    wait_rule(write, addr, size, resp, xfer_waits[0], begun);
+    wait_rule(0);
   endtask
 
-  // handshake timing of the interface specification, with clk_half running
-  function automatic void wait_rule(bit write, logic [15:0] addr, logic [2:0] size, int resp, int waits, realtime begun);
+  // handshake timing of the interface specification, with clk_half running: every window read and
+  // high-half write takes 6 to 10 wait states, and status reads and low-half writes that find the
+  // handshake idle take 5 to 6 and none
+  function automatic void wait_rule(int k);
     bit status;
     bit window;
-    status = !write && addr >= REG_OBS_STATUS && addr <= REG_ALIGN_LOOP;
+    bit idle;
+    int waits;
+    logic [15:0] addr;
+    addr = xfer_addr[k];
+    waits = xfer_waits[k];
+    status = !xfer_write[k][0] && addr >= REG_OBS_STATUS && addr <= REG_ALIGN_LOOP;
     window = addr >= REF_WINDOW && addr < 16'h2000;
-    if (write && addr == REG_OBS_CMD) half_access_end = $realtime;
-    if (size != 3'd2 || resp != RESP_OKAY || !(status || window)) return;
-    if (window && write && addr[2] == 1'b0) begin
-      if (check_waits && begun - half_access_end >= 40.0 && waits != 0)
+    idle = xfer_time[k] - half_access_end >= 40.0;
+    if (xfer_write[k][0] && addr == REG_OBS_CMD) half_access_end = xfer_end[k];
+    if (xfer_size[k] != 3'd2 || xfer_resp[k] != RESP_OKAY || !(status || window)) return;
+    if (window && xfer_write[k][0] && addr[2] == 1'b0) begin
+      if (check_waits && idle && waits != 0)
         fail($sformatf("low-half window write to 0x%04h with %0d wait states, expected none", addr, waits));
       return;
     end
-    if (check_waits && begun - half_access_end >= 40.0) begin
-      if (status && (waits < 5 || waits > 6))
-        fail($sformatf("status read of 0x%04h with %0d wait states, expected 5 to 6", addr, waits));
-      if (window && (waits < 6 || waits > 10))
+    if (check_waits && status && idle && (waits < 5 || waits > 6))
+      fail($sformatf("status read of 0x%04h with %0d wait states, expected 5 to 6", addr, waits));
+    if (check_waits && window) begin
+      window_waits[waits > 15 ? 15 : waits]++;
+      if (waits < 6 || waits > 10)
         fail($sformatf("window access to 0x%04h with %0d wait states, expected 6 to 10", addr, waits));
+      else if (idle)
+        idle_phase_rule(addr, waits, xfer_time[k] + 8.0);
     end
-    half_access_end = $realtime;
+    half_access_end = xfer_end[k];
   endfunction
 
   task automatic ahb_write(logic [15:0] addr, logic [31:0] data);
@@ -1075,6 +1147,21 @@ module ttd_tb;
     ahb_read(base + 16'(8 * j), low);
     ahb_read(base + 16'(8 * j + 4), high);
     word = {high, low};
+  endtask
+
+  // both halves on consecutive cycles, so the second arrives while the first's handshake finishes
+  task automatic window_read_pair(logic [15:0] base, int j, output logic [63:0] word);
+    for (int k = 0; k < 2; k++) begin
+      xfer_write[k] = 0;
+      xfer_addr[k] = base + 16'(8 * j + 4 * k);
+      xfer_size[k] = 3'd2;
+    end
+    ahb_run(2);
+    for (int k = 0; k < 2; k++) begin
+      wait_rule(k);
+      if (xfer_resp[k] != RESP_OKAY) fail($sformatf("read of 0x%04h: response %0d, expected OKAY", xfer_addr[k], xfer_resp[k]));
+    end
+    word = {xfer_rdata[1], xfer_rdata[0]};
   endtask
 
   task automatic window_write(logic [15:0] base, int j, logic [63:0] word);
@@ -1147,8 +1234,10 @@ module ttd_tb;
           end
           op_pc += 3 * count;
           ahb_run(count);
-          for (int k = 0; k < count; k++)
+          for (int k = 0; k < count; k++) begin
             if (xfer_resp[k] != RESP_OKAY) fail($sformatf("burst write to 0x%04h: response %0d", xfer_addr[k], xfer_resp[k]));
+            wait_rule(k);
+          end
         end
         default: fail($sformatf("unknown operation %0d", kind));
       endcase
@@ -1478,7 +1567,7 @@ module ttd_tb;
     hits = 0;
     for (int o = (start_obs > 4 ? start_obs - 4 : 0); o < start_obs + capture_offset + 400 && o < obs_count; o++)
       if (obs_log_word[o] === word) begin
-        if (params[P_OBS_SOURCE] != OBS_LOOPBACK) begin
+        if (obs_source != OBS_LOOPBACK) begin
           hits++;
           found = o;
         end else if (o - predicted <= 40 && predicted - o <= 40) begin
@@ -1496,8 +1585,31 @@ module ttd_tb;
     end
   endtask
 
+  // the whole feedback window against the obs words from fb_start; every third word is read after an idle
+  // gap and every third as one burst of both halves, so the accesses meet the handshake idle and busy
+  task automatic feedback_sweep(int fb_start);
+    logic [63:0] word;
+    int wrong;
+    wrong = 0;
+    for (int j = 0; j < 256; j++) begin
+      case (j % 3)
+        0: begin
+          hclk_cycles(12);
+          window_read(FB_WINDOW, j, word);
+        end
+        1: window_read(FB_WINDOW, j, word);
+        default: window_read_pair(FB_WINDOW, j, word);
+      endcase
+      if (word !== obs_log_word[fb_start + j]) begin
+        wrong++;
+        if (wrong <= 4) fail($sformatf("feedback window word %0d is %016h, expected the obs word %016h", j, word, obs_log_word[fb_start + j]));
+      end
+    end
+    if (wrong > 4) fail($sformatf("%0d feedback window words differ from the obs words", wrong));
+  endtask
+
   // checks a finished run from the windows and result registers; returns the lag between the windows in samples
-  task automatic obs_check(bit reference, bit align, bit physical, output int lag_samples);
+  task automatic obs_check(bit reference, bit align, bit physical, output int lag_samples, input bit whole = 1'b0);
     logic [31:0] status;
     logic [31:0] lag;
     logic [31:0] peak_i;
@@ -1556,11 +1668,15 @@ module ttd_tb;
       fail("feedback window reaches beyond the words sent");
       return;
     end
-    spots = '{1, 3, 7, 232, 240, 255, 255, 255};
-    for (int s = 0; s < 6; s++) begin
-      window_read(FB_WINDOW, spots[s], word);
-      if (word !== obs_log_word[fb_start + spots[s]])
-        fail($sformatf("feedback window word %0d is %016h, expected the obs word %016h", spots[s], word, obs_log_word[fb_start + spots[s]]));
+    if (whole) begin
+      feedback_sweep(fb_start);
+    end else begin
+      spots = '{1, 3, 7, 232, 240, 255, 255, 255};
+      for (int s = 0; s < 6; s++) begin
+        window_read(FB_WINDOW, spots[s], word);
+        if (word !== obs_log_word[fb_start + spots[s]])
+          fail($sformatf("feedback window word %0d is %016h, expected the obs word %016h", spots[s], word, obs_log_word[fb_start + spots[s]]));
+      end
     end
     if (!reference) begin
       if (!align && (position !== 32'h0 || loop !== 32'h0))
@@ -1594,6 +1710,9 @@ module ttd_tb;
         if (word !== want) fail($sformatf("feedback window word %0d after alignment is %016h, expected %016h", spots[s], word, want));
       end
       if (int'(loop[7:0]) > aligner_loop_max) aligner_loop_max = int'(loop[7:0]);
+      if (loop !== 32'(ALIGN_LOOP_CYCLES))
+        fail($sformatf("ALIGN_LOOP %0d, expected the %0d clk_half cycles of the loop's stages (limit %0d)",
+                       loop, ALIGN_LOOP_CYCLES, ALIGN_LOOP_LIMIT));
     end
 
     if (!align && (position !== 32'h0 || loop !== 32'h0))
@@ -1641,6 +1760,60 @@ module ttd_tb;
     ahb_expect(REG_ID, 32'h47540001, 32'hFFFFFFFF, "ID");
     if (params[P_CLOCK_START] == 0) wait_half_running(64, "after power-up");
   endtask
+
+  // sample 3 of beam word q stands for the even output of model cycle m = 4q + 3 + D + N/2 - 1 + 8, which
+  // leaves on clk_dac edge c0 + out_offset + m, c0 being the clk_qtr edge that registered word 0
+  function automatic void tx_latency();
+    real measured;
+    real stages;
+    measured = (out_offset + 3 + taps / 2 - 1 + 8) / 2.0;
+    stages = 4.0 + 1.0 + 11.5 + (taps / 2 - 1) / 2.0 + 0.5;
+    $display("FIGURE tx_latency_half_cycles %0.1f", measured);
+    if (measured != stages || measured > TX_LATENCY_LIMIT)
+      fail($sformatf("transmit latency %0.1f clk_half cycles, expected the %0.1f of the stage count (limit %0.1f)",
+                     measured, stages, TX_LATENCY_LIMIT));
+  endfunction
+
+  // every lane of one update takes its new configuration on the same word; the vectors must pin each
+  // lane's word to one candidate, so that the comparison is exact
+  function automatic void same_word();
+    logic [MAX_CANDIDATES-1:0] common;
+    int base;
+    int lanes;
+    int word;
+    string names;
+    for (int e = 0; e < 64; e++) begin
+      common = '1;
+      base = -1;
+      lanes = 0;
+      names = "";
+      for (int l = 0; l < LANES; l++) begin
+        if (!event_expected[e][l]) continue;
+        if (!event_seen[e][l]) begin
+          fail($sformatf("lane %0d: update %0d not seen", l, e));
+          continue;
+        end
+        if (base < 0) base = event_first_word[e][l];
+        if (event_first_word[e][l] != base) fail($sformatf("update %0d: candidate words differ between lanes", e));
+        if ($countones(event_alive[e][l]) != 1)
+          fail($sformatf("lane %0d: update %0d fits %0d word boundaries", l, e, $countones(event_alive[e][l])));
+        common &= event_alive[e][l];
+        lanes++;
+        names = {names, $sformatf(" %0d", l)};
+      end
+      if (lanes == 0) continue;
+      if (common == '0) begin
+        names = "";
+        for (int l = 0; l < LANES; l++)
+          if (event_expected[e][l] && event_seen[e][l]) names = {names, $sformatf(" %0d", event_word[e][l])};
+        fail($sformatf("update %0d: its lanes took it on different words:%s", e, names));
+      end else begin
+        word = 0;
+        while (!common[word]) word++;
+        $display("update %0d: lanes%s took it on word %0d", e, names, base + word);
+      end
+    end
+  endfunction
 
   // runs
 
@@ -2091,6 +2264,19 @@ module ttd_tb;
     obs_wait(3000, status);
     obs_check(1'b1, 1'b1, 1'b1, lag);
     expect_call(-1);
+
+    // a capture of the logged pattern with alignment off, its feedback window read back whole
+    obs_source = OBS_PATTERN;
+    obs_setup(20);
+    ahb_write(REG_OBS_CTRL, 32'(params[P_OBS_CTRL]) & ~32'h100);
+    obs_start();
+    obs_wait(3000, status);
+    obs_check(1'b0, 1'b0, 1'b0, lag, 1'b1);
+
+    $display("window access wait states: 6: %0d, 7: %0d, 8: %0d, 9: %0d, 10: %0d; %0d idle accesses judged by phase",
+             window_waits[6], window_waits[7], window_waits[8], window_waits[9], window_waits[10], idle_judged);
+    for (int w = 6; w <= 9; w++)
+      if (window_waits[w] == 0) fail($sformatf("no window access took %0d wait states", w));
   endtask
 
   // main sequence
@@ -2111,11 +2297,10 @@ module ttd_tb;
       "observe": run_observe();
       default: fail({"unknown test ", test_name});
     endcase
+    same_word();
     if (aligner_loop_max >= 0) $display("FIGURE aligner_loop_half_cycles %0d", aligner_loop_max);
-    if (offset_known)
-      $display("FIGURE tx_latency_half_cycles %0.1f", (out_offset + taps / 2 + 11) / 2.0);
-    else
-      fail("no transmit latency measured");
+    if (offset_known) tx_latency();
+    else fail("no transmit latency measured");
     finish_run();
   end
 

@@ -634,6 +634,17 @@ UPDATE_CONFIGS = [
     config(127, 127, trim(1.0, -150)),
 ]
 
+UPDATE_ALL = [
+    config(15, 600, trim(0.9, -30)),
+    config(30, 0, trim(1.0, 45)),
+    config(71, 900, trim(0.8, 60)),
+    config(6, 250, trim(1.0, -90)),
+    config(89, 10, trim(0.6, 15)),
+    config(12, 512, trim(0.9, 120)),
+    config(1, 1023, trim(1.0, 0)),
+    config(100, 77, trim(0.7, -150)),
+]
+
 
 def updates():
     b = Builder("updates")
@@ -674,6 +685,14 @@ def updates():
     b.write(REG_UPDATE, 0x07)
     b.event(epoch, 420, {lane: config(later[lane].delay, later[lane].frac, (first[lane].coef_i, first[lane].coef_q))
                          for lane in (0, 1, 2)})
+    b.op(OP_WAIT_APPLIED)
+
+    # one update of every lane; lane 5 keeps its delay, because the later captures read it
+    b.wait_q(460)
+    b.program_burst(dict(enumerate(UPDATE_ALL)))
+    b.wait_q(500)
+    b.write(REG_UPDATE, 0xFF)
+    b.event(epoch, 500, dict(enumerate(UPDATE_ALL)))
     b.op(OP_WAIT_APPLIED)
 
     # the first capture's result, then a capture with the fifo long full
