@@ -2,6 +2,10 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 
+# flat timing of the hierarchy: laypnr reads both netlists and their SPEFs in about half a
+# minute, where OpenSTA takes five, with slacks within a picosecond of OpenSTA's
+FLAT_TIMING_RUN = laypnr -no_splash -threads $(TIMING_THREADS) -exit
+
 SYNTH_EFFORT ?= medium
 SYNTH_DONT_USE ?=
 
