@@ -426,12 +426,55 @@ correlation and alignment results keep their values until the next start.
 Handshake timing
 ----------------
 
-A status read takes 5 to 6 wait states and a window read or high-half
-window write 6 to 10, with ``clk_half`` running. The count follows the phase
-of ``clk_half`` against ``hclk``: an idle window access takes 6 wait states
-when the first ``clk_half`` edge after the request comes within 0.47 ns
-(8 ns less four ``clk_half`` periods) of the ``hclk`` edge that raised it, and
-7 otherwise. The ERROR cases are decided in the address phase, so
+With ``clk_half`` running, the wait states of an access that needs
+``clk_half`` depend on its gap and on the phase of ``clk_half`` against
+``hclk``. The gap is the number of ``hclk`` cycles between the end of the last
+access through the handshake and the address phase of this one, 0 for
+back-to-back transfers. Window reads, high-half window writes, status
+reads (``OBS_STATUS`` to ``ALIGN_LOOP``) and ``OBS_CMD`` writes that end with
+OKAY go through the handshake. Low-half window writes and accesses that end
+with ERROR do not. At the rated clocks the counts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Gap 0
+     - Gap 1
+     - Gap 2
+     - Gap 3 or more
+   * - Window read, high-half window write
+     - 8 or 9
+     - 7 or 8
+     - 6 or 7
+     - 6 or 7
+   * - Status read, ``OBS_CMD`` write
+     - 7 or 8
+     - 6 or 7
+     - 5 or 6
+     - 5 or 6
+   * - Low-half window write
+     - 2 or 3
+     - 1 or 2
+     - 0 or 1
+     - 0
+
+The phase decides the count as follows, with edges counted in ``hclk``
+cycles. Let P be the ``hclk`` edge that ends the last wait state of the
+previous access through the handshake. The handshake is free again at edge F,
+two cycles after P when the first ``clk_half`` edge after P comes within
+0.24 ns (4 ns less two ``clk_half`` periods), and three cycles after P
+otherwise. An access whose address phase is taken at edge A raises its request
+at edge R, two cycles after the later of A and F. A window read or high-half
+write then takes R - A + 4 wait states when the first ``clk_half`` edge after R
+comes within 0.47 ns (8 ns less four ``clk_half`` periods), and R - A + 5
+otherwise. A status read or ``OBS_CMD`` write takes R - A + 3 within 0.24 ns,
+and R - A + 4 otherwise. A low-half window write takes F - A + 1 wait states
+when A is not later than F, and none otherwise. A phase at one of these bounds
+can be resolved either way by the synchronizers, which still gives a count of
+the table.
+
+The ERROR cases are decided in the address phase, so
 such an access ends with a two-cycle ERROR at once. The one exception is a
 window access or ``OBS_CMD`` that arrives while the handshake of a previous
 access is still finishing: it waits for that handshake and then ends with
@@ -456,8 +499,8 @@ clock resumes, but its acknowledge is never taken for a later request. After
 so the first access that needs ``clk_half`` after an AHB reset is served after
 about 25 wait states.
 
-A low-half window write needs no handshake and has no wait state, but follows
-the same ERROR rules as other window accesses. The held low half is taken by
+A low-half window write needs no handshake, and follows the same ERROR rules
+as other window accesses. The held low half is taken by
 the next high-half write, whatever its word address. Writes to the read-only
 registers on ``clk_half`` and reads of ``OBS_CMD`` are answered on ``hclk``
 with OKAY, even while ``clk_half`` is down. An ``OBS_CMD`` write with bit 0

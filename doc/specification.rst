@@ -1008,48 +1008,69 @@ specification and of the interface specification exactly, in the runs named.
      - The measured figure must equal the sum of the stage table, 18.0
        ``clk_half`` cycles at ``N`` = 6, and stay within 24.
      - all
-   * - Wait states of window accesses (interface specification, "Handshake
-       timing")
-     - Every window read and high-half window write that ends with OKAY
-       must take 6 to 10 wait states. One that finds the handshake idle must
-       take 6 or 7, as its phase against ``clk_half`` gives. The testbench
-       finds the ``clk_half`` edges from ``beam_clk_qtr``.
-     - all; ``observe`` must see each of 6 to 9
+   * - Wait states of accesses that need ``clk_half`` (interface
+       specification, "Handshake timing")
+     - Every window access, status read and ``OBS_CMD`` write that ends with
+       OKAY must take a count of the table for its gap. Where no phase lies
+       within 20 ps of an edge or a bound of the rule, it must take exactly
+       the count that the phases give. The testbench finds the ``clk_half``
+       edges from ``beam_clk_qtr``.
+     - all; ``observe`` must see each of 6 to 9 for window reads and
+       high-half writes, and each of 5 to 8 for status reads and
+       ``OBS_CMD`` writes
 
-Window access wait states
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Handshake wait states
+~~~~~~~~~~~~~~~~~~~~~
 
 The feedback window of the ``observe`` run is read with three patterns in
 turn: a word after an idle gap of 12 ``hclk`` cycles, a word read as two
-single transfers, and a word read as a burst of both halves. Over the run's
-556 window accesses the counts are:
+single transfers, and a word read as a burst of both halves. The run then
+reads 64 reference window words, each followed after a gap of 0 to 3 ``hclk``
+cycles by a status read, a window read or a low-half window write. Over the
+run the counts are:
 
 .. list-table::
    :header-rows: 1
 
    * - Wait states
+     - 5
      - 6
      - 7
      - 8
      - 9
      - 10
-   * - Accesses
-     - 26
-     - 214
+   * - Window reads and high-half writes
+     - 0
+     - 48
+     - 264
      - 258
      - 58
      - 0
+   * - Status reads and ``OBS_CMD`` writes
+     - 27
+     - 724
+     - 13
+     - 5
+     - 0
+     - 0
 
-No access can take 10 with ``clk_half`` at its rated period. An idle access
-raises its request two ``hclk`` edges after its address phase and ends 4 or 5
-``hclk`` cycles later, which gives 6 or 7. An access that arrives while the
-previous handshake finishes waits until that acknowledge has fallen and has
-passed the two-stage synchronizer, which moves its request by one or two
-``hclk`` cycles at most, so it takes 7 to 9. The count of 10 in the
-interface specification is therefore a margin that the testbench accepts but
-does not require. Status reads are held to 5 to 6 wait states only when they
-find the handshake idle. A status read that follows another access within
-40 ns waits for that handshake like a window access, and is not judged.
+Of these and the low-half writes, 1354 accesses had every phase clear of the
+rule's bounds and took exactly the count that the phases give.
+
+No access can take 10 with ``clk_half`` at its rated period. An access that
+finds the handshake free raises its request two ``hclk`` edges after its
+address phase. The acknowledge of a window access returns through the
+two-stage synchronizer 4 or 5 ``hclk`` cycles later, which gives 6 or 7, and
+that of a status read one cycle sooner, which gives 5 or 6. The previous
+access's request falls at the edge that ends its last wait state, and its
+acknowledge has fallen and passed the synchronizer two or three cycles later.
+A back-to-back access therefore raises its request one or two cycles late. It
+is one cycle late only when the first ``clk_half`` edge after that edge came
+within 0.24 ns, and because four ``hclk`` cycles are 8.5 ``clk_half``
+periods, the first ``clk_half`` edge after the request then comes more than
+0.9 ns after it. A back-to-back window access therefore takes 8 or 9 and
+never 7, and a status read 7 or 8. Each cycle of gap takes one off, down to
+the counts of a free handshake at a gap of 2.
 
 Lane mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

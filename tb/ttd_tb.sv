@@ -933,7 +933,6 @@ module ttd_tb;
       ahb_haddr = xfer_addr[0];
       ahb_hwrite = xfer_write[0][0];
       ahb_hsize = xfer_size[0];
-      xfer_time[0] = $realtime + 2.0;
       address_phase = 0;
       next = 1;
     end
@@ -990,14 +989,16 @@ module ttd_tb;
       #0.1;
       if (ready) begin
         data_phase = address_phase;
-        if (data_phase >= 0) ahb_hwdata = xfer_wdata[data_phase];
+        if (data_phase >= 0) begin
+          ahb_hwdata = xfer_wdata[data_phase];
+          xfer_time[data_phase] = $realtime - 0.1;
+        end
         if (next < count) begin
           ahb_hsel = 1'b1;
           ahb_htrans = 2'b10;
           ahb_haddr = xfer_addr[next];
           ahb_hwrite = xfer_write[next][0];
           ahb_hsize = xfer_size[next];
-          xfer_time[next] = $realtime + 3.9;
           address_phase = next;
           next++;
         end else begin
@@ -1019,25 +1020,46 @@ module ttd_tb;
     end
   end
 
-  realtime half_access_end = 0.0;
+  realtime handshake_end = -1.0e6;  // the hclk edge that ends the last access through the handshake
   bit check_waits = 1'b1;
   int window_waits [16] = '{default: 0};
-  int idle_judged = 0;
+  int status_waits [16] = '{default: 0};
+  int phase_judged = 0;
 
-  // an idle window access raises its request two hclk edges after its address phase, and takes 6 wait
-  // states when the next clk_half edge follows within 8 ns less four clk_half periods, else 7; phases
-  // within 20 ps of that bound or of an edge are not judged
-  function automatic void idle_phase_rule(logic [15:0] addr, int waits, realtime raised);
+  // the handshake is free again two hclk edges after the edge that ends the previous access's wait
+  // states, or three when the first clk_half edge after it comes later than 4 ns less two clk_half
+  // periods; phases within 20 ps of that bound or of an edge give no exact answer
+  function automatic realtime handshake_free(output bit doubtful);
+    realtime last_wait;
     real delta;
     real bound;
-    if (raised - 4.0 < half_steady_since) return;
+    last_wait = handshake_end - 4.0;
+    delta = half_phase(last_wait);
+    bound = 4.0 - 4.0 * dac_period;
+    doubtful = delta < 0.02 || delta > 2.0 * dac_period - 0.02 || (delta > bound - 0.02 && delta < bound + 0.02)
+               || last_wait - 4.0 < half_steady_since;
+    return last_wait + (delta < bound ? 8.0 : 12.0);
+  endfunction
+
+  // an access raises its request two hclk edges after the later of its address phase and the free edge.
+  // a window access then takes 4 more wait states when the next clk_half edge follows within 8 ns less
+  // four clk_half periods, else 5, and a status access 3 within 4 ns less two periods, else 4
+  function automatic int exact_waits(bit window, bit low_half, realtime address, output bit doubtful);
+    realtime free;
+    realtime raised;
+    real delta;
+    real bound;
+    doubtful = 1'b0;
+    free = -1.0e6;
+    if (handshake_end + 8.0 > address - 4.0) free = handshake_free(doubtful);
+    if (low_half) return free <= address - 4.0 ? 0 : int'((free + 4.0 - address) / 4.0);
+    raised = (free > address ? free : address) + 8.0;
     delta = half_phase(raised);
-    bound = 8.0 - 8.0 * dac_period;
-    if (delta < 0.02 || delta > 2.0 * dac_period - 0.02 || (delta > bound - 0.02 && delta < bound + 0.02)) return;
-    idle_judged++;
-    if (waits != (delta <= bound ? 6 : 7))
-      fail($sformatf("idle window access to 0x%04h, next clk_half edge %0.3f ns after its request: %0d wait states, expected %0d",
-                     addr, delta, waits, delta <= bound ? 6 : 7));
+    bound = window ? 8.0 - 8.0 * dac_period : 4.0 - 4.0 * dac_period;
+    if (delta < 0.02 || delta > 2.0 * dac_period - 0.02 || (delta > bound - 0.02 && delta < bound + 0.02)
+        || raised - 4.0 < half_steady_since)
+      doubtful = 1'b1;
+    return int'((raised - address) / 4.0) + (window ? 4 : 3) + (delta < bound ? 0 : 1);
   endfunction
 
   task automatic ahb_access(bit write, logic [15:0] addr, logic [31:0] wdata, logic [2:0] size,
@@ -1052,37 +1074,54 @@ module ttd_tb;
     wait_rule(0);
   endtask
 
-  // handshake timing of the interface specification, with clk_half running: every window read and
-  // high-half write takes 6 to 10 wait states, and status reads and low-half writes that find the
-  // handshake idle take 5 to 6 and none
+  // wait states with clk_half running, by the gap in hclk cycles after the last access through the
+  // handshake: a window read or high-half write takes 6 or 7 plus what the gap falls short of 2, a status
+  // read or OBS_CMD write one less, and a low-half write 0 after a gap of 3 and one more for each cycle less
   function automatic void wait_rule(int k);
     bit status;
     bit window;
-    bit idle;
+    bit low_half;
+    bit doubtful;
     int waits;
+    int gap;
+    int least;
+    int most;
+    int exact;
+    string what;
     logic [15:0] addr;
     addr = xfer_addr[k];
     waits = xfer_waits[k];
-    status = !xfer_write[k][0] && addr >= REG_OBS_STATUS && addr <= REG_ALIGN_LOOP;
+    status = xfer_write[k][0] ? addr == REG_OBS_CMD : addr >= REG_OBS_STATUS && addr <= REG_ALIGN_LOOP;
     window = addr >= REF_WINDOW && addr < 16'h2000;
-    idle = xfer_time[k] - half_access_end >= 40.0;
-    if (xfer_write[k][0] && addr == REG_OBS_CMD) half_access_end = xfer_end[k];
+    low_half = window && xfer_write[k][0] && addr[2] == 1'b0;
     if (xfer_size[k] != 3'd2 || xfer_resp[k] != RESP_OKAY || !(status || window)) return;
-    if (window && xfer_write[k][0] && addr[2] == 1'b0) begin
-      if (check_waits && idle && waits != 0)
-        fail($sformatf("low-half window write to 0x%04h with %0d wait states, expected none", addr, waits));
-      return;
+
+    gap = int'((xfer_time[k] - handshake_end) / 4.0);
+    if (gap > 100) gap = 100;
+    if (low_half) begin
+      least = gap >= 2 ? 0 : 2 - gap;
+      most = gap >= 3 ? 0 : 3 - gap;
+      what = "low-half window write";
+    end else begin
+      least = (window ? 6 : 5) + (gap >= 2 ? 0 : 2 - gap);
+      most = least + 1;
+      what = window ? "window access" : "status access";
     end
-    if (check_waits && status && idle && (waits < 5 || waits > 6))
-      fail($sformatf("status read of 0x%04h with %0d wait states, expected 5 to 6", addr, waits));
-    if (check_waits && window) begin
-      window_waits[waits > 15 ? 15 : waits]++;
-      if (waits < 6 || waits > 10)
-        fail($sformatf("window access to 0x%04h with %0d wait states, expected 6 to 10", addr, waits));
-      else if (idle)
-        idle_phase_rule(addr, waits, xfer_time[k] + 8.0);
+    if (check_waits) begin
+      if (waits < least || waits > most)
+        fail($sformatf("%s to 0x%04h %0d hclk cycles after the last handshake: %0d wait states, expected %0d%s",
+                       what, addr, gap, waits, least, least == most ? "" : $sformatf(" or %0d", most)));
+      exact = exact_waits(window, low_half, xfer_time[k], doubtful);
+      if (!doubtful) begin
+        phase_judged++;
+        if (waits != exact)
+          fail($sformatf("%s to 0x%04h %0d hclk cycles after the last handshake: %0d wait states, the clk_half phases give %0d",
+                         what, addr, gap, waits, exact));
+      end
+      if (window && !low_half) window_waits[waits > 15 ? 15 : waits]++;
+      if (status) status_waits[waits > 15 ? 15 : waits]++;
     end
-    half_access_end = xfer_end[k];
+    if (!low_half) handshake_end = xfer_end[k] + 0.1;
   endfunction
 
   task automatic ahb_write(logic [15:0] addr, logic [31:0] data);
@@ -1530,7 +1569,7 @@ module ttd_tb;
     start_obs = obs_count;
     start_word = 2 * beam_q;
     ahb_run(1, now);
-    half_access_end = $realtime;
+    wait_rule(0);
     if (xfer_resp[0] != RESP_OKAY) fail($sformatf("OBS_CMD start: response %0d, expected OKAY", xfer_resp[0]));
   endtask
 
@@ -2255,6 +2294,40 @@ module ttd_tb;
     expect_call(-1);
   endtask
 
+  // a status read, a window read or a low-half window write after a window read, with none to three ID
+  // reads between, each sequence after an idle gap of its own length so that every phase of clk_half is met
+  task automatic handshake_gaps();
+    int case_index;
+    int gap;
+    int count;
+    for (int r = 0; r < 64; r++) begin
+      case_index = r % 8;
+      gap = case_index < 3 ? case_index : case_index == 3 ? 2 : case_index - 4;
+      hclk_cycles(5 + r / 8);
+      count = 0;
+      xfer_write[count] = 0;
+      xfer_addr[count] = REF_WINDOW + 16'(8 * r);
+      xfer_size[count] = 3'd2;
+      count++;
+      repeat (gap) begin
+        xfer_write[count] = 0;
+        xfer_addr[count] = REG_ID;
+        xfer_size[count] = 3'd2;
+        count++;
+      end
+      xfer_write[count] = case_index > 3;
+      xfer_addr[count] = case_index < 3 ? REG_OBS_STATUS + 16'(4 * (r % 6)) : REF_WINDOW + 16'(8 * r + (case_index == 3 ? 4 : 0));
+      xfer_wdata[count] = 32'(r);
+      xfer_size[count] = 3'd2;
+      count++;
+      ahb_run(count);
+      for (int k = 0; k < count; k++) begin
+        if (xfer_resp[k] != RESP_OKAY) fail($sformatf("access to 0x%04h: response %0d, expected OKAY", xfer_addr[k], xfer_resp[k]));
+        wait_rule(k);
+      end
+    end
+  endtask
+
   task automatic run_observe();
     logic [31:0] status;
     int lag;
@@ -2273,10 +2346,15 @@ module ttd_tb;
     obs_wait(3000, status);
     obs_check(1'b0, 1'b0, 1'b0, lag, 1'b1);
 
-    $display("window access wait states: 6: %0d, 7: %0d, 8: %0d, 9: %0d, 10: %0d; %0d idle accesses judged by phase",
-             window_waits[6], window_waits[7], window_waits[8], window_waits[9], window_waits[10], idle_judged);
+    handshake_gaps();
+    $display("window access wait states: 6: %0d, 7: %0d, 8: %0d, 9: %0d, 10: %0d",
+             window_waits[6], window_waits[7], window_waits[8], window_waits[9], window_waits[10]);
+    $display("status access wait states: 5: %0d, 6: %0d, 7: %0d, 8: %0d, 9: %0d; %0d accesses judged by phase",
+             status_waits[5], status_waits[6], status_waits[7], status_waits[8], status_waits[9], phase_judged);
     for (int w = 6; w <= 9; w++)
       if (window_waits[w] == 0) fail($sformatf("no window access took %0d wait states", w));
+    for (int w = 5; w <= 8; w++)
+      if (status_waits[w] == 0) fail($sformatf("no status access took %0d wait states", w));
   endtask
 
   // main sequence
