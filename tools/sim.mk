@@ -1,5 +1,5 @@
 # poppy runs on netlists: scan shift through every chain, known outputs after reset,
-# and the divider phase on the top's netlist
+# and the divider phase on the top's netlist, with and without the layout's delays
 SIM_THREADS ?= 4
 PYTHON3 ?= /usr/bin/python3
 DFT_DIR := build/dft
@@ -130,3 +130,80 @@ divider-phase-netlist: | build
 	  if [ $$status -eq 0 ] && $(call last_line_is,$(DFT_DIR)/divider/fault.log,BENCH PASS); then \
 	    echo "DIVIDER FAIL: a quarter gate on the half enable went unseen"; exit 1; fi
 	@echo "DIVIDER PASS on $(DIVIDER_NETLIST), a quarter gate on the half enable caught"
+
+# divider phase with the layout's delays: laypnr writes one SDF a corner from the routed database,
+# each corner in a session of its own; the inputs are read where they stand and never rebuilt
+DIVIDER_DB ?= $(TOP)/eco_shift/ttd_top.odb
+DIVIDER_SPEF ?= $(TOP)/final/ttd_top.spef
+DIVIDER_TIMED_NETLIST ?= $(TOP)/final/ttd_top.v
+DIVIDER_LANE_VIEWS ?= $(LANE)/abstract
+DIVIDER_TIMED_DIR ?= $(DFT_DIR)/divider_timed
+DIVIDER_CORNERS := slow fast
+
+.PHONY: divider-sdf
+divider-sdf: THREADS = $(SIM_THREADS)
+divider-sdf: | build
+	@for file in $(DIVIDER_DB) $(DIVIDER_SPEF) $(SRAM_FAST_LIBS) \
+	  $(addprefix $(DIVIDER_LANE_VIEWS)/,ttd_lane.lef ttd_lane_slow.lib ttd_lane_fast.lib ttd_lane_typical.lib); do \
+	  $(call need_file,$$file,DIVIDER) || exit 1; done
+	@mkdir -p $(DIVIDER_TIMED_DIR)
+	@for corner in $(DIVIDER_CORNERS); do \
+	  start=$$(date +%s); rm -f $(DIVIDER_TIMED_DIR)/ttd_top_$$corner.sdf; \
+	  LEVEL=ttd_top OUT_DIR=$(DIVIDER_TIMED_DIR) CORNERS=$$corner CLOCK_TREE_BUILT=1 NETLIST= IN_DB=$(DIVIDER_DB) \
+	    SDC_FILE=$(ttd_top_SDC) SPEF_FILE=$(DIVIDER_SPEF) EXTRA_LEFS=$(DIVIDER_LANE_VIEWS)/ttd_lane.lef \
+	    EXTRA_SLOW_LIBS=$(DIVIDER_LANE_VIEWS)/ttd_lane_slow.lib EXTRA_FAST_LIBS=$(DIVIDER_LANE_VIEWS)/ttd_lane_fast.lib \
+	    EXTRA_TYPICAL_LIBS=$(DIVIDER_LANE_VIEWS)/ttd_lane_typical.lib \
+	    $(PNR_RUN) flow/scripts/sdf.tcl > $(DIVIDER_TIMED_DIR)/sdf_$$corner.log 2>&1 \
+	    || { tail -20 $(DIVIDER_TIMED_DIR)/sdf_$$corner.log; echo "DIVIDER FAIL: no $$corner SDF"; exit 1; }; \
+	  test -s $(DIVIDER_TIMED_DIR)/ttd_top_$$corner.sdf || { echo "DIVIDER FAIL: no $$corner SDF"; exit 1; }; \
+	  echo "$$corner SDF of $(DIVIDER_DB): $$(( $$(date +%s) - start )) s"; \
+	done
+
+# Each corner's SDF annotates a copy of the routed netlist, the slow one with its late and the fast
+# one with its early delays, and the bench measures at the divider's gate outputs. The gates sit
+# behind test multiplexers of their own, which leave their outputs about 20 ps apart at the slow
+# corner. The bench allows 40 ps, the clk_half window at the lane pins, while an edge from the wrong
+# clk_dac cycle would be a whole period off. Timing checks only report here, so any violation fails
+# the run. A copy whose half gate takes its enable inverted must fail on the phase after release.
+DIVIDER_TOLERANCE_PS ?= 40
+DIVIDER_PHASES := 8
+POPPY_TIMED_RUN = poppy sim +neg_tchk --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(DFT_DIR)/cache
+
+# $(call divider_timed,RUN,CORNER): the bench on one copy with one corner's delays
+define divider_timed
+start=$$(date +%s); status=0; delays=min; if [ $(2) = slow ]; then delays=max; fi; \
+  $(POPPY_TIMED_RUN) -f $(DIVIDER_TIMED_DIR)/$(1).f --top divider_timed_tb +tolerance_ps=$(DIVIDER_TOLERANCE_PS) \
+    -sdf $$delays:divider_timed_tb.top=$(DIVIDER_TIMED_DIR)/$(2).sdf \
+    -tchk_report $(DIVIDER_TIMED_DIR)/$(1)_$(2)_checks.txt > $(DIVIDER_TIMED_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
+  seconds=$$(( $$(date +%s) - start ))
+endef
+
+.PHONY: divider-phase-timed
+divider-phase-timed: divider-sdf
+	@$(call need_file,$(DIVIDER_TIMED_NETLIST),DIVIDER)
+	@$(call sim_netlist,$(DIVIDER_TIMED_NETLIST),$(DIVIDER_TIMED_DIR)/netlist.v,$(ttd_lane_RTL) \
+	  $(foreach corner,$(DIVIDER_CORNERS),--sdf $(DIVIDER_TIMED_DIR)/ttd_top_$(corner).sdf $(DIVIDER_TIMED_DIR)/$(corner).sdf))
+	@$(PYTHON3) scripts/netlist_fault.py $(DIVIDER_TIMED_DIR)/netlist.v $(DIVIDER_TIMED_DIR)/fault.v \
+	  --instance $(DIVIDER_GATES)_half.u_icg --pin ENA --invert INVx1_ASAP7_75t_R
+	@for run in netlist fault; do \
+	  printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(ttd_lane_RTL) $(DIVIDER_TIMED_DIR)/$$run.v \
+	    tb/divider_timed_tb.sv > $(DIVIDER_TIMED_DIR)/$$run.f; done
+	@rm -f $(DIVIDER_TIMED_DIR)/summary.txt
+	@for corner in $(DIVIDER_CORNERS); do \
+	  $(call divider_timed,netlist,$$corner); log=$(DIVIDER_TIMED_DIR)/netlist_$$corner.log; \
+	  grep -m 30 -E '^\[sdf\]|^release|releases|^clk_dac gate|ERROR|^\[tchk\]' $$log | cut -c1-240 | sed "s/^/$$corner: /" || true; \
+	  annotated=$$(grep -c '^\[sdf\].* (0 not found, 0 CELLTYPE mismatch).*parse errors 0' $$log || true); \
+	  releases=$$(grep -c '^release .*divided clocks from edge' $$log || true); \
+	  if [ $$status -ne 0 ] || [ $$annotated -ne 1 ] || [ $$releases -ne $$(( $(DIVIDER_PHASES) + 1 )) ] \
+	    || ! grep -q '^\[tchk\] .*: 0 violation(s)' $$log || ! $(call last_line_is,$$log,[tchk]) \
+	    || [ "$$(grep -B 1 '^\[tchk\]' $$log | head -n 1)" != "BENCH PASS" ]; then \
+	    echo "DIVIDER FAIL at the $$corner corner, see $$log"; exit 1; fi; \
+	  echo "$$corner: $$releases releases passed with the layout's delays in $$seconds s" >> $(DIVIDER_TIMED_DIR)/summary.txt; \
+	done
+	@$(call divider_timed,fault,slow); log=$(DIVIDER_TIMED_DIR)/fault_slow.log; \
+	  grep -m 3 -E 'ERROR.*(missing|without)' $$log | sed 's/^/half gate on the inverted enable: /' || true; \
+	  if [ $$status -eq 0 ] || ! grep -q 'ERROR.*clk_half missing at clk_dac edge' $$log; then \
+	    echo "DIVIDER FAIL: a half gate on the inverted enable went unseen"; exit 1; fi; \
+	  echo "slow: a half gate on the inverted enable caught in $$seconds s" >> $(DIVIDER_TIMED_DIR)/summary.txt
+	@cat $(DIVIDER_TIMED_DIR)/summary.txt
+	@echo "DIVIDER PASS on $(DIVIDER_TIMED_NETLIST) with the delays of $(DIVIDER_DB) at $(DIVIDER_CORNERS)"
