@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with one pin of one instance tied to 0 or 1, or moved to the net of another pin."""
+"""Copy of a netlist with one pin of one instance tied to 0 or 1, inverted, or moved to the net of another pin."""
 
 import argparse
 import re
@@ -36,18 +36,26 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--tie", choices=["0", "1"])
     source.add_argument("--net-of", metavar="INSTANCE.PIN", help="the net on another instance's pin")
+    source.add_argument("--invert", metavar="CELL", help="the inverse of its own net, through an added CELL with pins A and Y")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         text = handle.read()
     try:
+        old = pin_net(text, args.instance, args.pin)
         if args.tie is not None:
             expression = f"1'b{args.tie}"
+        elif args.invert is not None:
+            expression = "netlist_fault_inverted"
         else:
             other, other_pin = args.net_of.rsplit(".", 1)
             expression = pin_net(text, other, other_pin)
-        old = pin_net(text, args.instance, args.pin)
         text = replace_pin(text, args.instance, args.pin, expression)
+        if args.invert is not None:
+            # the inverter goes in just ahead of the instance, in the same module
+            start = instance_pattern(args.instance, args.pin).search(text).start()
+            inverter = f"wire {expression};\n {args.invert} netlist_fault_inverter (.A({old}), .Y({expression}));\n "
+            text = text[:start] + inverter + text[start:]
     except KeyError as error:
         print(f"netlist fault: {error} in {args.netlist}")
         return 1

@@ -6,6 +6,7 @@ import re
 import sys
 
 CELL = re.compile(r"^(\s*)([A-Za-z]\w*)(_ASAP7_75t_)(L|SL|R)(\s+\S)", re.M)
+SDF_CELL = re.compile(r'(\(CELLTYPE "[A-Za-z]\w*_ASAP7_75t_)(L|SL)(")')
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
 
@@ -23,6 +24,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--models", nargs="+", required=True, help="files whose modules are cell models")
     parser.add_argument("--others", nargs="*", default=[], help="files of further modules the netlist may use")
+    parser.add_argument("--sdf", nargs=2, action="append", default=[], metavar=("SDF", "COPY"),
+                        help="a delay file of the netlist, copied with the same cell names")
     args = parser.parse_args()
 
     models = modules_in(args.models)
@@ -46,6 +49,13 @@ def main():
 
     with open(args.output, "w") as handle:
         handle.write(text)
+
+    # the delays stay those of the cells that were placed
+    for source, copy in args.sdf:
+        with open(source) as handle:
+            delays = handle.read()
+        with open(copy, "w") as handle:
+            handle.write(SDF_CELL.sub(lambda m: m.group(1) + "R" + m.group(3), delays))
     return 0
 
 
