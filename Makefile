@@ -20,6 +20,7 @@ include tools/sim.mk
 include ci.mk
 include timing.mk
 include signoff.mk
+include handoff.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-equivalence
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-eco top-final pictures FORCE
@@ -74,7 +75,7 @@ layout_session = LEVEL=$(1) OUT_DIR=$(@D) CLOCK_TREE_BUILT=$(if $(filter shift_h
 	EXTRA_FAST_LIBS='$($(1)_BLOCK_FAST_LIBS)' EXTRA_TYPICAL_LIBS='$($(1)_BLOCK_TYPICAL_LIBS)' \
 	$(PNR_RUN) flow/scripts/$(2).tcl > $(@D)/$(5).log 2>&1 || { tail -40 $(@D)/$(5).log; exit 1; }
 
-layout_inputs = $(SRAM_FAST_LIBS) $($(1)_BLOCK_SLOW_LIBS) $($(1)_BLOCK_FAST_LIBS) $($(1)_BLOCK_TYPICAL_LIBS) \
+layout_inputs = $(SRAM_FAST_LIBS) $($(1)_BLOCK_SLOW_LIBS) $($(1)_BLOCK_FAST_LIBS) $($(1)_BLOCK_TYPICAL_LIBS) $($(1)_BLOCK_INSERTION) \
 	flow/scripts/load.tcl flow/platform.mk tools/flow.mk flow/$(1)/config.tcl $($(1)_SDC)
 
 # element lane
@@ -84,7 +85,7 @@ $(LANE)/synth/ttd_lane.v: $(LANE)/synth/inputs.sha
 	$(call synthesize,ttd_lane)
 
 $(LANE)/floorplan/inputs.sha: $(LANE)/synth/ttd_lane.v $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(wildcard flow/ttd_lane/*.tcl))
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(addprefix flow/ttd_lane/,die.tcl pins.tcl pdn.tcl))
 $(LANE)/floorplan/ttd_lane.odb: $(LANE)/floorplan/inputs.sha
 	$(call layout,ttd_lane,floorplan,$(LANE)/synth/ttd_lane.v,)
 
@@ -101,7 +102,7 @@ $(LANE)/place/ttd_lane.odb: $(LANE)/place/inputs.sha
 $(LANE)/place/ttd_lane.def: $(LANE)/place/ttd_lane.odb ;
 
 $(LANE)/cts/inputs.sha: $(LANE)/place/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/cts.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/cts.tcl flow/ttd_lane/clock_balance.tcl flow/scripts/clock_delay.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(LANE)/cts/ttd_lane.odb: $(LANE)/cts/inputs.sha
 	$(call layout,ttd_lane,cts,,$(LANE)/place/ttd_lane.odb)
 
@@ -147,7 +148,7 @@ $(LANE)/final/ttd_lane.gds: $(LANE)/final/ttd_lane.def scripts/gds_merge.py
 
 # the lane's abstract for the top: one timing view per corner, each in a session of its own
 $(LANE)/abstract/inputs.sha: $(LANE)/eco_shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/abstract.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/abstract.tcl flow/scripts/clock_delay.tcl)
 $(LANE)/abstract/ttd_lane.lef: $(LANE)/abstract/inputs.sha
 	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
 	grep -v '^ *set_driving_cell' $(ttd_lane_SDC) > $(@D)/view.sdc
@@ -156,6 +157,7 @@ $(LANE)/abstract/ttd_lane.lef: $(LANE)/abstract/inputs.sha
 	    $(call layout_session,ttd_lane,abstract,,$(LANE)/eco_shift/ttd_lane.odb,abstract_$$corner); \
 	done
 $(LANE)/abstract/ttd_lane_slow.lib $(LANE)/abstract/ttd_lane_fast.lib $(LANE)/abstract/ttd_lane_typical.lib: $(LANE)/abstract/ttd_lane.lef ;
+$(LANE)/abstract/ttd_lane_slow.insertion: $(LANE)/abstract/ttd_lane.lef ;
 
 # top
 $(TOP)/synth/inputs.sha: $(LANE)/abstract/ttd_lane.lef FORCE | build
@@ -164,12 +166,12 @@ $(TOP)/synth/ttd_top.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,ttd_top)
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/ttd_top.v $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(ttd_top_BLOCK_LEFS) $(call layout_inputs,ttd_top) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(wildcard flow/ttd_top/*.tcl))
+	@$(call stamp,$< $(ttd_top_BLOCK_LEFS) $(call layout_inputs,ttd_top) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(addprefix flow/ttd_top/,die.tcl macros.tcl pins.tcl pdn.tcl))
 $(TOP)/floorplan/ttd_top.odb: $(TOP)/floorplan/inputs.sha
 	$(call layout,ttd_top,floorplan,$(TOP)/synth/ttd_top.v,)
 
 $(TOP)/gpl/inputs.sha: $(TOP)/floorplan/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/gpl.tcl flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/gpl.tcl flow/ttd_top/clock_cells.tcl flow/scripts/scan_stitch.tcl flow/scripts/checks.tcl)
 $(TOP)/gpl/ttd_top.odb: $(TOP)/gpl/inputs.sha
 	$(call layout,ttd_top,gpl,,$(TOP)/floorplan/ttd_top.odb)
 $(TOP)/gpl/ttd_top.def $(TOP)/gpl/ttd_top.v: $(TOP)/gpl/ttd_top.odb ;
@@ -181,13 +183,13 @@ $(TOP)/place/ttd_top.odb: $(TOP)/place/inputs.sha
 $(TOP)/place/ttd_top.def: $(TOP)/place/ttd_top.odb ;
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/cts.tcl flow/ttd_top/clock_trunks.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/cts.tcl flow/ttd_top/clock_trunks.tcl flow/ttd_top/clock_balance.tcl flow/scripts/clock_delay.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(TOP)/cts/ttd_top.odb: $(TOP)/cts/inputs.sha
 	$(call layout,ttd_top,cts,,$(TOP)/place/ttd_top.odb)
 
 # hold repair in shift mode, where every domain runs on test_clk
 $(TOP)/shift/inputs.sha: $(TOP)/cts/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/shift_hold.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/shift_hold.tcl flow/ttd_top/test_clock_balance.tcl flow/scripts/clock_delay.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(TOP)/shift/ttd_top.odb: $(TOP)/shift/inputs.sha
 	export SIGNOFF_MODE=shift; $(call layout,ttd_top,shift_hold,,$(TOP)/cts/ttd_top.odb)
 

@@ -3,8 +3,8 @@
 # names every step, and make fails if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := build/signoff
-OWN_CHECKS := scan-shift-lane scan-shift-top reset-known divider-phase-netlist divider-phase \
-	flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs timing-faults
+OWN_CHECKS := scan-shift-lane scan-shift-top reset-known divider-phase-netlist divider-phase divider-phase-timed \
+	flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs pass-through timing-faults
 
 # $(call signoff_step,NAME,COMMAND)
 define signoff_step

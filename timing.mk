@@ -28,8 +28,8 @@ TIMING_CLOCKS ?= $(if $(filter final,$(TIMING_STAGE)),propagated,ideal)
 # targets
 INSERTION_UNDIVIDED_PS ?= 600
 INSERTION_DIVIDED_PS ?= 710
-TOP_SHARE_PS ?= 300
-LANE_SHARE_PS ?= 280
+TOP_SHARE_PS ?= 330
+LANE_SHARE_PS ?= 240
 SKEW_PS ?= 100
 CROSSING_SKEW_PS ?= 100
 HALF_WINDOW_PS ?= 40
@@ -76,10 +76,10 @@ timing_session = mkdir -p $(4); lane_spef='$(TIMING_LANE_SPEF)'; top_spef='$(TIM
 	INSERTION_UNDIVIDED_PS=$(INSERTION_UNDIVIDED_PS) INSERTION_DIVIDED_PS=$(INSERTION_DIVIDED_PS) \
 	TOP_SHARE_PS=$(TOP_SHARE_PS) LANE_SHARE_PS=$(LANE_SHARE_PS) SKEW_PS=$(SKEW_PS) \
 	CROSSING_SKEW_PS=$(CROSSING_SKEW_PS) HALF_WINDOW_PS=$(HALF_WINDOW_PS) \
-	sta -no_splash -exit scripts/timing/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
+	$(FLAT_TIMING_RUN) scripts/timing/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
 
-.PHONY: timing-parasitics flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs
-.PHONY: clock-tree-fault slvt-share-fault beam-inputs-fault timing-faults
+.PHONY: timing-parasitics flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs pass-through
+.PHONY: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault timing-faults
 timing-parasitics: $(timing_spefs)
 
 flat-timing: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
@@ -99,7 +99,7 @@ clock-tree-report: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	  if $(call timing_session,clock_tree,$${mode},$${corner},$(TIMING_OUT)); then status=0; else status=$$?; fi; \
 	  report=$(TIMING_OUT)/clock_tree_$${mode}_$$corner.rpt; \
 	  if [ $$status -le 1 ] && grep -Eq '^[0-9]+ failed$$' $$report 2>/dev/null; then \
-	    echo "$$mode $$corner: $$(tail -n 1 $$report), see $$report"; grep '^FAIL' $$report | head -n 12; \
+	    echo "$$mode $$corner: $$(tail -n 1 $$report), see $$report"; { grep '^FAIL' $$report || true; } | head -n 12; \
 	  else \
 	    echo "$$mode $$corner: could not run"; tail -20 $(TIMING_OUT)/clock_tree_$${mode}_$$corner.log; \
 	    status=1; \
@@ -133,9 +133,19 @@ beam-inputs: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs) $(TIMING_OUT)/beam_i
 	    || { echo "$$corner: could not run"; tail -20 $(TIMING_OUT)/beam_inputs_func_$$corner.log; failed=1; }; \
 	done; test $$failed -eq 0
 
+# the pass-through's budgets at both corners, with its clock at the stages, the hold buffers on
+# its inputs and the bundle's arrivals at the east pins
+pass-through: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
+	@failed=0; for corner in slow fast; do \
+	  $(call timing_session,pass_through,func,$${corner},$(TIMING_OUT)) || failed=1; \
+	  grep -E '^(PASS|FAIL|info)' $(TIMING_OUT)/pass_through_$$corner.rpt 2>/dev/null | sed "s/^/$$corner: /" \
+	    || { echo "$$corner: could not run"; tail -20 $(TIMING_OUT)/pass_through_func_$$corner.log; failed=1; }; \
+	done; test $$failed -eq 0
+
 # The checks must fail on bad inputs: every clock target tightened to 1 ps (the window to 0),
-# and a layout in which half the logic cells are SLVT.
-timing-faults: clock-tree-fault slvt-share-fault beam-inputs-fault
+# a layout in which half the logic cells are SLVT, and the pass-through's output budget widened
+# to the whole clk_thru period.
+timing-faults: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault
 
 clock-tree-fault: INSERTION_UNDIVIDED_PS = 1
 clock-tree-fault: INSERTION_DIVIDED_PS = 1
@@ -176,3 +186,60 @@ beam-inputs-fault: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs) $(TIMING_OUT)/
 	@grep -q '^FAIL  hold' $(TIMING_DIR)/faults/beam_inputs_fast.rpt \
 	  || { echo "the beam check failed without a hold miss"; tail -20 $(TIMING_DIR)/faults/beam_inputs_func_fast.log; exit 1; }
 	@grep '^FAIL  hold' $(TIMING_DIR)/faults/beam_inputs_fast.rpt
+
+# Hold buffers of both levels by the mode, clocks and endpoint group of their worst hold path,
+# from the routed layouts in build/ or from HOLD_INPUTS, a folder that holds both levels' DEF
+# and SPEF with the lane's abstract. Each level and mode is a session of its own, so make -j4
+# runs the four side by side. A layout rebuilt during the run would be read half old, half new;
+# a copy in HOLD_INPUTS avoids that.
+HOLD_INPUTS ?=
+HOLD_OUT ?= $(TIMING_DIR)/hold_buffers
+HOLD_CORNER ?= fast
+HOLD_THREADS ?= 1
+HOLD_DIR_ttd_lane = $(LANE)/final
+HOLD_DIR_ttd_top = $(TOP)/final
+hold_input = $(if $(HOLD_INPUTS),$(addprefix $(HOLD_INPUTS)/,$(notdir $(1))),$(1))
+
+# $(call hold_session,LEVEL,MODE,DEF,OUT_DIR)
+hold_session = mkdir -p $(4); \
+	LEVEL=$(1) SIGNOFF_MODE=$(2) CORNER=$(HOLD_CORNER) DEF=$(3) OUT_DIR=$(4) THREADS=$(HOLD_THREADS) \
+	SPEF=$(call hold_input,$(HOLD_DIR_$(1))/$(1).spef) SDC_FILE=$($(1)_SDC) \
+	BLOCK_LEFS='$(call hold_input,$($(1)_BLOCK_LEFS))' \
+	BLOCK_FAST_LIBS='$(call hold_input,$($(1)_BLOCK_FAST_LIBS))' BLOCK_SLOW_LIBS='$(call hold_input,$($(1)_BLOCK_SLOW_LIBS))' \
+	openroad -no_splash -exit scripts/timing/hold_buffers.tcl > $(4)/hold_$(1)_$(2)_$(HOLD_CORNER).log 2>&1
+
+hold_tables = $(foreach level,ttd_lane ttd_top,$(foreach mode,func shift,$(HOLD_OUT)/hold_$(level)_$(mode)_$(HOLD_CORNER).tsv))
+hold_mode = $(lastword $(subst _, ,$*))
+hold_level = $(patsubst %_$(hold_mode),%,$*)
+
+.PHONY: hold-buffers hold-buffers-fault
+hold-buffers: $(hold_tables)
+	$(PYTHON3) scripts/timing/hold_table.py --dir $(HOLD_OUT) --corner $(HOLD_CORNER) --level ttd_lane --level ttd_top
+
+$(hold_tables): $(HOLD_OUT)/hold_%_$(HOLD_CORNER).tsv: scripts/timing/hold_buffers.tcl $(SRAM_FAST_LIBS) FORCE
+	@rm -f $@
+	@$(call hold_session,$(hold_level),$(hold_mode),$(call hold_input,$(HOLD_DIR_$(hold_level))/$(hold_level).def),$(@D)) \
+	  || { tail -20 $(@D)/hold_$*_$(HOLD_CORNER).log; exit 1; }
+	@tail -n 1 $(@D)/hold_$*_$(HOLD_CORNER).log
+
+# the script must stop on a layout without hold buffers: the lane's, every hold<N> renamed
+hold-buffers-fault: $(SRAM_FAST_LIBS)
+	@mkdir -p $(HOLD_OUT)/fault
+	sed -E 's/\bhold([0-9]+)\b/held\1/g' $(call hold_input,$(LANE)/final/ttd_lane.def) > $(HOLD_OUT)/fault/ttd_lane.def
+	@if $(call hold_session,ttd_lane,func,$(HOLD_OUT)/fault/ttd_lane.def,$(HOLD_OUT)/fault); then \
+	  echo "the hold buffer table passed a layout without hold buffers"; exit 1; fi
+	@grep -q 'no hold buffers' $(HOLD_OUT)/fault/hold_ttd_lane_func_$(HOLD_CORNER).log \
+	  || { echo "the hold buffer table failed for another cause"; tail -20 $(HOLD_OUT)/fault/hold_ttd_lane_func_$(HOLD_CORNER).log; exit 1; }
+	@echo "the hold buffer table failed as expected: $$(grep -m 1 'no hold buffers' $(HOLD_OUT)/fault/hold_ttd_lane_func_$(HOLD_CORNER).log)"
+
+$(TIMING_DIR)/faults/pass_through.sdc: $(ttd_top_SDC)
+	mkdir -p $(@D)
+	sed -E 's/^( *set_output_delay -clock thru_clk_out -max) 940 /\1 1880 /' $< > $@
+	test $$(grep -c 'set_output_delay -clock thru_clk_out -max 1880 ' $@) -eq 1
+pass-through-fault: TIMING_SDC = $(TIMING_DIR)/faults/pass_through.sdc
+pass-through-fault: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs) $(TIMING_DIR)/faults/pass_through.sdc
+	@if $(call timing_session,pass_through,func,slow,$(TIMING_DIR)/faults); then \
+	  echo "the pass-through check passed with the output budget at 1880 ps"; exit 1; fi
+	@grep -q '^FAIL  thru_out setup' $(TIMING_DIR)/faults/pass_through_slow.rpt \
+	  || { echo "the pass-through check failed without a setup miss"; tail -20 $(TIMING_DIR)/faults/pass_through_func_slow.log; exit 1; }
+	@grep '^FAIL  thru_out setup' $(TIMING_DIR)/faults/pass_through_slow.rpt

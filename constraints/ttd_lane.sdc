@@ -28,7 +28,7 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 56.471 [get_clocks clk_half]
   set_clock_uncertainty -hold 8 [all_clocks]
 
-  # The top brings clk_dac to these pins within 300 ps of its own port, and clk_half within 40 ps
+  # The top brings clk_dac to these pins within 330 ps of its own port, and clk_half within 40 ps
   # of clk_dac, which leaves 60 ps of the 100 ps crossing skew to the lane's two trees. The window
   # is added to the uncertainty of the crossings alone, since it cancels on paths within one clock.
   set_clock_uncertainty -from [get_clocks clk_half] -to [get_clocks clk_dac] -setup 68.236

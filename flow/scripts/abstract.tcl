@@ -48,6 +48,27 @@ set output [open $view w]
 puts -nonewline $output [join $rewritten "\n"]
 close $output
 
+# The insertion behind each clock pin, earliest and latest late arrival at the registers, which a
+# timing view does not carry: the top balances its own branches against it.
+source $flow_dir/scripts/clock_delay.tcl
+set insertion {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {![llength [get_clocks -quiet $name]]} continue
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $name] -clock_pins -edge_triggered] {
+    lappend arrivals [late_arrival $pin]
+  }
+  dict set insertion $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+if {[dict size $insertion] == 0} {
+  error "no clock port with registers behind it"
+}
+set output [open $out_dir/${level}_$corner.insertion w]
+puts $output [list $level $insertion]
+close $output
+puts "insertion $corner: $insertion"
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
 }

@@ -22,8 +22,14 @@ tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# a level may then balance branches that the tree builder could not see against each other
+if {[file exists $flow_dir/$level/clock_balance.tcl]} {
+  source $flow_dir/$level/clock_balance.tcl
+  tee -file $out_dir/latency_balanced.rpt {report_clock_latency -include_internal_latency}
+}
+
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -24,7 +24,7 @@ tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
 
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt

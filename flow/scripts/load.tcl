@@ -69,3 +69,15 @@ proc extract_wires {} {
   write_spef $out_dir/extracted.spef
   read_spef $out_dir/extracted.spef
 }
+
+# Hold repair may take the kit's hold buffers, which the platform bars from every other repair.
+# One of them delays about twice as long as the smallest plain buffer, so half as many cells
+# pad a path, and fewer are pushed out of the crowded places where padding gathers.
+set hold_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}
+

@@ -41,7 +41,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
-set hold_margin 10
+set hold_margin 5
 
 # routing: the stock adjustment, and the rows closed by decaps and fillers of each threshold flavour
 set route_adjustments {}
@@ -52,6 +52,7 @@ foreach flavour {L R SL} {
   }
 }
 set eco_hold_margin 4
+set route_slew_margin 20
 
 
 # ports held constant by case analysis in both modes

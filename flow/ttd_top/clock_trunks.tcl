@@ -101,6 +101,43 @@ foreach {clock gate pin depth} [list clk_dac u_gate_dac clk_dac $trunk_depth clk
     $clock [$source getName] $row_centre [expr {3.5 * $pitch}]]
 }
 
+# clk_dac enters above the channel between lanes 3 and 4 and runs straight down it to the
+# divider's multiplexers under the row: one strong buffer at the port drives the whole descent,
+# since the channel holds no rows. The multiplexers then drive their gates and the divider's
+# registers beside them directly, so nothing stands between the port and the trunks' roots but
+# this buffer, a multiplexer, a gate and the tree builder's root buffer.
+set port_net [[$block findBTerm clk_dac] getNet]
+set port_box [[$block findBTerm clk_dac] getBBox]
+set port_buffer_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_buffer_y [expr {[lindex [ord::get_core_area] 3] - $north_strip}]
+set mux_inputs [$port_net getITerms]
+set port_output [trunk_buffer clk_dac_port_buffer $port_buffer_x $port_buffer_y $port_net $trunk_strong_master]
+foreach iterm $mux_inputs {
+  $iterm disconnect
+  $iterm connect $port_output
+}
+set direct_nets [list [$port_net getName] [$port_output getName]]
+foreach gate {u_gate_dac u_gate_half u_gate_qtr} {
+  set inst [$block findInst "u_clocks.u_divider.$gate.u_icg"]
+  lappend direct_nets [[[$inst findITerm CLK] getNet] getName]
+}
+
+# In shift, the domains behind the divider lie deepest, so their three multiplexers take test_clk
+# on a branch of their own from the port, outside the tree that the other three share: the test
+# side of every other domain is then delayed to meet them (test_clock_balance.tcl).
+source $flow_dir/scripts/clock_delay.tcl
+set test_net [[$block findBTerm test_clk] getNet]
+set test_box [[$block findBTerm test_clk] getBBox]
+set test_branch [trunk_buffer test_clk_divider_branch [expr {([$test_box xMin] + [$test_box xMax]) / 2.0 / $dbu}] \
+  [expr {[lindex [ord::get_core_area] 1] + 0.27}] $test_net $trunk_buffer_master]
+foreach mux {u_mux_dac u_mux_half u_mux_qtr} {
+  move_iterm [[$block findInst u_clocks.$mux.u_mux] findITerm A1] $test_branch
+}
+lappend direct_nets [$test_net getName]
+
+# the pass-through's multiplexer stands at clk_thru's pin, which drives it directly
+lappend direct_nets [[[$block findBTerm clk_thru] getNet] getName]
+
 # the trunks keep their cells and wires through the tree and the repairs
 global_connect
 detailed_placement
@@ -126,7 +163,7 @@ while {[llength $frontier] > 0} {
     continue
   }
   dict set seen [$net getName] 1
-  if {$net ni $::trunk_nets} {
+  if {$net ni $::trunk_nets && [$net getName] ni $direct_nets} {
     lappend cts_nets [$net getName]
   }
   foreach iterm [$net getITerms] {

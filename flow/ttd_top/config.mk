@@ -12,3 +12,4 @@ ttd_top_BLOCK_SLOW_LIBS = build/ttd_lane/abstract/ttd_lane_slow.lib
 ttd_top_BLOCK_FAST_LIBS = build/ttd_lane/abstract/ttd_lane_fast.lib
 ttd_top_KEEP_CELLS = *.u_icg *.u_mux *.u_inv
 ttd_top_BLOCK_TYPICAL_LIBS = build/ttd_lane/abstract/ttd_lane_typical.lib
+ttd_top_BLOCK_INSERTION = build/ttd_lane/abstract/ttd_lane_slow.insertion

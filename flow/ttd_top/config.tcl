@@ -35,8 +35,9 @@ set scan_order descend
 # synchronizer stages stay out of the chains
 set scan_exclude {*.stage1$* *.stage2$*}
 
-# placement
+# placement, with both pass-through stages in a strip along the west edge
 set place_density 0.60
+set passthru_width 24.0
 set setup_margin 0
 set allowed_macro_orientations {R0 MY}
 
@@ -55,8 +56,9 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
-set hold_margin 10
+set hold_margin 5
 set eco_hold_margin 4
+set route_slew_margin 20
 
 # routing: the stock adjustment, and the rows closed by decaps and fillers of each threshold flavour
 set route_adjustments {}

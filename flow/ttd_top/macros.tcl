@@ -84,3 +84,22 @@ foreach inst [instances_of fakeram_256x64] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
+
+# Both pass-through stages stay at the west edge, beside thru_in and clk_thru, so that clk_thru's
+# tree to them is short and the inputs' hold against the pin needs little padding. thru_out and
+# thru_clk_out then cross the die to the east pins behind the repairs' buffers.
+set passthru_region [odb::dbRegion_create $block passthru]
+$passthru_region setRegionType INCLUSIVE
+odb::dbBox_create $passthru_region [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $passthru_width) * $dbu)}] [expr {round(($core_y1 - $north_strip - $lane_height) * $dbu)}]
+set passthru_group [odb::dbGroup_create $passthru_region passthru]
+set passthru_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_passthru.* [$inst getName]]} {
+    $passthru_group addInst $inst
+    incr passthru_cells
+  }
+}
+if {$passthru_cells != 512} {
+  error "pass-through region: [expr {$passthru_cells}] cells of u_passthru, not the 512 flops of its two stages"
+}

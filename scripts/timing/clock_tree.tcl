@@ -162,13 +162,11 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
       continue
     }
     set lane_share [expr {[tcl::mathfunc::max {*}$lane_latest] - [tcl::mathfunc::min {*}$at_pin]}]
-    if {$port eq "clk_dac"} {
-      item [judge $top_share $top_share_target] [format "%-8s %-9s top share %7.1f, target %s" \
-        $lane $port $top_share $top_share_target]
-    } else {
-      puts $report [format "info  %-8s %-9s top share %7.1f" $lane $port $top_share]
-    }
-    item [judge $lane_share $lane_share_target] [format "%-8s %-9s lane share %7.1f over %d registers, target %s" \
+    # the split is a budget of the functional trees; in shift the test side is padded on purpose
+    set verdicts [expr {$mode eq "func" ? [list [judge $top_share $top_share_target] [judge $lane_share $lane_share_target]] : {info info}}]
+    item [lindex $verdicts 0] [format "%-8s %-9s top share %7.1f, target %s" \
+      $lane $port $top_share $top_share_target]
+    item [lindex $verdicts 1] [format "%-8s %-9s lane share %7.1f over %d registers, target %s" \
       $lane $port $lane_share [llength $lane_latest] $lane_share_target]
   }
   if {$mode eq "func"} {

@@ -59,6 +59,25 @@ foreach group $groups {
 }
 close $table
 
+# worst slack at each group of output ports, a bus by its name
+set outputs {}
+foreach port [get_ports -filter "direction == output"] {
+  dict lappend outputs [regsub {\[\d+\]$} [get_full_name $port] {}] $port
+}
+puts $report "\nslack at the output ports (ps), setup and hold at the $corner corner"
+puts $report [format "%-16s %6s %10s %10s" outputs ports "setup WNS" "hold WNS"]
+foreach bus [lsort [dict keys $outputs]] {
+  set figures {}
+  foreach delay {max min} {
+    set worst none
+    foreach path [find_timing_paths -to [dict get $outputs $bus] -path_delay $delay -group_path_count 1 -slack_max 1e30] {
+      set worst [format %.1f [get_property $path slack]]
+    }
+    lappend figures $worst
+  }
+  puts $report [format "%-16s %6d %10s %10s" $bus [llength [dict get $outputs $bus]] {*}$figures]
+}
+
 # worst paths of each group
 puts $report "\nworst setup paths"
 close $report
