@@ -90,10 +90,11 @@ First review
      - Divider built from matched clock gates, trunks on M6 and M7 with
        low-threshold buffers, a split of 300 ps at the top and 280 ps in the
        lane.
-     - clock tree script on the routed flat design (run record "First routed
-       pass"): ``clk_dac`` reaches the lanes' registers in 504 ps at the slow
-       corner, of which the lane takes 142 ps and the top 353 to 362 ps, over
-       its 300 ps share (open)
+     - clock tree script on the routed flat design (run record "Closure of
+       the clock trees"): ``clk_dac`` reaches the lanes' registers in 455 ps
+       at the slow corner, of which the top takes 306 to 313 ps and the lane
+       141 ps, within the split of 330 and 240 ps that replaced 300 and 280
+       (P2)
    * - R9
      - The delayed valid has nowhere to be stored: at a burst end a lane at a
        long delay loses its last samples' valid, and after reset unwritten
@@ -129,10 +130,11 @@ First review
      - The divider's counter has its own synchronizer and is the only logic
        at the root. Lane-facing registers sit on the balanced trunk with
        their own synchronizers.
-     - ratio-crossing report on the routed flat design: 49 to 56 ps in the
-       lanes; 116 ps between ``clk_qtr`` and ``clk_half`` at the top's input
-       gearbox at the slow corner (open). The top has no ``clk_dac`` register,
-       so its half-to-dac crossing does not exist
+     - ratio-crossing report on the routed flat design (run record "Closure
+       of the clock trees"): 3 to 9 ps in the lanes and 20 ps between
+       ``clk_qtr`` and ``clk_half`` at the top's input gearbox, at either
+       corner. The top has no ``clk_dac`` register, so its half-to-dac
+       crossing does not exist
    * - R13
      - With one source point per bump, the top's IR drop scales to about
        3.4% against its 2.5% share.
@@ -148,13 +150,12 @@ First review
      - moderate
      - Both stages at the west edge on a short local tree, and ``thru_out``
        sent east with ``thru_clk_out`` as one bundle of matched length.
-     - top layout and sign-off: the pass-through meets setup and hold, but
-       nothing held its stages at the west edge: the placer put the first at
-       x = 158 to 232 um and the second by the east pins, so ``clk_thru``
-       reaches them 280 to 330 ps after its pin and the 256 inputs carry 859
-       hold buffers. Open; a region at the west edge, tried to the clock
-       tree stage, shortens the tree by 120 ps (run record "Pass-through
-       stages held at the west edge")
+     - ``make pass-through`` on the routed hierarchy (run record "Closure of
+       the clock trees"): both stages in a region at the west edge,
+       ``clk_thru`` 98 to 124 ps after its pin at the fast corner, 961 hold
+       buffers on the inputs (5,340 before); ``thru_out`` meets its budget
+       against ``thru_clk_out`` at both corners. The matched bundle was tried
+       and dropped (P3)
 
 Second review
 -------------
@@ -219,9 +220,10 @@ Second review
      - ``beam_clk_qtr`` is taken from the balanced ``clk_qtr`` tree with a
        port arrival no earlier than the beam registers'.
      - flat check of beam setup and hold against the ``beam_clk_qtr`` port
-       (``make beam-inputs``) on the routed hierarchy: setup +1417.5 ps and
-       hold +122.8 ps at the slow corner, +1538.9 ps and +55.0 ps at the fast
-       one
+       (``make beam-inputs``) on the routed hierarchy: setup +1314.2 ps and
+       hold +126.2 ps at the slow corner, +1494.1 ps and +57.1 ps at the fast
+       one, with ``beam_clk_qtr`` taken behind the delay that balances
+       ``clk_qtr`` against ``clk_half``
 
 Layout review
 -------------
@@ -302,3 +304,27 @@ specification and listed here in the same form.
      - unit runs of the top (run record "Synthesis of the top's units",
        commit ``a9a440a``) and the top's synthesis in the first routed pass:
        29,882 cells, 7,586 registers
+   * - P2
+     - The plan split the ``clk_dac`` insertion into 300 ps at the top and
+       280 ps in the lane. The measured trees, after the top's path from the
+       port to the trunks was shortened from about 220 to 150 ps, take 306 to
+       313 ps at the top and 141 ps in the lane, so the top missed its share
+       while the lane kept 139 ps unused.
+     - minor
+     - The split is 330 ps at the top and 240 ps in the lane, 570 ps in all,
+       5% under the 600 ps target; ``clk_half`` keeps the same split within
+       its 710 ps (specification, section "Clock insertion and IR-drop
+       budgets").
+     - clock tree script on the routed flat design (run record "Closure of
+       the clock trees")
+   * - P3
+     - The plan sends ``thru_out`` and ``thru_clk_out`` east as one repeated
+       bundle of matched length. Built as 257 repeater chains in columns, it
+       took the east-west tracks over the window SRAMs that the observation
+       logic needs; nets there detoured up to six times their length and the
+       routing after the ECO's repairs did not close in any of five layouts.
+     - moderate
+     - ``thru_out`` and ``thru_clk_out`` travel on the repairs' buffers; the
+       output budget against ``thru_clk_out`` is met at both corners, and
+       the bits reach the pins 433 ps apart instead of matched.
+     - run record "Pass-through bundle"; ``make pass-through``

@@ -146,6 +146,60 @@ of ``clk_dac``). A short simulation of the divider checks it.
 Every lane receives ``clk_dac`` and ``clk_half`` through its own ports.
 ``clk_qtr`` stays at the top.
 
+Reset phase with the layout's delays
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The phase is also simulated on the routed top with the delays of the final
+layout. The timer writes one SDF file per corner from the routed database and
+its extracted parasitics, each corner in its own session. The slow corner is
+simulated with its late delays and the fast corner with its early ones. The
+lanes run as RTL, timed at their pins.
+
+``rst_dac_n`` is released at eight phases spread over one ``clk_dac`` cycle
+(0.02 to 0.89 of the period) and once while ``clk_dac`` is stopped, where the
+release meets no clock edge. Edges are measured at the outputs of the three
+gates. After each release both divided clocks must rise on the first
+``clk_dac`` edge after E, ``clk_half`` on every second and ``clk_qtr`` on
+every fourth edge from there, and every ``clk_qtr`` rise must come with a
+``clk_half`` rise. Neither may pulse while the counter is held. With the
+clock stopped, E must be exactly the second edge after the restart.
+
+Each gate sits behind its own test multiplexer, so the gate outputs are not
+exactly simultaneous. Corresponding edges of the three gates may be 40 ps
+apart, the window that ``clk_half`` has against ``clk_dac`` at the lane pins.
+An edge taken from the wrong ``clk_dac`` cycle would be a whole period off.
+
+The results below come from one run of ``make divider-phase-timed`` on the
+routed database whose SHA-256 begins with ``41fa8b9e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Releases passed
+     - E after a release at the pin
+     - Widest gap between gates
+     - Timing-check violations
+   * - slow, late delays
+     - 9 of 9
+     - next edge at phases 0.02 to 0.39, second edge from 0.52
+     - 20 ps
+     - 0
+   * - fast, early delays
+     - 9 of 9
+     - next edge at phases 0.02 and 0.14, second edge from 0.27
+     - 8 ps
+     - 0
+
+The counter's clock reaches its synchronizer through a delay line, 0.43 ns
+after the pin at the slow corner, so a release early in the cycle is still
+taken by the edge that came before it at the pin.
+
+No release fell inside the synchronizer's recovery and removal window, so
+the run shows the outcomes on either side of it but not a metastable one. A
+copy of the netlist whose ``clk_half`` gate takes its enable inverted fails,
+because ``clk_half`` is then missing on the first edge after E.
+
 Ratio crossings
 ~~~~~~~~~~~~~~~
 
@@ -717,7 +771,8 @@ Pass-through
 ``thru_in`` reaches ``thru_out`` through exactly two register stages on
 ``clk_thru``, a fixed latency of two ``clk_thru`` cycles. Both stages sit at
 the west edge on a short local tree. ``thru_out`` and ``thru_clk_out`` then
-travel east together as one repeated bundle of matched length.
+travel east to their pins, repeated by the layout's repairs (section "Clock
+trees").
 
 Register file
 -------------
@@ -931,11 +986,16 @@ Clock insertion and IR-drop budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The insertion delay of ``clk_dac`` is split between the levels: at most
-300 ps from the top's port to a lane's clock pin and at most 280 ps inside the
-lane, which leaves 20 ps of the 600 ps target. ``clk_half`` follows the same
-trunks and gates, so its lane pin arrives within 40 ps of ``clk_dac``'s; the
-lane constraints carry that window on the crossing paths only. The divided
-clocks' target of 710 ps leaves them 110 ps more than ``clk_dac``.
+330 ps from the top's port to a lane's clock pin and at most 240 ps inside the
+lane, 570 ps in all, which keeps 5% of the 600 ps target in hand. The split
+was derived from the measured trees once the top's path from the port to the
+trunks had been shortened (run record "Closure of the clock trees"): the top
+takes about 300 ps to the lanes' pins and the lane about 145 ps to its
+registers, so each level keeps some margin within its share. ``clk_half``
+follows the same trunks and gates, is held to the same split (570 ps of its
+710 ps target), and arrives at a lane pin within 40 ps of ``clk_dac``; the lane
+constraints carry that window on the crossing paths only. ``clk_qtr`` stays at
+the top, with the same 710 ps target.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
 levels add: 0.4% in the lane and 2.6% at the top. At about 2 W/mm2 over the
@@ -954,24 +1014,80 @@ than the estimate behind the split (run record "First routed pass").
 Clock trees
 ~~~~~~~~~~~
 
-``clk_dac`` enters on the north edge in the channel between lanes 3 and 4 and
-runs down to the test multiplexers and the divider at the centre of the spine.
-From the divider's gates, ``clk_dac`` and ``clk_half`` each reach the eight
-lanes through a trunk of fifteen buffers: a root at the middle of the row, a
-buffer at the middle of each half, at the middle of each pair of lanes, and
-one under each lane's clock pins. Every lane pin therefore lies four buffers
-and the same 243 um of trunk (3.5 lane pitches) from its gate, and the
-``clk_half`` trunk repeats the ``clk_dac`` trunk 1.08 um lower. The root and
-the halves, which drive the longest wires, are ``BUFx24`` cells, the others
-``BUFx12f``, all of super-low threshold. The trunks are built and fixed before
-the tree builder runs, which then builds every other clock net: the ports'
-nets, the multiplexers' and gates' outputs with the top's own registers, and
-the other domains near their pins. Each lane builds its ``clk_dac`` and
-``clk_half`` trees from its south-edge pins, balanced against each other.
+``clk_dac`` enters on the north edge above the channel between lanes 3 and 4.
+A ``BUFx24`` in the north strip drives the whole descent down the channel,
+which holds no rows, to the three test multiplexers and the divider, which
+stand under the channel where the trunks begin. From the divider's gates,
+``clk_dac`` and ``clk_half`` each reach the eight lanes through a trunk of
+fifteen buffers: a root at the middle of the row, a buffer at the middle of
+each half, at the middle of each pair of lanes, and one under each lane's
+clock pins. Every lane pin therefore lies four buffers and the same 243 um of
+trunk (3.5 lane pitches) from its gate, and the ``clk_half`` trunk repeats the
+``clk_dac`` trunk 1.08 um lower. The root and the halves, which drive the
+longest wires, are ``BUFx24`` cells, the others ``BUFx12f``, all of super-low
+threshold. The trunks are built and fixed before the tree builder runs, which
+then builds every other clock net: the gates' outputs with the top's own
+registers, whose ``clk_half`` branch it balances against the lanes' trees
+behind the trunk, and the other domains near their pins, where their
+multiplexers stand.
 
-In shift mode every domain runs on ``test_clk`` through its own tree, so paths
-between domains that are unrelated in functional mode, and the scan links
-between them, are repaired for hold in shift mode too.
+Four branches have no tree to balance against, so they are delayed by chains
+of ``BUFx2`` cells, each sized on the built tree at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Delayed to meet
+     - Reason
+   * - the divider's own registers (counter and its synchronizer)
+     - the lanes' ``clk_dac`` registers
+     - in shift they share ``test_clk``'s multiplexer with the lanes
+   * - the top's own ``clk_half`` registers, where their branch leaves the
+       trunk's root
+     - the lanes' ``clk_half`` registers
+     - the tree builder balances them to the lanes' pins, not to the lanes'
+       trees behind them, and in shift the domain is one with the lanes
+   * - the ``clk_qtr`` tree, behind its gate
+     - the ``clk_half`` registers of the input gearbox
+     - the gearbox's ratio crossing
+   * - a lane's ``clk_half`` tree, behind its pin
+     - the lane's ``clk_dac`` registers
+     - the lane gearbox's ratio crossing; the ``clk_half`` tree reaches far
+       fewer registers and would come out about 70 ps shorter
+
+``beam_clk_qtr`` leaves from the ``clk_qtr`` tree after its delay, so the
+beam source's clock follows the beam registers' clock.
+
+In shift mode ``test_clk`` replaces every domain and is one domain. The three
+multiplexers behind the divider, whose domains lie deepest, take ``test_clk``
+on a branch of their own from its port; the other three share a tree. Each
+multiplexer's test input is then delayed until the middle of its registers'
+arrivals meets that of the deepest domain, on the test side only, so that no
+functional insertion changes. The lanes' registers count with the insertion
+that each lane's abstract gives behind its clock pins. Paths between domains
+that are unrelated in functional mode, and the scan links between them, are
+repaired for hold in shift mode too.
+
+The pass-through's two stages stand in a region 24 um wide along the west
+edge, beside ``thru_in`` and ``clk_thru``, whose multiplexer stands at the pin.
+``thru_out`` and ``thru_clk_out`` then cross the die to the east pins behind
+the repairs' buffers. A bundle of the 257 nets through the same repeaters,
+placed in columns under the lane channels, was tried and left out: it took
+the horizontal tracks at the middle of the spine that the observation logic
+needs, and the routing after the repairs no longer closed (run record
+"Pass-through bundle"). The output budget is met against ``thru_clk_out``
+at both corners without it.
+
+Hold repair may take the kit's ``HB*xp67`` hold buffers, which the platform
+bars from every other repair. It repairs at the tree stage with a margin of
+5 ps over the 8 ps uncertainty, which covers the change in hold slack that
+routing brings at the 1st percentile of the near-critical endpoints (run
+record "Hold buffers"), and again on extracted wires after routing with 4 ps.
+Hold is not repaired on global-route estimates, which read it far worse than
+both the placement estimate and the extraction. Slew and load are mended once
+more just before routing, with a fifth of each limit kept in hand, since the
+routed nets run longer than placement estimates them.
 
 Verification
 ------------

@@ -33,3 +33,6 @@ first-routed-pass,ttd_lane,final,committed,45cbffb,29716 placed (27497 logic),13
 first-routed-pass,ttd_top,final,committed,45cbffb,51725 placed (29880 logic),6584,7001.4,68.1,+40.5 (sign-off SS),0,+10.3 (sign-off FF),0,0 (router and deck),SIGNOFF PASS; 12526 hold buffers (4992 for shift); IR 2.56%; 214 mW with the lanes; SLVT 5.3%
 pass-through-west-region,ttd_top,cts,scratch,9f0885a with the multiplexers moved beside their pins,,,,,+374.1 (clk_thru),0,+18.2 (clk_thru),,not run,clk_thru 210 to 358 ps; 4612 hold buffers at the tree stage; not kept
 pass-through-west-region,ttd_top,cts,scratch,9f0885a with the multiplexers moved and a west region for u_passthru,,,,,+472.9 (clk_thru),0,+12.8 (clk_thru),,not run,clk_thru 121 to 229 ps; 3532 hold buffers at the tree stage; the fix for the next pass
+pass-through-bundle,ttd_top,eco,scratch,029e36d with the bundle of 257 repeater chains in columns,,,,,,,,0 at route,6237 after the ECO's route,five layouts with the bundle: the ECO's repairs added 3447 to 4403 buffers and its route did not close (6237 to 25352 violations); dropped
+clock-tree-closure,ttd_lane,final,committed,029e36d,,,,,+23.1 (flow SS),0,+10.3 (flow FF),0,0 (router),357 hold buffers (982 before); lane share 141 ps for clk_dac and clk_half; half-to-dac crossing skew 3 to 9 ps
+clock-tree-closure,ttd_top,final,committed,029e36d,,,,,+29.5 (flat SS),0,+10.3 (flat FF),0,0 (router),4141 hold buffers (12526 before); test_clk skew 56.2/58.3 ps (365/248 before); clk_dac top share 306 to 313 ps; clk_qtr-clk_half 20 ps; thru_in 961 hold buffers
