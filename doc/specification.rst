@@ -849,7 +849,9 @@ The outlines follow from the synthesis at ``FARROW_TAPS`` = 6 (run record
      - 569.808 x 193.050 um
      - eight lane pitches of 69.336 um (the lane width and a channel of
        6.48 um) and the edge margins, at a height of a third of the width,
-       with the north strip (2.16 um) and a core margin above it
+       with the north strip (2.16 um) and a core margin above it; each lane
+       stands on the 0.432 um grid, so the placed pitch alternates between
+       69.552 and 69.120 um (channels of 6.696 and 6.264 um)
 
 Eight lanes and the top's own logic come to 249,914 cells at synthesis,
 2.8% above the estimate of 243,000. ``FARROW_TAPS`` = 6 is the accepted value
@@ -977,10 +979,11 @@ Pins per edge
      - none
      - 122: clocks, reset, ``rd_*``, ``cfg_*``, scan
 
-The busiest edge, the top's west edge, holds 387 pins in 190 um, one pin
-every 0.49 um, which the pin layers M4 and M5 place without stacking. Each
-lane's 50 north pins lie within its own 63 um, directly under the top's
-``dac_*`` ports.
+The busiest edge, the top's west edge, holds 387 pins in the 60 um beside
+the spine, below the lanes (y = 2 to 62 um), one pin every 0.16 um, which the
+horizontal pin layers M4 and M6 place at two tracks or more apart. The east
+edge's 257 pins stand in the same band. Each lane's 50 north pins lie within
+its own 63 um, directly under the top's ``dac_*`` ports.
 
 Clock insertion and IR-drop budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

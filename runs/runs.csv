@@ -36,3 +36,5 @@ pass-through-west-region,ttd_top,cts,scratch,9f0885a with the multiplexers moved
 pass-through-bundle,ttd_top,eco,scratch,029e36d with the bundle of 257 repeater chains in columns,,,,,,,,0 at route,6237 after the ECO's route,five layouts with the bundle: the ECO's repairs added 3447 to 4403 buffers and its route did not close (6237 to 25352 violations); dropped
 clock-tree-closure,ttd_lane,final,committed,029e36d,,,,,+23.1 (flow SS),0,+10.3 (flow FF),0,0 (router),357 hold buffers (982 before); lane share 141 ps for clk_dac and clk_half; half-to-dac crossing skew 3 to 9 ps
 clock-tree-closure,ttd_top,final,committed,029e36d,,,,,+29.5 (flat SS),0,+10.3 (flat FF),0,0 (router),4141 hold buffers (12526 before); test_clk skew 56.2/58.3 ps (365/248 before); clk_dac top share 306 to 313 ps; clk_qtr-clk_half 20 ps; thru_in 961 hold buffers
+make-signoff-029e36d,ttd_lane,signoff,committed,029e36d,,,4490,59.8,+27.8 (sign-off SS),0,+9.7 (sign-off FF),0,0 (router and deck),SIGNOFF PASS (27); IR 0.21%; 18.43 mW; mutants 90/85%; coverage 100/100%
+make-signoff-029e36d,ttd_top,signoff,committed,029e36d,,,6302.8,,+119.3 (sign-off SS),0,+1.9 (sign-off FF),0,0 (router and deck),SIGNOFF PASS (29); IR 2.55%; 212.99 mW with the lanes; mutants 87/80%; make signoff: 1 step failed (divider-phase-timed)

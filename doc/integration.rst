@@ -1,0 +1,719 @@
+Gunsaro-TTD integration notes
+=============================
+
+``ttd_top`` is a hard block of 569.808 x 193.050 um. Four of them stand side
+by side under the row of DAC chains, and each feeds eight chains from the
+eight lanes that stand in one row along its north edge, every lane directly
+under the ports of its own chain. The beam stream enters on the west edge, the
+neighbouring beamformer's bus crosses from the west edge to the east edge, and
+the feedback ADC, AHB-Lite, resets and test ports are on the south edge. The
+block has one supply, VDD with its ground VSS, whose pins are the block's M9
+straps. Signals use M1 to M7 and the power grid takes M8 and M9 over the
+whole die, which leaves no layer free for chip routing across the block.
+
+``make handoff`` writes the views into ``build/handoff/ttd_top/``: GDS, LEF,
+netlist, one Liberty view and one SPEF per corner, and one SDC per mode. The
+LEF is the reference for every pin. The positions below are those of the
+routed top of commit ``029e36d``. Timing figures credited to the project's
+timing scripts come from ``make clock-tree-report``, ``beam-inputs``,
+``pass-through`` and ``flat-timing`` on that layout, with the final netlists
+and extracted parasitics of both levels. ``make signoff`` from a clean clone
+of that commit gave SIGNOFF PASS at both levels (run record "Closure of the
+clock trees").
+
+The SRAMs have typical Liberty views only, which the constraints
+(``constraints/ttd_top.sdc``) derate by 10% at every corner. A figure that
+rests on them is marked as an estimate. No port path passes through an SRAM,
+so the port figures below are not estimates, but the top's power, current and
+IR drop are.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 569.808 x 193.050 um, origin at the south-west corner
+   * - Core
+     - 1.08 um inside every edge
+   * - Lanes
+     - eight of 62.856 x 125.820 um in one row, from y = 63.990 to 189.810 um
+   * - North strip
+     - y = 189.810 to 191.970 um, the buffers of the DAC ports
+   * - Lane pitch
+     - 69.336 um planned (lane and a channel of 6.48 um). The lanes stand on
+       a 0.432 um grid, so the placed pitch alternates 69.552 and 69.120 um.
+
+The pins of each edge are listed below. Pins on one layer are at least two
+tracks apart (0.096 um on M4 and M5, 0.128 um on M6 and M7), and the DAC ports
+are 0.192 um apart, the four-track spacing of the lanes' pins below them. Pin
+shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on
+M6 and 0.032 x 0.070 um on M7, at the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Pins
+     - Layers
+     - Position (um)
+   * - ``dac_data``, ``dac_valid``, ``dac_clk_out``
+     - north
+     - 400
+     - M7
+     - x = 36.304 to 537.616, in eight groups (next section)
+   * - ``clk_dac``
+     - north
+     - 1
+     - M7
+     - x = 284.880, above the channel between lanes 3 and 4
+   * - ``clk_thru``
+     - west
+     - 1
+     - M4
+     - y = 6.012
+   * - ``thru_in``
+     - west
+     - 256
+     - M4 (151), M6 (105)
+     - y = 2.172 to 58.908
+   * - ``beam_data``, ``beam_valid``
+     - west
+     - 129
+     - M4 (72), M6 (57)
+     - y = 27.088 to 61.980
+   * - ``beam_clk_qtr``
+     - west
+     - 1
+     - M4
+     - y = 50.268
+   * - ``thru_out``
+     - east
+     - 256
+     - M4 (145), M6 (111)
+     - y = 2.000 to 61.980
+   * - ``thru_clk_out``
+     - east
+     - 1
+     - M4
+     - y = 39.324
+   * - ``clk_obs``, ``obs_data``, ``obs_valid``, ``rst_obs_n``
+     - south
+     - 67
+     - M5, M7
+     - x = 215.964 to 244.860
+   * - ``rst_thru_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``rst_dac_n``
+     - south
+     - 5
+     - M5, M7
+     - x = 274.908 to 291.324
+   * - ``hclk`` and the AHB-Lite ports
+     - south
+     - 92
+     - M5, M7
+     - x = 324.924 to 340.668, and ``ahb_htrans[0]``, which the slave does
+       not read, at 549.372
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 32
+     - M5, M7
+     - bits 2i and 2i+1 of each within 4 um of lane i's centre
+   * - ``VDD``, ``VSS``
+     - top face
+     - 57 straps each
+     - M9
+     - section "Power"
+
+The edges hold 401, 387, 257 and 196 signal pins (north, west, east, south),
+as the specification plans in its section "Pins per edge". Note that the west
+and east pins lie within the lowest 62 um of the edges, beside the SRAM spine
+and below the lanes.
+
+DAC ports
+~~~~~~~~~
+
+Lane i owns ``dac_data[48i+47:48i]``, ``dac_valid[i]`` and
+``dac_clk_out[i]``. Its 50 ports stand on M7 straight above the lane's own
+pins, between 25.47 and 41.26 um east of the lane's west edge, and each leaves
+the lane through a port buffer in the north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Instance's west edge (um)
+     - ``dac_data`` bits
+     - First port (um)
+     - Last port (um)
+   * - 0
+     - 10.800
+     - 47 to 0
+     - 36.304
+     - 52.048
+   * - 1
+     - 80.352
+     - 95 to 48
+     - 105.872
+     - 121.616
+   * - 2
+     - 149.472
+     - 143 to 96
+     - 174.992
+     - 190.736
+   * - 3
+     - 219.024
+     - 191 to 144
+     - 244.496
+     - 260.240
+   * - 4
+     - 288.144
+     - 239 to 192
+     - 313.616
+     - 329.360
+   * - 5
+     - 357.696
+     - 287 to 240
+     - 383.184
+     - 398.928
+   * - 6
+     - 426.816
+     - 335 to 288
+     - 452.304
+     - 468.048
+   * - 7
+     - 496.368
+     - 383 to 336
+     - 521.872
+     - 537.616
+
+Within every group the ports run in the same order, west to east, given here
+as the ``dac_data`` bit less 48i, with C for ``dac_clk_out[i]`` and V for
+``dac_valid[i]``::
+
+   34 33 35 32 31 30 29 28 27 26 24 25 11 10  9  6  7  8  0  3  5  C  4  2  1
+   13 14 12 17 15  V 16 18 19 20 22 21 23 38 37 36 39 47 46 40 41 45 44 43 42
+
+The order is not the bit order of the sample format. It is the one that the
+pin placer chose for the lane's north pins, so it can change when the lane is
+laid out again, and the LEF of the hand-off governs.
+
+The requirements set the block's width by the pitch of the DAC row but give no
+figure for that pitch. The block therefore offers the lane pitch above: each
+group is 15.744 um wide, and the first ports of neighbouring groups lie 69.120
+to 69.568 um apart. A DAC row at another pitch, or one whose inputs stand in
+bit order, needs its own routing between the row and the north edge.
+
+Clocks
+------
+
+The chip supplies four functional clocks and the test clock. ``clk_half`` and
+``clk_qtr`` are divided inside from ``clk_dac``, and three clocks are returned
+on output ports beside the data that they time. Every clock is taken with a
+50% duty cycle, the constraints' default waveform. The constraints hold 3% of
+each period as setup uncertainty and 8 ps for hold, and give source jitter no
+further allowance.
+
+Clocks into the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the clocks that the chip supplies, with the two divided
+clocks for reference. Insertion is the arrival at the domain's registers after
+the rising edge at the clock's pin, from the project's timing scripts on the
+layout of commit ``029e36d`` (``make clock-tree-report``). The target is
+600 ps for every clock here and 710 ps for the divided ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and relation
+     - Insertion, slow corner (ps)
+     - Insertion, fast corner (ps)
+   * - ``clk_dac``
+     - 0.941176 ns
+     - converter clock, master of the divided clocks
+     - 380.3 to 455.1 at the lanes' registers
+     - 251.0 to 299.7
+   * - ``clk_half`` (inside)
+     - 1.882353 ns
+     - divided from ``clk_dac``
+     - 348.4 to 450.8
+     - 221.6 to 291.5
+   * - ``clk_qtr`` (inside)
+     - 3.764706 ns
+     - divided from ``clk_dac``
+     - 363.4 to 425.0
+     - 233.4 to 270.5
+   * - ``clk_obs``
+     - 1.882353 ns
+     - forwarded by the feedback ADC with ``obs_data``, asynchronous
+     - 143.5 to 173.7
+     - 87.5 to 104.8
+   * - ``clk_thru``
+     - 1.882353 ns
+     - forwarded by the western neighbour with ``thru_in``, asynchronous,
+       clocks only the pass-through
+     - 161.6 to 203.1
+     - 98.3 to 124.4
+   * - ``hclk``
+     - 4.000 ns
+     - AHB fabric clock, asynchronous
+     - 164.4 to 204.8
+     - 98.8 to 128.2
+   * - ``test_clk``
+     - 10.0 ns
+     - scan shift only, replaces every clock above
+     - 420.4 to 545.7 over every register
+     - 248.7 to 344.2
+
+The widest skew within a functional domain is 42.0 ps (``clk_half``, slow
+corner), and ``test_clk`` reaches all registers within 56.2 ps (slow) and
+58.3 ps (fast) in shift mode. ``clk_half`` reaches each lane's pin within
+4.0 ps of ``clk_dac`` at both corners.
+
+The AHB-Lite budgets count from ``hclk`` as it reaches the block's port
+registers (the register nearest the mean arrival), not from its pin. The
+fabric's clock must therefore be balanced to the ``hclk`` insertion above.
+
+Clocks that the block returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrivals at the output pin are counted from the rising edge at the source
+clock's pin and include the constraints' 5% derates. They come from the
+project's timing scripts on the layout of commit ``029e36d``. The
+``dac_clk_out`` figures are from ``make flat-timing``, with early arrivals
+taken from the setup checks and late ones from the hold checks. The
+``beam_clk_qtr`` figure is the early arrival in ``make beam-inputs``, and
+``thru_clk_out``'s is from ``make pass-through``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Taken from
+     - At its pin, slow corner (ps)
+     - At its pin, fast corner (ps)
+   * - ``dac_clk_out[i]``
+     - north, M7, in lane i's group
+     - 0.941176 ns
+     - ``clk_dac``, from lane i's output-register tree
+     - 436.2 to 442.8 early, 508.2 to 515.6 late
+     - 284.6 to 290.2 early, 327.6 to 333.8 late
+   * - ``beam_clk_qtr``
+     - west, M4
+     - 3.764706 ns
+     - ``clk_qtr``, behind the delay chain that also delays the beam
+       registers' clock
+     - 391.6 after ``clk_dac``
+     - 250.1 after ``clk_dac``
+   * - ``thru_clk_out``
+     - east, M4
+     - 1.882353 ns
+     - ``clk_thru``
+     - 312.7 after ``clk_thru``
+     - 199.6 after ``clk_thru``
+
+``dac_clk_out`` runs whenever ``clk_dac`` runs, in reset too.
+``beam_clk_qtr`` stops while ``rst_dac_n`` is asserted, because the divider
+stops. In shift mode all three carry ``test_clk``.
+
+Beam source
+~~~~~~~~~~~
+
+The beam source is clocked by ``beam_clk_qtr``. It must drive ``beam_data``
+and ``beam_valid`` so that they change no earlier than 0 ps and settle no
+later than 2000 ps after the rising edge of ``beam_clk_qtr`` at the block's
+west pin, with its clock wire, its clock-to-output delay and the data wires
+counted in. Sign-off holds this budget against the mean arrival of ``clk_qtr``
+at the beam registers. ``make beam-inputs`` holds it against the
+``beam_clk_qtr`` pin, which is what the source sees, and on the layout of
+commit ``029e36d`` it leaves 1314.2 ps of setup and 126.2 ps of hold slack at
+the slow corner, and 1494.1 ps and 57.1 ps at the fast corner. The
+specification, section "Beam input", explains why the source's clock follows
+the beam registers' clock.
+
+Pass-through and the neighbouring beamformer
+--------------------------------------------
+
+The neighbour's 256-bit bus enters on the west edge with ``clk_thru`` and
+leaves on the east edge with ``thru_clk_out``, exactly two ``clk_thru``
+cycles later (specification, section "Pass-through"). Both register stages
+stand in a region 24 um wide along the west edge, and ``clk_thru``'s test
+multiplexer stands at its pin, so the entry is timed against a short tree.
+``thru_out`` and ``thru_clk_out`` cross the die on the repairs' buffers and
+not as a matched bundle (run record "Pass-through bundle").
+
+Both budgets are taken at the pins, each against the clock that travels with
+the bus. ``thru_in`` must arrive between 0 and 940 ps after the rising edge of
+``clk_thru`` at the west pin, and ``thru_out`` is timed as if its receiver
+needed 940 ps of setup and no hold against ``thru_clk_out`` at the east pin.
+The slacks come from the project's timing scripts on the layout of commit
+``029e36d`` (``make pass-through``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Setup slack, slow (ps)
+     - Hold slack, slow (ps)
+     - Setup slack, fast (ps)
+     - Hold slack, fast (ps)
+   * - ``thru_in`` against ``clk_thru`` at its pin, 940 ps
+     - 476.4
+     - 104.0
+     - 726.5
+     - 24.9
+   * - ``thru_out`` against ``thru_clk_out`` at its pin, 940 ps
+     - 164.9
+     - 186.0
+     - 508.6
+     - 96.1
+
+In the same runs ``clk_thru`` reaches the stages 161.6 to 203.1 ps after its
+pin at the slow corner (98.3 to 124.4 ps fast). ``thru_out`` reaches the east
+pins 578.4 to 1011.4 ps after ``clk_thru``'s pin at the slow corner and 343.5
+to 561.9 ps at the fast corner, so its bits arrive up to 433.1 ps apart. The
+entry carries 961 hold buffers, on all 256 inputs.
+
+Each budget is about half the ``clk_thru`` period, so the exit budget of one
+block is the entry budget of the next, and two of these blocks meet each
+other when the wires between them delay the clock and the bus alike. A
+difference between those wires is taken from the exit slack, which allows
+about 165 ps more delay on the bus than on the clock at the slow corner and
+about 96 ps more on the clock than on the bus at the fast corner. This follows
+from the budgets and was not timed on two blocks together.
+
+The two edges do not mirror each other. Bit k of ``thru_out`` stands from
+4.5 um below to 17.4 um above bit k of ``thru_in``, on the other layer for
+120 of the 256 bits, and ``thru_clk_out`` leaves at y = 39.324 um while
+``clk_thru`` enters at 6.012 um. Two blocks placed edge to edge therefore do
+not connect by abutment. The bus needs a routing channel between them, which
+also carries the beam bus to the west pins of the eastern block.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Assertion and release
+     - Bound inside the block
+   * - ``rst_dac_n``
+     - ``clk_dac``, ``clk_half``, ``clk_qtr``, the lanes, the divider
+     - asserted asynchronously, released by a two-stage synchronizer in each
+       domain
+     - 641 ps to every synchronizer, so that every lane sees it within one
+       ``clk_dac`` period (300 ps of it inside the lane)
+   * - ``rst_obs_n``
+     - ``clk_obs``
+     - as ``rst_dac_n``
+     - 1882.353 ps
+   * - ``rst_thru_n``
+     - ``clk_thru``
+     - as ``rst_dac_n``
+     - 1882.353 ps
+   * - ``ahb_hresetn``
+     - ``hclk``
+     - released synchronously by the fabric, used directly as a synchronous
+       reset
+     - timed as an AHB-Lite input, 2.0 ns
+
+The three asynchronous resets have no budget at their pins, only the bound
+inside the block, so their sources need not be timed. The bound on
+``rst_dac_n`` inside the block leaves 209.1 ps (slow) and 419.1 ps
+(fast), from the project's timing scripts on the layout of commit ``029e36d``
+(``make flat-timing``).
+
+The four resets may be asserted in any combination and order, and no port
+accepts a transfer while the logic behind it is in reset (specification,
+section "Resets"). What each does alone, as seen at the ports, is summarized
+below from the specification, section "What each reset does alone", and the
+interface specification, section "Where requests meet".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_dac_n``
+     - Within two ``clk_dac`` cycles of the pin every lane drives
+       ``dac_data`` to zero and ``dac_valid`` low, provided ``clk_dac`` runs.
+       ``dac_clk_out`` keeps running and ``beam_clk_qtr`` stops.
+       ``beam_data`` is not accepted. AHB accesses that need ``clk_half`` end
+       with ERROR, and lane configuration writes complete into the shadow
+       registers.
+     - ``clk_half`` and ``clk_qtr`` rise on the first ``clk_dac`` edge after
+       the divider's synchronizer releases. The beam input sees at least two
+       ``beam_clk_qtr`` edges in reset before it takes a word. Every lane's
+       shadow configuration is applied once, as if an update of all lanes had
+       been written.
+   * - ``rst_obs_n``
+     - ``obs_data`` is not accepted and the observation FIFO is cleared. A
+       capture whose feedback window is open is marked invalid.
+     - The FIFO reports empty until both of its sides are out of reset.
+   * - ``rst_thru_n``
+     - Both pass-through stages are cleared.
+     - ``thru_out`` is zero until ``thru_in`` has passed both stages.
+   * - ``ahb_hresetn``
+     - Any access ends at once. The register file, its shadow registers and
+       its handshake state return to their reset values.
+     - The first transfer is served, at once for a register on ``hclk`` and
+       after about 25 wait states for an access that needs ``clk_half``.
+
+``rst_dac_n`` may be released while ``clk_dac`` is stopped. The divider's
+synchronizer then releases on the second ``clk_dac`` edge after the clock
+starts (specification, section "Reset phase with the layout's delays"), and
+until the ``clk_half`` domain is out of reset every AHB access that needs
+``clk_half`` ends with ERROR.
+
+No order is required. A start from power-up can hold all four resets, start
+the clocks, release ``ahb_hresetn`` and write each lane's configuration, which
+waits in the shadow registers, and then release ``rst_dac_n``, ``rst_obs_n``
+and ``rst_thru_n`` in any order. The configuration then reaches the lanes
+without an ``UPDATE`` write.
+
+Power
+-----
+
+The block has one voltage domain with the rails VDD and VSS. Each level has
+its own grid, and the top's M6 straps join the lanes' M5 supply pins, while
+its M5 straps join the SRAMs' M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``ttd_lane``
+     - ``ttd_top``
+   * - M1, M2
+     - rails of 0.018 um on every row
+     - rails of 0.018 um on every row
+   * - M5
+     - a VDD and a VSS strap of 0.12 um every 4.32 um, the lane's supply pins
+     - a pair of 0.12 um every 5.4 um, clear of the lanes' south pins and of
+       the north strip over the DAC ports
+   * - M6
+     -
+     - a pair of 0.288 um every 5.4 um
+   * - M7
+     -
+     - a pair of 0.544 um every 10 um, under the M9 straps and clear of the
+       north strip over the DAC ports
+   * - M8
+     -
+     - a pair of 1.6 um every 10 um
+   * - M9
+     -
+     - a pair of 1.6 um every 10 um, the block's supply pins
+
+The supply pins are the 57 M9 straps of each rail, 1.6 um wide, running from
+y = 1.071 to 191.979 um. VDD straps are centred at x = 7.608 + 10k um and VSS
+straps at x = 2.608 + 10k um, for k = 0 to 56.
+
+The IR drop below was computed with the bumps of the top's sign-off
+configuration. One bump of each rail stands every 40 um in x, in five rows
+40 um apart, centred at y = 20, 60, 100, 140 and 180 um. VDD bumps sit on the
+straps at x = 7.608 + 40k um (k = 0 to 14) and VSS bumps on the straps at
+x = 22.608 + 40k um (k = 0 to 13). Each is a pad 16 um long that feeds its
+strap at five points 4 um apart, 375 points for VDD and 350 for VSS. A bump
+map that feeds the straps less densely will give a larger drop.
+
+The figures come from ``make signoff`` on the layout of commit ``029e36d``.
+The power is the one recorded in ``runs/signoff.csv``, and the IR drop is from
+sign-off's ``ir`` check in the same run. Sign-off computes both at the typical
+corner, 0.70 V. The current is derived here as power over 0.70 V. No power
+figure exists at the slow corner's 0.63 V, so no current at 0.63 V is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ttd_lane``
+     - ``ttd_top``
+     - Levels together
+   * - Power in the workload, typical corner
+     - 18.43 mW
+     - 212.99 mW with the eight lanes (estimate)
+     -
+   * - Current of each rail at 0.70 V
+     - 26.3 mA
+     - 304 mA with the eight lanes (estimate)
+     -
+   * - Static IR drop on VDD
+     - 0.202% (1.41 mV)
+     - 2.537% (17.8 mV, estimate)
+     - 2.739% (estimate)
+   * - Static IR drop on VSS
+     - 0.210% (1.47 mV)
+     - 2.546% (17.8 mV, estimate)
+     - 2.756%, 19.3 mV (estimate)
+   * - Limit per rail
+     - 0.4%
+     - 2.6%
+     - 3%
+
+The top's figures count each lane at the 18.43 mW of its own run and each
+SRAM at what its typical-only Liberty view states plus the 2 mW
+(``fakeregfile_64x64``) or 3 mW (``fakeram_256x64``) that the specification
+assumes, so they are estimates. The levels' drops add because the top's drop
+is measured to the lanes' supply pins and the lane's from them. Their sum is
+that of the two worst points, which lie in different places, so it bounds the
+drop at any cell of a lane.
+
+Scan
+----
+
+Every functional register except the synchronizer stages is a scan flip-flop.
+In shift mode ``test_mode`` and ``scan_en`` are high, a clock multiplexer at
+the root of every domain selects ``test_clk``, the divider is bypassed, and
+every domain shifts on ``test_clk`` at 100 MHz. ``test_mode`` is static and
+may change only while the clocks are quiet. Capture is not a signed-off mode.
+In functional mode ``test_mode`` and ``scan_en`` must be held low.
+
+The top has 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
+through two of the four chains of lane k/2 (integer division) and then
+through 470 or 471 of the top's own flip-flops. The lengths below come from
+the scan shift run of the first routed pass (``make scan-shift-top``), which
+flushed every chain at 100 MHz on the routed netlists and failed on a copy
+with a broken chain (run record "First routed pass"); ``make signoff`` ran it
+again on the layout of commit ``029e36d``, and it passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains k
+     - Lane chains in it
+     - Flip-flops
+     - ``scan_out[k]``
+   * - 0, 4, 8, 12
+     - 0 and 1 (1,279 each)
+     - 3,028
+     - as shifted in
+   * - 2, 6, 10, 14
+     - 0 and 1 (1,279 each)
+     - 3,029
+     - inverted
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 2 and 3 (1,279 and 1,280)
+     - 3,030
+     - as shifted in
+
+Every flip-flop's scan path inverts, so a chain of odd length returns the
+complement of what was shifted in.
+
+In shift mode every data port is held to 2.0 ns of input and output delay
+against ``test_clk`` at the mean arrival of its registers. ``dac_clk_out``,
+``beam_clk_qtr`` and ``thru_clk_out`` then carry ``test_clk``, and
+``dac_data``, ``thru_out`` and the AHB-Lite outputs toggle while the chains
+shift. In functional mode the scan ports carry no data and keep the lanes'
+``clk_half`` budgets (1129.411 ps in, 941.176 ps out).
+
+Port budgets
+------------
+
+The budgets below stand in the top's sign-off configuration
+(``signoff/ttd_top.limits.toml``, with the scan ports' functional budgets in
+``signoff/ttd_top.toml``) and in ``constraints/ttd_top.sdc``. Every minimum
+delay is 0 ps. Sign-off passed them on the layout of commit ``029e36d``.
+The slacks are from the project's timing scripts on the layout of commit
+``029e36d`` (``make flat-timing``, and ``pass-through`` and ``beam-inputs``
+where named), functional mode unless stated. Where a port group's slack is
+not reported apart, the worst slack of its clock domain is given as a bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Reference
+     - Budget
+     - Setup slack, slow / fast (ps)
+     - Hold slack, slow / fast (ps)
+   * - DAC
+     - ``dac_data[48i+47:48i]``, ``dac_valid[i]``
+     - ``dac_clk_out[i]`` at its pin
+     - output 330 ps
+     - 355.0 / 483.3
+     - 77.6 / 25.8
+   * - Beam
+     - ``beam_data``, ``beam_valid``
+     - ``clk_qtr`` at the beam registers' mean arrival
+     - input 2000 ps
+     - 1291.6 / 1480.9
+     - 49.6 / 11.6
+   * - Beam, against the source's clock
+     - ``beam_data``, ``beam_valid``
+     - ``beam_clk_qtr`` at its pin (``make beam-inputs``)
+     - input 2000 ps
+     - 1314.2 / 1494.1
+     - 126.2 / 57.1
+   * - Pass-through entry
+     - ``thru_in``
+     - ``clk_thru`` at its pin (``make pass-through``)
+     - input 940 ps
+     - 476.4 / 726.5
+     - 104.0 / 24.9
+   * - Pass-through exit
+     - ``thru_out``
+     - ``thru_clk_out`` at its pin (``make pass-through``)
+     - output 940 ps
+     - 164.9 / 508.6
+     - 186.0 / 96.1
+   * - Feedback ADC
+     - ``obs_data``, ``obs_valid``
+     - ``clk_obs`` at its pin
+     - input 850 ps
+     - 601.2 / 830.7
+     - not apart, at least 56.1 / 18.3
+   * - AHB-Lite inputs
+     - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - ``hclk`` at the port registers' mean arrival
+     - input 2000 ps
+     - not apart, at least 807.6 / 1381.4
+     - not apart, at least 46.9 / 13.8
+   * - AHB-Lite outputs
+     - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - as the inputs
+     - output 2000 ps
+     - 807.6 / 1381.4
+     - 203.0 / 93.2
+   * - Scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - ``clk_half`` at the mean arrival
+     - input 1129.411 ps, output 941.176 ps
+     - ``scan_out`` 615.2 / 750.4
+     - ``scan_out`` 131.0 / 50.7
+   * - Every port, shift mode
+     - all data ports
+     - ``test_clk`` at the mean arrival
+     - input and output 2000 ps
+     - outputs 6584.4 / 7201.6
+     - outputs 81.5 / 13.6
+   * - Reset
+     - ``rst_dac_n``
+     - none, a bound inside the block
+     - 641 ps
+     - 209.1 / 419.1
+     -
+   * - Resets
+     - ``rst_obs_n``, ``rst_thru_n``
+     - none, a bound inside the block
+     - 1882.353 ps
+     - not apart, at least 209.1 / 419.1
+     -
+
+Sign-off also holds the spread of clock arrival over each interface's port
+registers to 5% of the clock's period. On the layout of the first routed pass
+the widest spread was 16.1 ps (``clk_half``, of 94.1 ps allowed) in functional
+mode and 134.5 ps (``test_clk``, of 500 ps allowed) in shift mode.
