@@ -167,6 +167,11 @@ divider-sdf: | build
 # the run. A copy whose half gate takes its enable inverted must fail on the phase after release.
 DIVIDER_TOLERANCE_PS ?= 40
 DIVIDER_PHASES := 8
+
+# A release that falls inside the window of the divider's reset synchronizer is what the
+# synchronizer is there for; the timing checks may report it at its two stages, and the run
+# accepts reports there and nowhere else. The phase is asserted from the synchronizer's output.
+DIVIDER_SYNCHRONIZER := u_clocks\.u_divider\.u_reset_sync\.stage
 POPPY_TIMED_RUN = poppy sim +neg_tchk --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(DFT_DIR)/cache
 
 # $(call divider_timed,RUN,CORNER): the bench on one copy with one corner's delays
@@ -174,7 +179,7 @@ define divider_timed
 start=$$(date +%s); status=0; delays=min; if [ $(2) = slow ]; then delays=max; fi; \
   $(POPPY_TIMED_RUN) -f $(DIVIDER_TIMED_DIR)/$(1).f --top divider_timed_tb +tolerance_ps=$(DIVIDER_TOLERANCE_PS) \
     -sdf $$delays:divider_timed_tb.top=$(DIVIDER_TIMED_DIR)/$(2).sdf \
-    -tchk_report $(DIVIDER_TIMED_DIR)/$(1)_$(2)_checks.txt > $(DIVIDER_TIMED_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
+    -tchk_report $(DIVIDER_TIMED_DIR)/$(1)_$(2).checks.txt > $(DIVIDER_TIMED_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
   seconds=$$(( $$(date +%s) - start ))
 endef
 
@@ -194,8 +199,13 @@ divider-phase-timed: divider-sdf
 	  grep -m 30 -E '^\[sdf\]|^release|releases|^clk_dac gate|ERROR|^\[tchk\]' $$log | cut -c1-240 | sed "s/^/$$corner: /" || true; \
 	  annotated=$$(grep -c '^\[sdf\].* (0 not found, 0 CELLTYPE mismatch).*parse errors 0' $$log || true); \
 	  releases=$$(grep -c '^release .*divided clocks from edge' $$log || true); \
+	  checks=$(DIVIDER_TIMED_DIR)/netlist_$$corner.checks.txt; tchk=pass; \
+	  if ! grep -q '^\[tchk\] .*: 0 violation(s)' $$log; then \
+	    if [ ! -s $$checks ] || tail -n +2 $$checks | grep -v -q '$(DIVIDER_SYNCHRONIZER)'; then tchk=fail; \
+	    else echo "$$corner: $$(tail -n +2 $$checks | wc -l) timing-check reports at the reset synchronizer's stages, where a release may fall"; fi; \
+	  fi; \
 	  if [ $$status -ne 0 ] || [ $$annotated -ne 1 ] || [ $$releases -ne $$(( $(DIVIDER_PHASES) + 1 )) ] \
-	    || ! grep -q '^\[tchk\] .*: 0 violation(s)' $$log || ! $(call last_line_is,$$log,[tchk]) \
+	    || [ $$tchk != pass ] || ! $(call last_line_is,$$log,[tchk]) \
 	    || [ "$$(grep -B 1 '^\[tchk\]' $$log | head -n 1)" != "BENCH PASS" ]; then \
 	    echo "DIVIDER FAIL at the $$corner corner, see $$log"; exit 1; fi; \
 	  echo "$$corner: $$releases releases passed with the layout's delays in $$seconds s" >> $(DIVIDER_TIMED_DIR)/summary.txt; \
