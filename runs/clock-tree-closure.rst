@@ -122,8 +122,10 @@ same layout (its flat-timing and clock-tree reports equal these line for line)
 and gave SIGNOFF PASS at ``ttd_lane`` (27 checks; setup +27.8 ps, hold
 +9.7 ps, IR drop 0.21%, 18.43 mW) and at ``ttd_top`` (29 checks; setup
 +119.3 ps, hold +1.9 ps, IR drop 2.55%, 212.99 mW with the lanes). Its one
-failed step is the divider phase run with the layout's delays (README, open
-items). ``test_clk`` arrives over the die within the 70 ps aim at both
+failed step was the divider phase run with the layout's delays, whose rule
+counted the timing checks' reports at the divider's reset synchronizer, where
+one release fell, as a failure; with the rule corrected the run passed on
+this layout (README). ``test_clk`` arrives over the die within the 70 ps aim at both
 corners; the largest spread inside one domain is ``clk_half``'s, 42 ps. Not
 done: the ``thru_out`` bits arrive 433 ps apart, since they travel on the
 repairs' buffers and not as a matched bundle.

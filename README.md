@@ -25,10 +25,17 @@ ratio crossings, beam inputs, pass-through and SLVT share, and each check's
 run on a bad input. The new run of the divider phase with the layout's delays
 failed: its bench asserted the phase correctly at every release, but the
 simulator's timing checks reported three hold violations at the divider's
-reset synchronizer, where one release fell, which the run counts as a failure
-(signoff/pending, row `divider_phase_timed`). The figures below are from that
-run and the scripts on its layout (run records runs/clock-tree-closure.rst
-and runs/hold-buffers.rst); the commits after `029e36d` change documents only.
+reset synchronizer, where one release fell, and the run counted any report as
+a failure. The rule now accepts reports at the synchronizer's two stages
+only, where an asynchronous release may fall (commit `469739b`); on the same layout
+`make divider-phase-timed` then passed at both corners, and failed with the
+accepted place set to one that matches nothing. A whole `make signoff` of the
+corrected tree has not been run, so the design is not yet signed off by one
+clean run. The figures below are from the `make signoff` run of `029e36d`
+and the project's scripts on its layout (run records
+runs/clock-tree-closure.rst and runs/hold-buffers.rst); the commits after
+`029e36d` change documents and the timed divider run's rule only, not the
+layout.
 
 ## Targets and results
 
@@ -71,13 +78,8 @@ asserted with the layout's delays at both corners; the hand-off views
 
 Open:
 
-- the divider phase run with the layout's delays (`make divider-phase-timed`)
-  fails on three hold violations that the simulator's timing checks report at
-  the divider's reset synchronizer, at the slow corner, for the release at
-  0.39 of the clk_dac period; the phase assertions pass at all nine releases.
-  The synchronizer now takes its clock through the delay chain that balances
-  it for shift, so the release lands in its window; whether the bench should
-  keep such releases, which the synchronizer exists to take, is not settled;
+- one `make signoff` from a clean clone of the tree with the corrected
+  rule of the timed divider run (above), which closes the step in full;
 - the Farrow's usable bandwidth reaches 0.716 of Nyquist at -20 dBc but only
   0.225 at -40 dBc (the specification, section "Filter design");
 - the plan's matched bundle of `thru_out` and `thru_clk_out` was built and
