@@ -38,3 +38,4 @@ clock-tree-closure,ttd_lane,final,committed,029e36d,,,,,+23.1 (flow SS),0,+10.3 
 clock-tree-closure,ttd_top,final,committed,029e36d,,,,,+29.5 (flat SS),0,+10.3 (flat FF),0,0 (router),4141 hold buffers (12526 before); test_clk skew 56.2/58.3 ps (365/248 before); clk_dac top share 306 to 313 ps; clk_qtr-clk_half 20 ps; thru_in 961 hold buffers
 make-signoff-029e36d,ttd_lane,signoff,committed,029e36d,,,4490,59.8,+27.8 (sign-off SS),0,+9.7 (sign-off FF),0,0 (router and deck),SIGNOFF PASS (27); IR 0.21%; 18.43 mW; mutants 90/85%; coverage 100/100%
 make-signoff-029e36d,ttd_top,signoff,committed,029e36d,,,6302.8,,+119.3 (sign-off SS),0,+1.9 (sign-off FF),0,0 (router and deck),SIGNOFF PASS (29); IR 2.55%; 212.99 mW with the lanes; mutants 87/80%; make signoff: 1 step failed (divider-phase-timed)
+make-signoff-f12db3a,both,signoff,committed,f12db3a,,,,,same as 029e36d,0,same as 029e36d,0,0,make signoff: 16 passed and 0 failed; SIGNOFF PASS at both levels; figures equal those of 029e36d

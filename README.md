@@ -14,28 +14,20 @@ logic and all ten SRAMs.
 
 ![Routed top level: eight lanes under the strip of DAC port buffers along the north edge, the delay-buffer SRAM spine below them, the observation path and register file in the south half](doc/images/ttd_top_routed.png)
 
-**Status: not signed off.** `make signoff`, run from a clean clone of
-commit `029e36d` (72 minutes, 15 of its 16 steps passed), rebuilt both levels
-to GDS in 13 minutes and gave SIGNOFF
-PASS at `ttd_lane` (27 checks) and at `ttd_top` (29 checks), in both modes at
-every corner, with the figures now in runs/signoff.csv. Every project script
-of the closure passed on that layout: scan shift, known outputs after reset,
-the divider phase on the RTL and the netlist, flat timing, insertion and skew,
-ratio crossings, beam inputs, pass-through and SLVT share, and each check's
-run on a bad input. The new run of the divider phase with the layout's delays
-failed: its bench asserted the phase correctly at every release, but the
-simulator's timing checks reported three hold violations at the divider's
-reset synchronizer, where one release fell, and the run counted any report as
-a failure. The rule now accepts reports at the synchronizer's two stages
-only, where an asynchronous release may fall (commit `469739b`); on the same layout
-`make divider-phase-timed` then passed at both corners, and failed with the
-accepted place set to one that matches nothing. A whole `make signoff` of the
-corrected tree has not been run, so the design is not yet signed off by one
-clean run. The figures below are from the `make signoff` run of `029e36d`
-and the project's scripts on its layout (run records
-runs/clock-tree-closure.rst and runs/hold-buffers.rst); the commits after
-`029e36d` change documents and the timed divider run's rule only, not the
-layout.
+**Status: signed off.** `make signoff`, run from a clean clone of commit
+`f12db3a` (73 minutes), rebuilt both levels to GDS and passed all 16 of its
+steps: SIGNOFF PASS at `ttd_lane` (27 checks) and at `ttd_top` (29 checks),
+in both modes at every corner, and every project script: scan shift, known
+outputs after reset, the divider phase on the RTL, on the netlist and with the
+layout's delays, flat timing, insertion and skew, ratio crossings, beam
+inputs, pass-through and SLVT share, and each check's run on a bad input.
+signoff/pending is empty. Its figures equal those of the earlier run from
+`029e36d`, whose layout `f12db3a` builds unchanged, in runs/signoff.csv; that
+run failed only its timed divider step, whose rule counted the timing
+checks' reports at the divider's reset synchronizer, where an asynchronous
+release may fall, and was corrected in `469739b`. The figures below come from
+these runs and the project's scripts on the same layout (run records
+runs/clock-tree-closure.rst and runs/hold-buffers.rst).
 
 ## Targets and results
 
@@ -78,8 +70,6 @@ asserted with the layout's delays at both corners; the hand-off views
 
 Open:
 
-- one `make signoff` from a clean clone of the tree with the corrected
-  rule of the timed divider run (above), which closes the step in full;
 - the Farrow's usable bandwidth reaches 0.716 of Nyquist at -20 dBc but only
   0.225 at -40 dBc (the specification, section "Filter design");
 - the plan's matched bundle of `thru_out` and `thru_clk_out` was built and
