@@ -79,7 +79,7 @@ timing_session = mkdir -p $(4); lane_spef='$(TIMING_LANE_SPEF)'; top_spef='$(TIM
 	$(FLAT_TIMING_RUN) scripts/timing/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
 
 .PHONY: timing-parasitics flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs pass-through
-.PHONY: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault timing-faults
+.PHONY: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault ratio-crossings-fault timing-faults
 timing-parasitics: $(timing_spefs)
 
 flat-timing: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
@@ -116,7 +116,8 @@ ratio-crossings: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	  $(call timing_session,ratio_crossings,func,$${corner},$(TIMING_OUT)) \
 	    || { tail -20 $(TIMING_OUT)/ratio_crossings_func_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON3) scripts/timing/tabulate.py crossings --dir $(TIMING_OUT) --out $(TIMING_OUT)/ratio_crossings.rst
+	$(PYTHON3) scripts/timing/tabulate.py crossings --dir $(TIMING_OUT) --out $(TIMING_OUT)/ratio_crossings.rst \
+	  --stage $(TIMING_STAGE) --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with uncommitted changes')"
 
 # the beam inputs against the beam_clk_qtr port, where their source takes its clock; the timer
 # can't replace a delay given with a reference pin, so they are read from a copy of the
@@ -143,9 +144,9 @@ pass-through: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	done; test $$failed -eq 0
 
 # The checks must fail on bad inputs: every clock target tightened to 1 ps (the window to 0),
-# a layout in which half the logic cells are SLVT, and the pass-through's output budget widened
-# to the whole clk_thru period.
-timing-faults: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault
+# a layout in which half the logic cells are SLVT, the pass-through's output budget widened
+# to the whole clk_thru period, and a crossing report that lacks one lane's hold path.
+timing-faults: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault ratio-crossings-fault
 
 clock-tree-fault: INSERTION_UNDIVIDED_PS = 1
 clock-tree-fault: INSERTION_DIVIDED_PS = 1
@@ -176,6 +177,21 @@ slvt-share-fault:
 	test $$status -eq 1 && grep -q '^FAIL  ttd_lane, logic cells: SLVT 50.0%' $(TIMING_DIR)/faults/slvt_share.txt \
 	  || { echo "the SLVT check did not fail on the swapped layout"; exit 1; }; \
 	echo "the SLVT check failed as expected"
+
+ratio-crossings-fault:
+	@rm -rf $(TIMING_DIR)/faults/crossings; mkdir -p $(TIMING_DIR)/faults/crossings
+	@for corner in slow fast; do \
+	  cp $(TIMING_OUT)/ratio_crossings_$$corner.csv $(TIMING_OUT)/ratio_crossings_func_$$corner.log $(TIMING_DIR)/faults/crossings/ \
+	    || { echo "no crossing report to damage: run make ratio-crossings"; exit 1; }; \
+	done
+	@grep -v '^u_lane3,clk_half,clk_dac_gated,fast,hold,' $(TIMING_OUT)/ratio_crossings_fast.csv > $(TIMING_DIR)/faults/crossings/ratio_crossings_fast.csv
+	@test $$(diff $(TIMING_OUT)/ratio_crossings_fast.csv $(TIMING_DIR)/faults/crossings/ratio_crossings_fast.csv | grep -c '^<') -eq 1
+	@if $(PYTHON3) scripts/timing/tabulate.py crossings --dir $(TIMING_DIR)/faults/crossings --commit fault \
+	    --out $(TIMING_DIR)/faults/crossings/ratio_crossings.rst > $(TIMING_DIR)/faults/crossings/tabulate.log 2>&1; then \
+	  echo "the crossing report passed without lane 3's hold path"; exit 1; fi
+	@grep '^FAIL  u_lane3: no hold path from clk_half to clk_dac_gated at the fast corner' $(TIMING_DIR)/faults/crossings/tabulate.log \
+	  || { echo "the crossing report failed for another cause"; tail -20 $(TIMING_DIR)/faults/crossings/tabulate.log; exit 1; }
+	@echo "the crossing report failed as expected without lane 3's hold path"
 
 # the beam check must fail when the source may change its data 100 ps before the port's edge
 beam-inputs-fault: TIMING_SDC = $(TIMING_OUT)/beam_inputs.sdc

@@ -23,8 +23,8 @@ foreach lane $lanes {
   lappend required [list clk_half clk_dac_gated $lane]
 }
 
-# worst setup and hold path of each crossing in each instance, with the arrival of the
-# launching register's clock minus that of the capturing one, both late
+# worst setup and hold path of each crossing in each instance, with the late arrival of the
+# launching and the capturing register's clock
 set rows {}
 foreach {from to} {clk_qtr clk_half clk_half clk_qtr clk_half clk_dac_gated clk_dac_gated clk_half
                    clk_qtr clk_dac_gated clk_dac_gated clk_qtr} {
@@ -51,32 +51,34 @@ dict for {key row} $rows {
   lassign $key from to
   lassign $row slack launch capture startpoint endpoint
   if {$slack eq "none"} continue
-  set difference [expr {[lindex [clock_arrival $launch $from] 1] - [lindex [clock_arrival $capture $to] 1]}]
-  dict set rows $key [list $slack $difference $startpoint $endpoint]
+  set launch_arrival [lindex [clock_arrival $launch $from] 1]
+  set capture_arrival [lindex [clock_arrival $capture $to] 1]
+  dict set rows $key [list $slack $launch_arrival $capture_arrival $startpoint $endpoint]
 }
 
 # a crossing of the plan that the netlist lacks stays in the table, and the table's check fails on it
 foreach crossing $required {
   foreach check {setup hold} {
     if {![dict exists $rows [list {*}$crossing $check]]} {
-      dict set rows [list {*}$crossing $check] {none none none none}
+      dict set rows [list {*}$crossing $check] {none none none none none}
     }
   }
 }
 
 set table [open $out_dir/ratio_crossings_$corner.csv w]
-puts $table "instance,launch_clock,capture_clock,corner,check,slack_ps,arrival_difference_ps,startpoint,endpoint"
+puts $table "instance,launch_clock,capture_clock,corner,check,slack_ps,launch_arrival_ps,capture_arrival_ps,startpoint,endpoint"
 foreach key [lsort [dict keys $rows]] {
   lassign $key from to where check
-  lassign [dict get $rows $key] slack difference startpoint endpoint
+  lassign [dict get $rows $key] slack launch_arrival capture_arrival startpoint endpoint
   if {$slack ne "none"} {
     set slack [format %.1f $slack]
-    set difference [format %.1f $difference]
+    set launch_arrival [format %.1f $launch_arrival]
+    set capture_arrival [format %.1f $capture_arrival]
   }
   if {[string first "," "$startpoint$endpoint"] >= 0} {
     error "a comma in $startpoint or $endpoint"
   }
-  puts $table [join [list $where $from $to $corner $check $slack $difference $startpoint $endpoint] ","]
+  puts $table [join [list $where $from $to $corner $check $slack $launch_arrival $capture_arrival $startpoint $endpoint] ","]
 }
 close $table
 puts "wrote $out_dir/ratio_crossings_$corner.csv"
