@@ -28,3 +28,15 @@ signoff: | build
 	done
 	@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_DIR)/steps/summary) passed, $$(grep -c '^FAIL' $(SIGNOFF_DIR)/steps/summary) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_DIR)/steps/summary
+
+# Release bars at each level, after make signoff on the same build: nothing may be open. Each
+# level writes its own folder, so the sign-off runs of make signoff stay readable.
+RELEASE_DIR := build/release
+.PHONY: release
+release: | build
+	@rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR)
+	@for level in ttd_lane ttd_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$$level > $(RELEASE_DIR)/$$level.log 2>&1; \
+	  echo "$$level: $$(tail -n 1 $(RELEASE_DIR)/$$level.log)" | tee -a $(RELEASE_DIR)/summary; \
+	done
+	@test $$(grep -c ': SIGNOFF PASS ' $(RELEASE_DIR)/summary) -eq 2

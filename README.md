@@ -14,64 +14,70 @@ logic and all ten SRAMs.
 
 ![Routed top level: eight lanes under the strip of DAC port buffers along the north edge, the delay-buffer SRAM spine below them, the observation path and register file in the south half](doc/images/ttd_top_routed.png)
 
-**Status: signed off.** `make signoff`, run from a clean clone of commit
-`f12db3a` (73 minutes), rebuilt both levels to GDS and passed all 16 of its
-steps: SIGNOFF PASS at `ttd_lane` (27 checks) and at `ttd_top` (29 checks),
-in both modes at every corner, and every project script: scan shift, known
-outputs after reset, the divider phase on the RTL, on the netlist and with the
-layout's delays, flat timing, insertion and skew, ratio crossings, beam
-inputs, pass-through and SLVT share, and each check's run on a bad input.
-signoff/pending is empty. Its figures equal those of the earlier run from
-`029e36d`, whose layout `f12db3a` builds unchanged, in runs/signoff.csv; that
-run failed only its timed divider step, whose rule counted the timing
-checks' reports at the divider's reset synchronizer, where an asynchronous
-release may fall, and was corrected in `469739b`. The figures below come from
-these runs and the project's scripts on the same layout (run records
-runs/clock-tree-closure.rst and runs/hold-buffers.rst).
+**Status: signed off; release 1.0 not yet made.** `make signoff`, run from a
+clean clone of commit `f12db3a` (73 minutes), rebuilt both levels to GDS and
+passed all 16 of its steps: SIGNOFF PASS at `ttd_lane` (27 checks) and at
+`ttd_top` (29 checks), in both modes at every corner, and every project
+script. signoff/pending is empty. The figures below come from that run and
+from the project's scripts on the same layout (run records
+runs/clock-tree-closure.rst and runs/hold-buffers.rst), unless a row names
+another run.
 
 ## Targets and results
 
-| Target | Specification | Result | Source |
+Slow corner SS, 0.63 V, 100 C, fast corner FF; the SRAMs have typical views
+only, derated by 10%, so the power and IR-drop figures are estimates.
+
+| Target | Specification | Result | Run and commit |
 | --- | --- | --- | --- |
-| Clock | clk_dac 1.0625 GHz (0.941176 ns) | setup met at every corner and mode: lane +27.8 ps, top +119.3 ps; flat hierarchy +29.5 ps, no failing endpoint in either mode | sign-off slack; flat timing |
-| Hold | 8 ps uncertainty | lane +9.7 ps, top +1.9 ps; flat +10.3 ps in functional mode and +13.6 ps in shift | same |
-| Size | about 243,000 cells and 10 SRAMs | 249,914 cells at the first synthesis (+2.8%); lane 27,504, top's own 30,043 in this run (29,882 in the first, with the lane's views of then; first estimated at 19,000) | synthesis |
-| Lane output rate | 2.125 GS/s, two samples per clk_dac cycle | 2.0 samples per cycle on every lane | bench, workload run |
-| Transmit latency | at most 24 clk_half cycles beyond the programmed delay | 18.0, checked against the stage count | bench |
-| Aligner loop | at most 14 clk_half cycles | 10, checked | bench |
-| Insertion delay | 600 ps undivided, 710 ps divided | clk_dac 455 ps at the lanes' registers; clk_half 451, clk_qtr 425; clk_obs 174, clk_thru 203, hclk 205; test_clk 546 in shift | clock tree script, flat, slow corner |
-| Insertion split | top 330 ps, lane 240 ps (derived from the trees; the plan had 300 and 280) | top 306 to 313 ps, lane 141 ps, for clk_dac and clk_half | same |
-| Skew in each domain | 100 ps | at most 42 ps in functional mode; test_clk over all domains in shift 56.2 ps slow, 58.3 ps fast | same |
-| Skew at crossing registers | 100 ps | lanes' half-to-dac 3 to 9 ps; top's qtr-to-half 20 ps slow, 14 ps fast | ratio-crossing report |
-| SLVT share | at most 28% of cells | 6.9% of the hierarchy's logic cells (lane 6.2%, top 10.8%) | SLVT script |
-| Hold buffers | (no target) | top 4,141 (12,526 in the first pass), lane 357 (982) | hold-buffer table |
-| Static IR drop | 3% per rail: 0.4% lane, 2.6% top | lane 0.21%, top 2.55% | sign-off ir |
-| Lane utilization | 58% at the start | 58% at the floorplan, 59.8% of the core in cells routed | sign-off placement |
-| Top aspect and channels | about 3:1, channels at most 10 um | 569.8 x 193.1 um (2.95:1), channels 6.48 um | floorplan check |
-| Mutants | 85% of 30, 70% of 20 in control | lane 90% and 85%; top 87% and 80% | sign-off mutants |
-| Coverage | 90% of lines and branches | lane 100% and 100%; top 96.4% and 95.4% | sign-off coverage |
+| Clock | clk_dac 1.0625 GHz (0.941176 ns), clk_half and clk_obs 531.25 MHz, clk_qtr 265.625 MHz, hclk 250 MHz | setup met in both modes at both corners: lane +27.8 ps, top +119.3 ps, flat hierarchy +29.5 ps | sign-off and flat timing, `f12db3a` |
+| Uncertainty | setup 3% of each period, hold 8 ps | held in both levels' constraints and sign-off's clocks; hold slack lane +9.7 ps, top +1.9 ps, flat +10.3 ps (func) and +13.6 ps (shift) | same |
+| DAC outputs | 330 ps | setup +355.0 / +483.3 ps, hold +77.6 / +25.8 ps (slow / fast) | flat timing, `029e36d` |
+| Beam input | 2.0 ns | setup +1291.6 / +1480.9 ps, hold +49.6 / +11.6 ps; against the `beam_clk_qtr` pin +1314.2 / +1494.1 and +126.2 / +57.1 ps | flat timing and beam inputs, `029e36d` |
+| Feedback ADC | 850 ps | setup +601.2 / +830.7 ps | flat timing, `029e36d` |
+| Pass-through | 940 ps each way | entry setup +476.4 / +726.5, hold +104.0 / +24.9 ps; exit setup +164.9 / +508.6, hold +186.0 / +96.1 ps | pass-through, `029e36d` |
+| AHB-Lite | 2.0 ns in and out | setup at least +807.6 / +1381.4 ps; outputs' hold +203.0 / +93.2 ps | flat timing, `029e36d` |
+| Insertion delay | 600 ps undivided, 710 ps divided | clk_dac 455 ps at the lanes' registers; clk_half 451, clk_qtr 425; clk_obs 174, clk_thru 203, hclk 205; test_clk 546 in shift | clock tree, `029e36d` |
+| Insertion split | (derived) top 330 ps, lane 240 ps | top 306 to 313 ps, lane 141 ps, for clk_dac and clk_half | same |
+| Skew in each domain | 100 ps | at most 42 ps in functional mode; test_clk over every register in shift 56.2 ps slow, 58.3 ps fast | same |
+| Skew at crossing registers | 100 ps between related clocks | lanes' half-to-dac 3 to 9 ps, top's qtr-to-half 20 ps slow, 14 ps fast | ratio crossings (doc/ratio_crossings.rst), `029e36d` |
+| SLVT share | at most 28% of cells | 6.9% of the hierarchy's 276,896 logic cells (lane 6.2%, top 10.9%) | SLVT share, `029e36d` |
+| Static IR drop | 3% per rail, shared 0.4% lane and 2.6% top | lane 0.21%, top 2.55% (estimate), together 2.76% | sign-off ir, `f12db3a` |
+| Transmit latency | at most 24 clk_half cycles beyond the programmed delay | 18.0, checked against the stage count | sign-off bench, `f12db3a` |
+| Aligner loop | at most 14 clk_half cycles | 10, checked | same |
+| Lane output rate | 2.125 GS/s, two samples per clk_dac cycle | 2.0 samples per cycle on every lane | sign-off bench, workload run, `f12db3a` |
+| Size | about 243,000 cells and 10 SRAMs as placed; lane about 28,000, top about 19,000 of its own | 10 SRAMs. 249,914 cells at synthesis (+2.8%; lane 27,504, top's own 30,043); 276,896 logic cells routed (+13.9%; lane 29,075, top 44,296), the rest being repair, clock and hold buffers | synthesis, `f12db3a`; SLVT share, `029e36d` |
+| Farrow length | 6 taps planned, 4 to 8 accepted | 6 | RTL freeze |
+| Usable bandwidth | 0.7 to 0.85 of Nyquist | 0.716 of Nyquist at -20 dBc, the specification's criterion (0.225 at -40 dBc) | model/coefficients.py |
+| Lane outline | 1:2 at 58% starting utilization, M1 to M5 | 62.856 x 125.820 um, 58% at the floorplan, 59.8% of the core in cells routed, signals on M1 to M5 | floorplan check, sign-off, `f12db3a` |
+| Top outline | about 3:1, signals M1 to M7, power M8 and M9, channels at most 10 um | 569.808 x 193.050 um (2.95:1), channels 6.26 to 6.70 um | same |
+| Pass-through latency | exactly two clk_thru flops | two, checked by the bench on every word | sign-off bench, `f12db3a` |
+| Scan shift | 100 MHz, test_clk replacing every domain | 16 chains of 3,028 to 3,030 flops flushed at 100 MHz on the routed netlists; shift timing met at both corners | scan shift and sign-off, `f12db3a` |
+| Mutants | 26 of 30, and 14 of 20 in control | lane 90% and 85%, top 87% and 80% | sign-off mutants, `f12db3a` |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 96.4% and 95.4% | sign-off coverage, `f12db3a` |
 
 ## What is closed and what is open
+
+signoff/pending is empty: every check of sign-off and every script of
+`make signoff` passes.
 
 Closed: the specification, interface specification and review table (doc/);
 the bit-exact reference model (model/), whose self-check passes at every
 accepted Farrow length; the RTL of every unit, frozen (below); the
-self-checking testbench, which checks every lane's update on one word, the
-whole feedback window against `obs_data`, the aligner loop at 10 cycles, the
-transmit latency at 18.0 cycles and every wait-state count of the handshakes;
-constraints of both levels in both modes; both levels routed to GDS with no
-router violation, with the lane's LEF and timing views; the clock trees at
-both levels, in both modes, with the split of 330 ps at the top and 240 ps in
-the lane derived from them (run record runs/clock-tree-closure.rst); the
-pass-through's stages at the west edge (review table, R14); the hold buffers
-tabulated by cause (runs/hold-buffers.rst); the divider's phase after reset
-asserted with the layout's delays at both corners; the hand-off views
-(`make handoff`) and the integration notes (doc/integration.rst).
+self-checking testbench; constraints of both levels in both modes; both levels
+routed to GDS with no router violation; the clock trees at both levels, in
+both modes, with the split derived from them (run record
+runs/clock-tree-closure.rst); the pass-through's stages at the west edge
+(review table, R14); the hold buffers tabulated by cause
+(runs/hold-buffers.rst); the divider's phase after reset asserted with the
+layout's delays at both corners; the ratio-crossing report
+(doc/ratio_crossings.rst); the hand-off views (`make handoff`) and the
+integration notes (doc/integration.rst).
 
 Open:
 
-- the Farrow's usable bandwidth reaches 0.716 of Nyquist at -20 dBc but only
-  0.225 at -40 dBc (the specification, section "Filter design");
+- release 1.0 (`make signoff` from a clean clone of the release commit, then
+  `make release`) has not been run;
 - the plan's matched bundle of `thru_out` and `thru_clk_out` was built and
   dropped, since its tracks over the window SRAMs left the routing after the
   ECO unclosable (runs/pass-through-bundle.rst); the bits now reach the east
@@ -80,12 +86,13 @@ Open:
   blocks do not abut on the bus without a routing channel (doc/integration.rst);
 - 2,444 hold buffers of the shift-mode repairs keep 36 ps or more of hold
   slack at the fast corner, more than the paths need; the repair's sessions
-  load both corners, the likely cause, not traced (runs/hold-buffers.rst);
-- the hand-off views, the ratio-crossing report as a document and release 1.0
-  have not been made from a release run.
+  load both corners, the likely cause, not traced (runs/hold-buffers.rst).
 
 Known weaknesses of the checks:
 
+- the Farrow's error stays under -40 dBc only up to 0.225 of Nyquist; the
+  requirements give no criterion, and the specification's -20 dBc is met
+  (section "Filter design");
 - the lane's six surviving mutants change no output that the specification
   defines, as argued in the specification, section "Lane mutants that no port
   shows"; no proof of that was completed;
@@ -94,7 +101,9 @@ Known weaknesses of the checks:
   registers under `[[retimed]]`, on the equivalence proof; which synthesis
   step changes them was not traced;
 - only the feedback window is compared in full; the reference window is
-  checked at spot words.
+  checked at spot words;
+- the hand-off's typical-corner Liberty views are written but not checked
+  against flat timing, which loads the slow and fast corners only.
 
 ## RTL freeze
 
@@ -121,11 +130,12 @@ check.
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, from its routed database |
 | `make lane-equivalence`, `lane-equivalence-final` | proves the lane's placed or routed netlist equal to the RTL |
 | `make signoff` | builds both levels to GDS, runs sign-off at each (recording figures) and the project's own scripts below; fails if any step fails |
+| `make release` | after `make signoff` on the same build, sign-off's release bars at each level |
 | `make scan-shift-lane`, `scan-shift-top` | flushes every scan chain of the routed netlists at 100 MHz, and checks that a broken chain fails |
 | `make reset-known`, `divider-phase-netlist` | no control output unknown after reset; the divider's phase on the routed top |
 | `make divider-phase-timed` | the divider's phase on the routed top with the layout's delays at both corners, and a broken copy that must fail |
 | `make flat-timing`, `clock-tree-report`, `ratio-crossings`, `beam-inputs`, `pass-through`, `slvt-share` | flat timing of the hierarchy, insertion and skew, the ratio-crossing report, the beam inputs against their port's clock, the pass-through at its pins, the SLVT share |
-| `make timing-faults` | shows the clock-tree, beam-input, pass-through and SLVT checks failing on bad inputs |
+| `make timing-faults` | shows the clock-tree, beam-input, pass-through, SLVT and ratio-crossing checks failing on bad inputs |
 | `make hold-buffers` | the hold buffers of both routed levels by mode, clocks and endpoint group |
 | `make handoff`, `handoff-faults` | the hand-off views of both levels with their manifest, the checks of the top's model against flat timing and of the LEF pins against the GDS, and those checks failing on bad inputs |
 | `make pictures` | the layout pictures in doc/images |
