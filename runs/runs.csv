@@ -39,3 +39,6 @@ clock-tree-closure,ttd_top,final,committed,029e36d,,,,,+29.5 (flat SS),0,+10.3 (
 make-signoff-029e36d,ttd_lane,signoff,committed,029e36d,,,4490,59.8,+27.8 (sign-off SS),0,+9.7 (sign-off FF),0,0 (router and deck),SIGNOFF PASS (27); IR 0.21%; 18.43 mW; mutants 90/85%; coverage 100/100%
 make-signoff-029e36d,ttd_top,signoff,committed,029e36d,,,6302.8,,+119.3 (sign-off SS),0,+1.9 (sign-off FF),0,0 (router and deck),SIGNOFF PASS (29); IR 2.55%; 212.99 mW with the lanes; mutants 87/80%; make signoff: 1 step failed (divider-phase-timed)
 make-signoff-f12db3a,both,signoff,committed,f12db3a,,,,,same as 029e36d,0,same as 029e36d,0,0,make signoff: 16 passed and 0 failed; SIGNOFF PASS at both levels; figures equal those of 029e36d
+hold-repair-missing-ends,ttd_lane,final,scratch,f7e7e85 with hold repair limited to missing ends,,,,,+24.6 (sign-off SS),0,+3.8 (sign-off FF),0,0 (router),214 hold buffers (357 before); not kept
+hold-repair-missing-ends,ttd_top,final,scratch,f7e7e85 with hold repair limited to missing ends,,,,,-40.5 (sign-off SS),,+1.5 (sign-off FF),0,0 (router),2478 hold buffers (4141 before); shift ECO's design repair broke clk_half (-84 ps in the flow) and thru_out; not kept
+hold-repair-missing-ends,ttd_top,final,scratch,the same with the functional ECO last,,,,,+8.6 (sign-off SS),0,+1.2 (sign-off FF),0,0 (router),2477 hold buffers; flat shift hold -5.7 ps at 2 scan_out ports; flat func hold +0.9 ps; not kept

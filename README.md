@@ -31,7 +31,7 @@ only, derated by 10%, so the power and IR-drop figures are estimates.
 | Target | Specification | Result | Run and commit |
 | --- | --- | --- | --- |
 | Clock | clk_dac 1.0625 GHz (0.941176 ns), clk_half and clk_obs 531.25 MHz, clk_qtr 265.625 MHz, hclk 250 MHz | setup met in both modes at both corners: lane +27.8 ps, top +119.3 ps, flat hierarchy +29.5 ps | sign-off and flat timing, `f12db3a` |
-| Uncertainty | setup 3% of each period, hold 8 ps | held in both levels' constraints and sign-off's clocks; hold slack lane +9.7 ps, top +1.9 ps, flat +10.3 ps (func) and +13.6 ps (shift) | same |
+| Uncertainty | setup 3% of each period, hold 8 ps | held in both levels' constraints and sign-off's clocks; hold slack lane +9.7 ps, top +1.9 ps, flat +10.3 ps in both modes (+13.6 ps at the outputs in shift) | same |
 | DAC outputs | 330 ps | setup +355.0 / +483.3 ps, hold +77.6 / +25.8 ps (slow / fast) | flat timing, `029e36d` |
 | Beam input | 2.0 ns | setup +1291.6 / +1480.9 ps, hold +49.6 / +11.6 ps; against the `beam_clk_qtr` pin +1314.2 / +1494.1 and +126.2 / +57.1 ps | flat timing and beam inputs, `029e36d` |
 | Feedback ADC | 850 ps | setup +601.2 / +830.7 ps | flat timing, `029e36d` |
@@ -85,8 +85,11 @@ Open:
   `thru_clk_out`, and their pins do not mirror the `thru_in` pins, so two
   blocks do not abut on the bus without a routing channel (doc/integration.rst);
 - 2,444 hold buffers of the shift-mode repairs keep 36 ps or more of hold
-  slack at the fast corner, more than the paths need; the repair's sessions
-  load both corners, the likely cause, not traced (runs/hold-buffers.rst).
+  slack at the fast corner, more than the paths need, because the router's
+  hold repair also pads ends that meet its margin narrowly; limiting it to the
+  ends that miss cut the hold buffers by 40% at both levels, but flat shift
+  hold then failed by 5.7 ps at two `scan_out` ports and the trial was not
+  kept (runs/hold-repair-missing-ends.rst).
 
 Known weaknesses of the checks:
 
