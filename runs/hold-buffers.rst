@@ -153,6 +153,6 @@ and 1,756 in the two ECOs. The groups of more than 200:
        uncertainty (48 ps in all); the top now brings it within 4 ps,
        so the window could be narrowed, which was not done
 
-A later trace found another cause for the shift-mode groups: the router's
-hold repair also pads ends that meet its margin narrowly (run record "Hold
-repair of missing ends only").
+A later trace found that corner mixing is not the cause of the shift-mode
+groups. The router's hold repair also pads ends that meet its margin narrowly
+(run record "Hold repair of missing ends only").
