@@ -13,13 +13,13 @@ whole die, which leaves no layer free for chip routing across the block.
 
 ``make handoff`` writes the views into ``build/handoff/ttd_top/``: GDS, LEF,
 netlist, one Liberty view and one SPEF per corner, and one SDC per mode. The
-LEF is the reference for every pin. The positions below are those of the
-routed top of commit ``029e36d``. Timing figures credited to the project's
-timing scripts come from ``make clock-tree-report``, ``beam-inputs``,
-``pass-through`` and ``flat-timing`` on that layout, with the final netlists
-and extracted parasitics of both levels. ``make signoff`` from a clean clone
-of that commit gave SIGNOFF PASS at both levels (run record "Closure of the
-clock trees").
+LEF is the reference for every pin. The positions and figures below are
+those of release 1.0, made by ``make signoff`` from a clean clone of commit
+``f7e7e85``, which gave SIGNOFF PASS at both levels (run record "Release
+1.0"). Timing figures credited to the project's timing scripts come from
+``make clock-tree-report``, ``beam-inputs``, ``pass-through`` and
+``flat-timing`` in that run, with the final netlists and extracted parasitics
+of both levels.
 
 The SRAMs have typical Liberty views only, which the constraints
 (``constraints/ttd_top.sdc``) derate by 10% at every corner. A figure that
@@ -222,8 +222,8 @@ Clocks into the block
 
 The table gives the clocks that the chip supplies, with the two divided
 clocks for reference. Insertion is the arrival at the domain's registers after
-the rising edge at the clock's pin, from the project's timing scripts on the
-layout of commit ``029e36d`` (``make clock-tree-report``). The target is
+the rising edge at the clock's pin, from the project's timing scripts in
+release 1.0 (``make clock-tree-report``). The target is
 600 ps for every clock here and 710 ps for the divided ones.
 
 .. list-table::
@@ -285,7 +285,7 @@ Clocks that the block returns
 
 Arrivals at the output pin are counted from the rising edge at the source
 clock's pin and include the constraints' 5% derates. They come from the
-project's timing scripts on the layout of commit ``029e36d``. The
+project's timing scripts in release 1.0. The
 ``dac_clk_out`` figures are from ``make flat-timing``, with early arrivals
 taken from the setup checks and late ones from the hold checks. The
 ``beam_clk_qtr`` figure is the early arrival in ``make beam-inputs``, and
@@ -333,8 +333,8 @@ later than 2000 ps after the rising edge of ``beam_clk_qtr`` at the block's
 west pin, with its clock wire, its clock-to-output delay and the data wires
 counted in. Sign-off holds this budget against the mean arrival of ``clk_qtr``
 at the beam registers. ``make beam-inputs`` holds it against the
-``beam_clk_qtr`` pin, which is what the source sees, and on the layout of
-commit ``029e36d`` it leaves 1314.2 ps of setup and 126.2 ps of hold slack at
+``beam_clk_qtr`` pin, which is what the source sees, and in release 1.0 it
+leaves 1314.2 ps of setup and 126.2 ps of hold slack at
 the slow corner, and 1494.1 ps and 57.1 ps at the fast corner. The
 specification, section "Beam input", explains why the source's clock follows
 the beam registers' clock.
@@ -354,8 +354,8 @@ Both budgets are taken at the pins, each against the clock that travels with
 the bus. ``thru_in`` must arrive between 0 and 940 ps after the rising edge of
 ``clk_thru`` at the west pin, and ``thru_out`` is timed as if its receiver
 needed 940 ps of setup and no hold against ``thru_clk_out`` at the east pin.
-The slacks come from the project's timing scripts on the layout of commit
-``029e36d`` (``make pass-through``).
+The slacks come from the project's timing scripts in release 1.0
+(``make pass-through``).
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +430,7 @@ Resets
 The three asynchronous resets have no budget at their pins, only the bound
 inside the block, so their sources need not be timed. The bound on
 ``rst_dac_n`` inside the block leaves 209.1 ps (slow) and 419.1 ps
-(fast), from the project's timing scripts on the layout of commit ``029e36d``
+(fast), from the project's timing scripts in release 1.0
 (``make flat-timing``).
 
 The four resets may be asserted in any combination and order, and no port
@@ -528,7 +528,7 @@ x = 22.608 + 40k um (k = 0 to 13). Each is a pad 16 um long that feeds its
 strap at five points 4 um apart, 375 points for VDD and 350 for VSS. A bump
 map that feeds the straps less densely will give a larger drop.
 
-The figures come from ``make signoff`` on the layout of commit ``029e36d``.
+The figures come from ``make signoff`` in release 1.0.
 The power is the one recorded in ``runs/signoff.csv``, and the IR drop is from
 sign-off's ``ir`` check in the same run. Sign-off computes both at the typical
 corner, 0.70 V. The current is derived here as power over 0.70 V. No power
@@ -585,8 +585,8 @@ through two of the four chains of lane k/2 (integer division) and then
 through 470 or 471 of the top's own flip-flops. The lengths below come from
 the scan shift run of the first routed pass (``make scan-shift-top``), which
 flushed every chain at 100 MHz on the routed netlists and failed on a copy
-with a broken chain (run record "First routed pass"); ``make signoff`` ran it
-again on the layout of commit ``029e36d``, and it passed.
+with a broken chain (run record "First routed pass"). ``make signoff`` ran it
+again in release 1.0 and found the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -624,10 +624,9 @@ Port budgets
 The budgets below stand in the top's sign-off configuration
 (``signoff/ttd_top.limits.toml``, with the scan ports' functional budgets in
 ``signoff/ttd_top.toml``) and in ``constraints/ttd_top.sdc``. Every minimum
-delay is 0 ps. Sign-off passed them on the layout of commit ``029e36d``.
-The slacks are from the project's timing scripts on the layout of commit
-``029e36d`` (``make flat-timing``, and ``pass-through`` and ``beam-inputs``
-where named), functional mode unless stated. Where a port group's slack is
+delay is 0 ps. Sign-off passed them in release 1.0, and the slacks are from
+the project's timing scripts in the same run (``make flat-timing``, and
+``pass-through`` and ``beam-inputs`` where named), functional mode unless stated. Where a port group's slack is
 not reported apart, the worst slack of its clock domain is given as a bound.
 
 .. list-table::
@@ -714,6 +713,7 @@ not reported apart, the worst slack of its clock domain is given as a bound.
      -
 
 Sign-off also holds the spread of clock arrival over each interface's port
-registers to 5% of the clock's period. On the layout of the first routed pass
-the widest spread was 16.1 ps (``clk_half``, of 94.1 ps allowed) in functional
-mode and 134.5 ps (``test_clk``, of 500 ps allowed) in shift mode.
+registers to 5% of the clock's period. In release 1.0 the widest distance
+of a port register's clock arrival from the mean was 18.5 ps (``clk_half``,
+slow corner, of 94.1 ps allowed) in functional mode and 24.9 ps
+(``test_clk``, fast corner, of 500 ps allowed) in shift mode.

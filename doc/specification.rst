@@ -169,8 +169,8 @@ exactly simultaneous. Corresponding edges of the three gates may be 40 ps
 apart, the window that ``clk_half`` has against ``clk_dac`` at the lane pins.
 An edge taken from the wrong ``clk_dac`` cycle would be a whole period off.
 
-The results below come from one run of ``make divider-phase-timed`` on the
-routed database whose SHA-256 begins with ``41fa8b9e``.
+The results below come from the run of ``make divider-phase-timed`` in
+release 1.0 (run record "Release 1.0").
 
 .. list-table::
    :header-rows: 1
@@ -179,26 +179,31 @@ routed database whose SHA-256 begins with ``41fa8b9e``.
      - Releases passed
      - E after a release at the pin
      - Widest gap between gates
-     - Timing-check violations
+     - Timing-check reports
    * - slow, late delays
      - 9 of 9
-     - next edge at phases 0.02 to 0.39, second edge from 0.52
-     - 20 ps
-     - 0
+     - next edge at phases 0.02 to 0.27, second edge from 0.39
+     - 7 ps
+     - 3, at the synchronizer's stages, release at phase 0.39
    * - fast, early delays
      - 9 of 9
      - next edge at phases 0.02 and 0.14, second edge from 0.27
-     - 8 ps
+     - 2 ps
      - 0
 
-The counter's clock reaches its synchronizer through a delay line, 0.43 ns
-after the pin at the slow corner, so a release early in the cycle is still
-taken by the edge that came before it at the pin.
+The counter's clock reaches its synchronizer through a delay line, 0.39 to
+0.45 ns after the pin at the slow corner (``make clock-tree-report`` in the
+same release), so a release early in the cycle is still taken by the edge
+that came before it at the pin.
 
-No release fell inside the synchronizer's recovery and removal window, so
-the run shows the outcomes on either side of it but not a metastable one. A
-copy of the netlist whose ``clk_half`` gate takes its enable inverted fails,
-because ``clk_half`` is then missing on the first edge after E.
+At the slow corner the release at phase 0.39 fell 4 ps inside the removal
+window of the synchronizer's two stages, and the simulator reported the three
+checks there. The simulated flip-flops do not go metastable, so the run shows
+the outcome on either side of the window but not a metastable one. Either
+outcome only moves E by one edge. The run therefore accepts timing-check
+reports at the synchronizer's stages and fails on any other. A copy of the
+netlist whose ``clk_half`` gate takes its enable inverted fails, because
+``clk_half`` is then missing on the first edge after E.
 
 Ratio crossings
 ~~~~~~~~~~~~~~~

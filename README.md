@@ -14,14 +14,16 @@ logic and all ten SRAMs.
 
 ![Routed top level: eight lanes under the strip of DAC port buffers along the north edge, the delay-buffer SRAM spine below them, the observation path and register file in the south half](doc/images/ttd_top_routed.png)
 
-**Status: signed off; release 1.0 not yet made.** `make signoff`, run from a
-clean clone of commit `f12db3a` (73 minutes), rebuilt both levels to GDS and
-passed all 16 of its steps: SIGNOFF PASS at `ttd_lane` (27 checks) and at
+**Status: release 1.0, signed off.** Release 1.0 is commit `f7e7e85`. From a
+clean clone of it, `make signoff` rebuilt both levels to GDS and passed all 16
+of its steps in 64.5 minutes: SIGNOFF PASS at `ttd_lane` (27 checks) and at
 `ttd_top` (29 checks), in both modes at every corner, and every project
-script. signoff/pending is empty. The figures below come from that run and
-from the project's scripts on the same layout (run records
-runs/clock-tree-closure.rst and runs/hold-buffers.rst), unless a row names
-another run.
+script. `make release` then passed sign-off's release bars at both levels
+(28 and 30 checks), and `make handoff` wrote and checked the hand-off views.
+signoff/pending is empty. Every figure below comes from that run (run record
+runs/release-1.0.rst, which compares them line by line), unless a row names
+another source; the commits after `f7e7e85` change documents and records
+only.
 
 ## Targets and results
 
@@ -30,38 +32,40 @@ only, derated by 10%, so the power and IR-drop figures are estimates.
 
 | Target | Specification | Result | Run and commit |
 | --- | --- | --- | --- |
-| Clock | clk_dac 1.0625 GHz (0.941176 ns), clk_half and clk_obs 531.25 MHz, clk_qtr 265.625 MHz, hclk 250 MHz | setup met in both modes at both corners: lane +27.8 ps, top +119.3 ps, flat hierarchy +29.5 ps | sign-off and flat timing, `f12db3a` |
+| Clock | clk_dac 1.0625 GHz (0.941176 ns), clk_half and clk_obs 531.25 MHz, clk_qtr 265.625 MHz, hclk 250 MHz | setup met in both modes at both corners: lane +27.8 ps, top +119.3 ps, flat hierarchy +29.5 ps | release 1.0: sign-off and flat timing |
 | Uncertainty | setup 3% of each period, hold 8 ps | held in both levels' constraints and sign-off's clocks; hold slack lane +9.7 ps, top +1.9 ps, flat +10.3 ps in both modes (+13.6 ps at the outputs in shift) | same |
-| DAC outputs | 330 ps | setup +355.0 / +483.3 ps, hold +77.6 / +25.8 ps (slow / fast) | flat timing, `029e36d` |
-| Beam input | 2.0 ns | setup +1291.6 / +1480.9 ps, hold +49.6 / +11.6 ps; against the `beam_clk_qtr` pin +1314.2 / +1494.1 and +126.2 / +57.1 ps | flat timing and beam inputs, `029e36d` |
-| Feedback ADC | 850 ps | setup +601.2 / +830.7 ps | flat timing, `029e36d` |
-| Pass-through | 940 ps each way | entry setup +476.4 / +726.5, hold +104.0 / +24.9 ps; exit setup +164.9 / +508.6, hold +186.0 / +96.1 ps | pass-through, `029e36d` |
-| AHB-Lite | 2.0 ns in and out | setup at least +807.6 / +1381.4 ps; outputs' hold +203.0 / +93.2 ps | flat timing, `029e36d` |
-| Insertion delay | 600 ps undivided, 710 ps divided | clk_dac 455 ps at the lanes' registers; clk_half 451, clk_qtr 425; clk_obs 174, clk_thru 203, hclk 205; test_clk 546 in shift | clock tree, `029e36d` |
+| DAC outputs | 330 ps | setup +355.0 / +483.3 ps, hold +77.6 / +25.8 ps (slow / fast) | flat timing, release 1.0 |
+| Beam input | 2.0 ns | setup +1291.6 / +1480.9 ps, hold +49.6 / +11.6 ps; against the `beam_clk_qtr` pin +1314.2 / +1494.1 and +126.2 / +57.1 ps | flat timing and beam inputs, release 1.0 |
+| Feedback ADC | 850 ps | setup +601.2 / +830.7 ps | flat timing, release 1.0 |
+| Pass-through | 940 ps each way | entry setup +476.4 / +726.5, hold +104.0 / +24.9 ps; exit setup +164.9 / +508.6, hold +186.0 / +96.1 ps | pass-through, release 1.0 |
+| AHB-Lite | 2.0 ns in and out | setup at least +807.6 / +1381.4 ps; outputs' hold +203.0 / +93.2 ps | flat timing, release 1.0 |
+| Insertion delay | 600 ps undivided, 710 ps divided | clk_dac 455 ps at the lanes' registers; clk_half 451, clk_qtr 425; clk_obs 174, clk_thru 203, hclk 205; test_clk 546 in shift | clock tree, release 1.0 |
 | Insertion split | (derived) top 330 ps, lane 240 ps | top 306 to 313 ps, lane 141 ps, for clk_dac and clk_half | same |
 | Skew in each domain | 100 ps | at most 42 ps in functional mode; test_clk over every register in shift 56.2 ps slow, 58.3 ps fast | same |
-| Skew at crossing registers | 100 ps between related clocks | lanes' half-to-dac 3 to 9 ps, top's qtr-to-half 20 ps slow, 14 ps fast | ratio crossings (doc/ratio_crossings.rst), `029e36d` |
-| SLVT share | at most 28% of cells | 6.9% of the hierarchy's 276,896 logic cells (lane 6.2%, top 10.9%) | SLVT share, `029e36d` |
-| Static IR drop | 3% per rail, shared 0.4% lane and 2.6% top | lane 0.21%, top 2.55% (estimate), together 2.76% | sign-off ir, `f12db3a` |
-| Transmit latency | at most 24 clk_half cycles beyond the programmed delay | 18.0, checked against the stage count | sign-off bench, `f12db3a` |
+| Skew at crossing registers | 100 ps between related clocks | lanes' half-to-dac 3 to 9 ps, top's qtr-to-half 20 ps slow, 14 ps fast | ratio crossings (doc/ratio_crossings.rst), release 1.0 |
+| SLVT share | at most 28% of cells | 6.9% of the hierarchy's 276,896 logic cells (lane 6.2%, top 10.9%) | SLVT share, release 1.0 |
+| Static IR drop | 3% per rail, shared 0.4% lane and 2.6% top | lane 0.21%, top 2.55% (estimate), together 2.76% | sign-off ir, release 1.0 |
+| Transmit latency | at most 24 clk_half cycles beyond the programmed delay | 18.0, checked against the stage count | sign-off bench, release 1.0 |
 | Aligner loop | at most 14 clk_half cycles | 10, checked | same |
-| Lane output rate | 2.125 GS/s, two samples per clk_dac cycle | 2.0 samples per cycle on every lane | sign-off bench, workload run, `f12db3a` |
-| Size | about 243,000 cells and 10 SRAMs as placed; lane about 28,000, top about 19,000 of its own | 10 SRAMs. 249,914 cells at synthesis (+2.8%; lane 27,504, top's own 30,043); 276,896 logic cells routed (+13.9%; lane 29,075, top 44,296), the rest being repair, clock and hold buffers | synthesis, `f12db3a`; SLVT share, `029e36d` |
-| Farrow length | 6 taps planned, 4 to 8 accepted | 6 | RTL freeze |
-| Usable bandwidth | 0.7 to 0.85 of Nyquist | 0.716 of Nyquist at -20 dBc, the specification's criterion (0.225 at -40 dBc) | model/coefficients.py |
-| Lane outline | 1:2 at 58% starting utilization, M1 to M5 | 62.856 x 125.820 um, 58% at the floorplan, 59.8% of the core in cells routed, signals on M1 to M5 | floorplan check, sign-off, `f12db3a` |
+| Lane output rate | 2.125 GS/s, two samples per clk_dac cycle | 2.0 samples per cycle on every lane | sign-off bench, workload run, release 1.0 |
+| Size | about 243,000 cells and 10 SRAMs as placed; lane about 28,000, top about 19,000 of its own | 10 SRAMs. 249,914 cells at synthesis (+2.8%; lane 27,504, top's own 30,043); 276,896 logic cells routed (+13.9%; lane 29,075, top 44,296), the rest being repair, clock and hold buffers | synthesis and SLVT share, release 1.0 |
+| Farrow length | 6 taps planned, 4 to 8 accepted | 6 | RTL (`FARROW_TAPS`), frozen at `b7a0789` |
+| Usable bandwidth | 0.7 to 0.85 of Nyquist | 0.716 of Nyquist at -20 dBc, the specification's criterion (0.225 at -40 dBc) | model/coefficients.py (specification, section "Filter design"), not run in the release |
+| Lane outline | 1:2 at 58% starting utilization, M1 to M5 | 62.856 x 125.820 um, 58% at the floorplan, 59.8% of the core in cells routed, signals on M1 to M5 | sign-off placement and size, release 1.0; floorplan check in CI |
 | Top outline | about 3:1, signals M1 to M7, power M8 and M9, channels at most 10 um | 569.808 x 193.050 um (2.95:1), channels 6.26 to 6.70 um | same |
-| Pass-through latency | exactly two clk_thru flops | two, checked by the bench on every word | sign-off bench, `f12db3a` |
-| Scan shift | 100 MHz, test_clk replacing every domain | 16 chains of 3,028 to 3,030 flops flushed at 100 MHz on the routed netlists; shift timing met at both corners | scan shift and sign-off, `f12db3a` |
-| Mutants | 26 of 30, and 14 of 20 in control | lane 90% and 85%, top 87% and 80% | sign-off mutants, `f12db3a` |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 96.4% and 95.4% | sign-off coverage, `f12db3a` |
+| Pass-through latency | exactly two clk_thru flops | two, checked by the bench on every word | sign-off bench, release 1.0 |
+| Scan shift | 100 MHz, test_clk replacing every domain | 16 chains of 3,028 to 3,030 flops flushed at 100 MHz on the routed netlists; shift timing met at both corners | scan shift and sign-off, release 1.0 |
+| Mutants | 26 of 30, and 14 of 20 in control | lane 90% and 85%, top 87% and 80% | sign-off mutants, release 1.0 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 96.4% and 95.4% | sign-off coverage, release 1.0 |
 
 ## What is closed and what is open
 
 signoff/pending is empty: every check of sign-off and every script of
 `make signoff` passes.
 
-Closed: the specification, interface specification and review table (doc/);
+Closed: release 1.0 (runs/release-1.0.rst) with its hand-off views, whose
+manifest is runs/release-1.0-handoff.rst; the specification, interface
+specification and review table (doc/);
 the bit-exact reference model (model/), whose self-check passes at every
 accepted Farrow length; the RTL of every unit, frozen (below); the
 self-checking testbench; constraints of both levels in both modes; both levels
@@ -71,13 +75,10 @@ runs/clock-tree-closure.rst); the pass-through's stages at the west edge
 (review table, R14); the hold buffers tabulated by cause
 (runs/hold-buffers.rst); the divider's phase after reset asserted with the
 layout's delays at both corners; the ratio-crossing report
-(doc/ratio_crossings.rst); the hand-off views (`make handoff`) and the
-integration notes (doc/integration.rst).
+(doc/ratio_crossings.rst) and the integration notes (doc/integration.rst).
 
 Open:
 
-- release 1.0 (`make signoff` from a clean clone of the release commit, then
-  `make release`) has not been run;
 - the plan's matched bundle of `thru_out` and `thru_clk_out` was built and
   dropped, since its tracks over the window SRAMs left the routing after the
   ECO unclosable (runs/pass-through-bundle.rst); the bits now reach the east
@@ -106,7 +107,12 @@ Known weaknesses of the checks:
 - only the feedback window is compared in full; the reference window is
   checked at spot words;
 - the hand-off's typical-corner Liberty views are written but not checked
-  against flat timing, which loads the slow and fast corners only.
+  against flat timing, which loads the slow and fast corners only;
+- sign-off's equivalence check is not a full proof at either level: 1,177 of
+  15,413 compare points in the lane and 722 of 25,699 at the top rest on
+  random simulation (the equivalence checker proves the lane's placed netlist
+  in CI; the routed lane's proof, `make lane-equivalence-final`, is not part
+  of `make signoff`).
 
 ## RTL freeze
 
