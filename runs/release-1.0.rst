@@ -182,8 +182,10 @@ What the run did not cover
   15,413 compare points in the lane (the Farrow's Horner products) and 722 of
   25,699 at the top (the aligner's accumulator) rest on 20,000 random cycles.
   The lane's placed netlist is proved equal to the RTL by the equivalence
-  checker in CI; its routed netlist (``make lane-equivalence-final``) was not
-  run in this release.
+  checker in CI. ``make lane-equivalence-final`` is not part of
+  ``make signoff``; it was run after the release on the development build,
+  whose routed lane netlist is the same file (SHA-256 ``67775c7a``), and
+  proved it equal to the RTL in 24 s. The top has no such proof.
 * Sign-off's DRC ran on 36 of the lane's 91 windows and 228 of the top's
   1,140, as it draws them, and judged no marker in the rules that stock
   blocks break too. The kit has no LVS deck, so LVS traced metal and vias to

@@ -110,9 +110,11 @@ Known weaknesses of the checks:
   against flat timing, which loads the slow and fast corners only;
 - sign-off's equivalence check is not a full proof at either level: 1,177 of
   15,413 compare points in the lane and 722 of 25,699 at the top rest on
-  random simulation (the equivalence checker proves the lane's placed netlist
-  in CI; the routed lane's proof, `make lane-equivalence-final`, is not part
-  of `make signoff`).
+  random simulation. The equivalence checker proves the lane's placed netlist
+  in CI, and `make lane-equivalence-final` proved the routed lane netlist of
+  release 1.0 (the same file, built again) equal to the RTL after the
+  release; it is not part of `make signoff`, and no such proof exists for the
+  top.
 
 ## RTL freeze
 
