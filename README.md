@@ -152,6 +152,11 @@ check.
 | `make pictures` | the layout pictures in doc/images |
 | `python3 tests/cases/gen_vectors.py` | regenerates the testbench vectors from the reference model |
 
+A release is made from a clean clone with `make signoff`, then
+`make release` and `make handoff handoff-faults` on the same build, which
+leaves the hand-off views and their manifest in `build/handoff/`
+(runs/release-1.0.rst).
+
 The project needs the machine's `signoff` command, which is its sign-off, the
 synthesis, place-and-route, simulation and equivalence programs named in
 [tools/README.rst](tools/README.rst), OpenROAD and OpenSTA, KLayout's Python
