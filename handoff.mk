@@ -8,8 +8,7 @@ HANDOFF_MODES := func shift
 HANDOFF_LEVELS := ttd_lane ttd_top
 HANDOFF_WORK = $(HANDOFF_OUT)/work
 
-# the flat timing scripts load the slow and fast libraries only
-HANDOFF_CHECK_CORNERS := slow fast
+HANDOFF_CHECK_CORNERS := slow fast typical
 
 handoff_dir_ttd_lane = $(HANDOFF_LANE_DIR)
 handoff_dir_ttd_top = $(HANDOFF_TOP_DIR)

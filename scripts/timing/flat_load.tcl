@@ -13,9 +13,9 @@ foreach name {LANE_NETLIST TOP_NETLIST SDC_FILE} {
 }
 
 # libraries of one corner; the SRAMs have a typical view only, derated by the SDC
-set corner_libs [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)]
+set corner_libs [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)]
 if {![dict exists $corner_libs $corner]} {
-  error "CORNER is '$corner': slow or fast"
+  error "CORNER is '$corner': slow, fast or typical"
 }
 define_corners $corner
 foreach lib [concat [dict get $corner_libs $corner] $::env(SRAM_LIBS)] {
