@@ -177,7 +177,10 @@ What the run did not cover
 * The Farrow length and its usable bandwidth come from the reference model
   (``python3 model/coefficients.py``), which ``make signoff`` does not run.
 * The hand-off's typical Liberty views were written but not checked against
-  flat timing, which loads the slow and fast corners only.
+  flat timing in the release, whose flat timing loaded the slow and fast
+  corners only. ``make handoff`` checks the top's typical model since the
+  commit after the release; run on the development build, whose views equal
+  the release's (SHA-256 as in the manifest), it passed 4,923 of 4,923 arcs.
 * Sign-off's equivalence check is not a full proof at either level: 1,177 of
   15,413 compare points in the lane (the Farrow's Horner products) and 722 of
   25,699 at the top (the aligner's accumulator) rest on 20,000 random cycles.

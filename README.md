@@ -106,8 +106,6 @@ Known weaknesses of the checks:
   step changes them was not traced;
 - only the feedback window is compared in full; the reference window is
   checked at spot words;
-- the hand-off's typical-corner Liberty views are written but not checked
-  against flat timing, which loads the slow and fast corners only;
 - sign-off's equivalence check is not a full proof at either level: 1,177 of
   15,413 compare points in the lane and 722 of 25,699 at the top rest on
   random simulation. The equivalence checker proves the lane's placed netlist
