@@ -5,8 +5,9 @@ Release 1.0 is commit ``f7e7e85``. It was made on this machine from a clean
 clone of that commit, with an empty home folder and only the installed tools,
 in three steps: ``make signoff``, then ``make release`` (sign-off's release
 bars at each level, on the same build), then ``make handoff handoff-faults``.
-Every step passed. The commits after ``f7e7e85`` change documents and records
-only, none of them an input of the build.
+Every step passed. The commits after ``f7e7e85`` change documents and
+records, and add the typical-corner model check to ``make handoff`` (below).
+None of them changes the layout, its constraints or its sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,9 @@ script. `make release` then passed sign-off's release bars at both levels
 (28 and 30 checks), and `make handoff` wrote and checked the hand-off views.
 signoff/pending is empty. Every figure below comes from that run (run record
 runs/release-1.0.rst, which compares them line by line), unless a row names
-another source; the commits after `f7e7e85` change documents and records
-only.
+another source. The commits after `f7e7e85` change documents and records,
+and add a check of the top's typical-corner model to `make handoff`; none
+changes the layout, its constraints or its sign-off.
 
 ## Targets and results
 
