@@ -211,10 +211,13 @@ Ratio crossings
 Two crossings are timed as synchronous: ``clk_qtr`` to ``clk_half`` in the
 beam input, and ``clk_half`` to ``clk_dac`` in the gearbox of every lane. The
 top launches nothing from ``clk_half`` to ``clk_dac``, because each lane takes
-its reset from the pin through its own synchronizers. In each, the receiving side finds its phase from a toggle register on the
-slower clock, so the logic does not depend on the reset phase. Data launched
-on a slow edge is captured by the next fast edge, one fast period later. No
-multicycle path is used.
+its reset from the pin through its own synchronizers. In each crossing the
+receiving side finds its phase from a toggle register on the slower clock, so
+the logic does not depend on the reset phase. Data launched on a slow edge is
+captured by the next fast edge, one fast period later. No multicycle path is
+used. ``make ratio-crossings`` reports the worst setup and hold of each
+crossing in every instance at both corners, with both clocks' arrivals at the
+worst path's registers (the ratio-crossing report, doc/ratio_crossings.rst).
 
 Asynchronous crossings
 ~~~~~~~~~~~~~~~~~~~~~~
