@@ -217,7 +217,7 @@ the logic does not depend on the reset phase. Data launched on a slow edge is
 captured by the next fast edge, one fast period later. No multicycle path is
 used. ``make ratio-crossings`` reports the worst setup and hold of each
 crossing in every instance at both corners, with both clocks' arrivals at the
-worst path's registers (the ratio-crossing report, doc/ratio_crossings.rst).
+worst path's registers, in the report "Ratio crossings".
 
 Asynchronous crossings
 ~~~~~~~~~~~~~~~~~~~~~~
