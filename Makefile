@@ -17,6 +17,7 @@ include flow/ttd_lane/config.mk
 include flow/ttd_top/config.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/equivalence.mk
 include ci.mk
 include timing.mk
 include signoff.mk
