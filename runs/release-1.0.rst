@@ -6,8 +6,9 @@ clone of that commit, with an empty home folder and only the installed tools,
 in three steps: ``make signoff``, then ``make release`` (sign-off's release
 bars at each level, on the same build), then ``make handoff handoff-faults``.
 Every step passed. The commits after ``f7e7e85`` change documents and
-records, and add the typical-corner model check to ``make handoff`` (below).
-None of them changes the layout, its constraints or its sign-off.
+records, add the typical-corner model check to ``make handoff`` and the
+proofs of both routed netlists to ``make signoff`` (below). None of them
+changes the layout or its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +187,15 @@ What the run did not cover
   15,413 compare points in the lane (the Farrow's Horner products) and 722 of
   25,699 at the top (the aligner's accumulator) rest on 20,000 random cycles.
   The lane's placed netlist is proved equal to the RTL by the equivalence
-  checker in CI. ``make lane-equivalence-final`` is not part of
-  ``make signoff``; it was run after the release on the development build,
-  whose routed lane netlist is the same file (SHA-256 ``67775c7a``), and
-  proved it equal to the RTL in 24 s. The top has no such proof.
+  checker in CI. The routed netlists were not proved in the release run.
+  After it, on the development build, whose routed netlists are the same
+  files (SHA-256 ``67775c7a`` and ``294a85ab``), ``make
+  lane-equivalence-final`` proved the lane equal to the RTL in 24 s, and the
+  new ``make top-equivalence-final`` proved the top, with the lanes as black
+  boxes and ``test_mode`` and ``scan_en`` held low, in 2.9 minutes
+  (EQUIVALENT, exit 0). ``make top-equivalence-fault`` showed the top's proof
+  coming out NOT-EQUIVALENT on a copy whose ``u_regfile.u_ahb_slave.state[1]``
+  register takes its input inverted. ``make signoff`` runs all three since.
 * Sign-off's DRC ran on 36 of the lane's 91 windows and 228 of the top's
   1,140, as it draws them, and judged no marker in the rules that stock
   blocks break too. The kit has no LVS deck, so LVS traced metal and vias to

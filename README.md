@@ -23,8 +23,9 @@ script. `make release` then passed sign-off's release bars at both levels
 signoff/pending is empty. Every figure below comes from that run (run record
 runs/release-1.0.rst, which compares them line by line), unless a row names
 another source. The commits after `f7e7e85` change documents and records,
-and add a check of the top's typical-corner model to `make handoff`; none
-changes the layout, its constraints or its sign-off.
+add a check of the top's typical-corner model to `make handoff` and proofs
+of both routed netlists to `make signoff`; none changes the layout or its
+constraints.
 
 ## Targets and results
 
@@ -109,11 +110,12 @@ Known weaknesses of the checks:
   checked at spot words;
 - sign-off's equivalence check is not a full proof at either level: 1,177 of
   15,413 compare points in the lane and 722 of 25,699 at the top rest on
-  random simulation. The equivalence checker proves the lane's placed netlist
-  in CI, and `make lane-equivalence-final` proved the routed lane netlist of
-  release 1.0 (the same file, built again) equal to the RTL after the
-  release; it is not part of `make signoff`, and no such proof exists for the
-  top.
+  random simulation. The project's own proofs close that gap:
+  `make lane-equivalence-final` and `make top-equivalence-final` proved the
+  routed netlists of release 1.0 (the same files, built again) equal to the
+  RTL after the release, the top with the lanes as black boxes and
+  `test_mode` and `scan_en` held low. `make signoff` runs both since, but
+  release 1.0's run did not.
 
 ## RTL freeze
 
@@ -139,6 +141,7 @@ check.
 | `make lane-final`, `make top-final` | each level to its routed DEF, netlist, SPEF and GDS, from the last stage whose inputs changed (stages synth, floorplan, gpl, place, cts, shift, route, eco, eco_shift, final) |
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, from its routed database |
 | `make lane-equivalence`, `lane-equivalence-final` | proves the lane's placed or routed netlist equal to the RTL |
+| `make top-equivalence-final`, `top-equivalence-fault` | proves the top's routed netlist equal to the RTL, the lanes as black boxes, and shows the proof failing on a copy with one register input inverted |
 | `make signoff` | builds both levels to GDS, runs sign-off at each (recording figures) and the project's own scripts below; fails if any step fails |
 | `make release` | after `make signoff` on the same build, sign-off's release bars at each level |
 | `make scan-shift-lane`, `scan-shift-top` | flushes every scan chain of the routed netlists at 100 MHz, and checks that a broken chain fails |
