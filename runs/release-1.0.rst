@@ -35,16 +35,16 @@ changes the layout or its constraints.
      - SIGNOFF PASS, 28 checks (``record`` added)
      - 15.4 min
    * - ``make release``, ``ttd_top``
-     - SIGNOFF PASS, 30 checks (``levels`` and ``record`` added)
+     - SIGNOFF PASS, 30 checks (``record`` added)
      - 37.0 min
    * - ``make handoff handoff-faults``
      - 22 views and 4 checks passed, each check failed on its bad input
      - 1.8 min
 
-Sign-off did not apply ``frozen``, ``antenna`` (the kit has no antenna
-rules), ``rebuilt`` and ``faults`` at either level, nor ``macros`` and
-``levels`` at the lane, because the configuration names nothing for them.
-signoff/pending was empty.
+Sign-off did not apply ``frozen``, ``rebuilt`` and ``faults`` at either
+level, nor ``macros`` and ``levels`` at the lane, because the configuration
+names nothing for them, and ``antenna`` at neither, because the kit has no
+antenna rules. signoff/pending was empty.
 
 Layout
 ------
