@@ -203,3 +203,14 @@ What the run did not cover
 * The power figures come from a run without cell delays, so glitch power is
   left out, and the SRAMs' typical-only views make the top's power and IR
   drop estimates.
+
+After the release
+-----------------
+
+``make signoff`` was run once more from a clean clone of ``bb70203``, the
+release with the later checks, and passed all 19 of its steps in 78.7
+minutes: the 16 of the release, with the same layout (DEF SHA-256
+``830ff6c5`` and ``044bb729``) and SIGNOFF PASS at both levels, and the proofs
+of both routed netlists and the top's proof failing on its faulty copy.
+runs/signoff.csv was again unchanged.
+

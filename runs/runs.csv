@@ -44,3 +44,4 @@ hold-repair-missing-ends,ttd_top,final,scratch,f7e7e85 with hold repair limited 
 hold-repair-missing-ends,ttd_top,final,scratch,the same with the functional ECO last,,,,,+8.6 (sign-off SS),0,+1.2 (sign-off FF),0,0 (router),2477 hold buffers; flat shift hold -5.7 ps at 2 scan_out ports; flat func hold +0.9 ps; not kept
 release-1.0,ttd_lane,signoff,committed,f7e7e85,29075,,4490,59.8,+27.8 (sign-off SS),0,+9.7 (sign-off FF),0,0 (router and deck),make signoff 16 of 16 passed (64.5 min); make release SIGNOFF PASS (28); layout identical to 029e36d
 release-1.0,ttd_top,signoff,committed,f7e7e85,44296,,6302.8,,+119.3 (sign-off SS),0,+1.9 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (30); make handoff 22 views and 4 checks passed
+make-signoff-bb70203,both,signoff,committed,bb70203,,,,,same as release 1.0,0,same as release 1.0,0,0,make signoff 19 of 19 passed (78.7 min) with the proofs of both routed netlists; layout identical to release 1.0

@@ -25,7 +25,8 @@ runs/release-1.0.rst, which compares them line by line), unless a row names
 another source. The commits after `f7e7e85` change documents and records,
 add a check of the top's typical-corner model to `make handoff` and proofs
 of both routed netlists to `make signoff`; none changes the layout or its
-constraints.
+constraints. `make signoff` from a clean clone of `bb70203`, with those
+checks, passed all 19 steps on the same layout.
 
 ## Targets and results
 
@@ -114,8 +115,8 @@ Known weaknesses of the checks:
   `make lane-equivalence-final` and `make top-equivalence-final` proved the
   routed netlists of release 1.0 (the same files, built again) equal to the
   RTL after the release, the top with the lanes as black boxes and
-  `test_mode` and `scan_en` held low. `make signoff` runs both since, but
-  release 1.0's run did not.
+  `test_mode` and `scan_en` held low. `make signoff` runs both since (passed
+  from a clean clone of `bb70203`), but release 1.0's run did not.
 
 ## RTL freeze
 
