@@ -2,6 +2,13 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 
+# laypnr's hold repair also pads, by default, ends that meet the margin narrowly; this keeps it
+# to the ends under the margin, which the flow's margins are set for
+export PNR_HOLD_OPTIONS := -hold_missed_only
+
+# settings of laypnr's own, which each layout session reads after the design
+export PNR_SETTINGS_TCL := tools/pnr_settings.tcl
+
 # flat timing of the hierarchy: laypnr reads both netlists and their SPEFs in about half a
 # minute, where OpenSTA takes five, with slacks within a picosecond of OpenSTA's
 FLAT_TIMING_RUN = laypnr -no_splash -threads $(TIMING_THREADS) -exit

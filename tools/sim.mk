@@ -133,7 +133,7 @@ divider-phase-netlist: | build
 
 # divider phase with the layout's delays: laypnr writes one SDF a corner from the routed database,
 # each corner in a session of its own; the inputs are read where they stand and never rebuilt
-DIVIDER_DB ?= $(TOP)/eco_shift/ttd_top.odb
+DIVIDER_DB ?= $(TOP)/eco_last/ttd_top.odb
 DIVIDER_SPEF ?= $(TOP)/final/ttd_top.spef
 DIVIDER_TIMED_NETLIST ?= $(TOP)/final/ttd_top.v
 DIVIDER_LANE_VIEWS ?= $(LANE)/abstract
