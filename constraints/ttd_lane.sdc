@@ -28,13 +28,14 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 56.471 [get_clocks clk_half]
   set_clock_uncertainty -hold 8 [all_clocks]
 
-  # The top brings clk_dac to these pins within 330 ps of its own port, and clk_half within 40 ps
-  # of clk_dac, which leaves 60 ps of the 100 ps crossing skew to the lane's two trees. The window
-  # is added to the uncertainty of the crossings alone, since it cancels on paths within one clock.
-  set_clock_uncertainty -from [get_clocks clk_half] -to [get_clocks clk_dac] -setup 68.236
-  set_clock_uncertainty -from [get_clocks clk_half] -to [get_clocks clk_dac] -hold 48
-  set_clock_uncertainty -from [get_clocks clk_dac] -to [get_clocks clk_half] -setup 96.471
-  set_clock_uncertainty -from [get_clocks clk_dac] -to [get_clocks clk_half] -hold 48
+  # The top brings clk_dac to these pins within 330 ps of its own port, and clk_half within 45 ps
+  # of clk_dac, counting the late arrival of one against the early arrival of the other beyond
+  # their common path. The window is added to the uncertainty of the crossings alone, since it
+  # cancels on paths within one clock.
+  set_clock_uncertainty -from [get_clocks clk_half] -to [get_clocks clk_dac] -setup 73.236
+  set_clock_uncertainty -from [get_clocks clk_half] -to [get_clocks clk_dac] -hold 53
+  set_clock_uncertainty -from [get_clocks clk_dac] -to [get_clocks clk_half] -setup 101.471
+  set_clock_uncertainty -from [get_clocks clk_dac] -to [get_clocks clk_half] -hold 53
 
   # scan is off in functional mode
   set_case_analysis 0 [get_ports scan_en]

@@ -328,3 +328,28 @@ specification and listed here in the same form.
        output budget against ``thru_clk_out`` is met at both corners, and
        the bits reach the pins 433 ps apart instead of matched.
      - run record "Pass-through bundle"; ``make pass-through``
+   * - P4
+     - The lane constraints gave ``clk_half`` a 40 ps window against
+       ``clk_dac`` at the lane's pins, and release 1.0 measured the two
+       within 4 ps there, by their late arrivals alone. A crossing inside
+       the lane meets the late arrival of one clock against the early
+       arrival of the other, and the two share only the path up to
+       ``clk_dac``'s port buffer. Counted that way the window was 41.8 ps at
+       the slow corner (lane 1, ``clk_dac`` late against ``clk_half``
+       early) and 27.4 ps at the fast one, so the lane was timed with 1.8 ps
+       less than the top delivered. A narrower window, which would have
+       saved hold buffers in the gearbox, is not available.
+     - minor
+     - The window is defined as above and set to 45 ps, which also covers a
+       top that uses its whole 330 ps share with a 4 ps mismatch (about
+       44.4 ps); the lane's crossing uncertainties become 73.236 and
+       101.471 ps for setup and 53 ps for hold (specification, section
+       "Clock insertion and IR-drop budgets"). An independent reading of
+       the new budget recomputed every lane's window at both corners from
+       the arrivals and found them within 0.1 ps of the report. It also
+       noted that the ``clk_dac`` to ``clk_half`` setup uncertainty takes
+       3% of the ``clk_half`` period over a ``clk_dac`` interval, which is
+       pessimistic by 28 ps and is kept, since the flat design applies the
+       capturing clock's uncertainty the same way.
+     - ``make clock-tree-report``, which checks the window at each lane's
+       pins in both directions at both corners

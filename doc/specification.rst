@@ -165,7 +165,7 @@ every fourth edge from there, and every ``clk_qtr`` rise must come with a
 clock stopped, E must be exactly the second edge after the restart.
 
 Each gate sits behind its own test multiplexer, so the gate outputs are not
-exactly simultaneous. Corresponding edges of the three gates may be 40 ps
+exactly simultaneous. Corresponding edges of the three gates may be 45 ps
 apart, the window that ``clk_half`` has against ``clk_dac`` at the lane pins.
 An edge taken from the wrong ``clk_dac`` cycle would be a whole period off.
 
@@ -1003,10 +1003,29 @@ was derived from the measured trees once the top's path from the port to the
 trunks had been shortened (run record "Closure of the clock trees"): the top
 takes about 300 ps to the lanes' pins and the lane about 145 ps to its
 registers, so each level keeps some margin within its share. ``clk_half``
-follows the same trunks and gates, is held to the same split (570 ps of its
-710 ps target), and arrives at a lane pin within 40 ps of ``clk_dac``; the lane
-constraints carry that window on the crossing paths only. ``clk_qtr`` stays at
-the top, with the same 710 ps target.
+follows the same trunks and gates and is held to the same split (570 ps of its
+710 ps target). ``clk_qtr`` stays at the top, with the same 710 ps target.
+
+The top brings ``clk_half`` to each lane's pin within a window of 45 ps of
+``clk_dac``. The window is the late arrival of either clock at the pin minus
+the early arrival of the other, less the spread between early and late
+arrival on the path that the two share, because that is what a crossing
+between them inside the lane meets in the flat design. The two clocks part
+at the output of ``clk_dac``'s port buffer. From there each passes its own
+test multiplexer, its own gate and its own trunk, about 280 ps at the slow
+corner and 190 ps at the fast one. The 5% on-chip variation, compounded
+along the stages, opens each clock's early and late arrivals there by 37 to
+39 ps at the slow corner and 23 to 24 ps at the fast one, while the nominal
+arrivals of the two trunks differ by 4 ps at most. On the layout of release
+1.0 the window measured up to 41.8 ps at the slow corner and 27.4 ps at the
+fast one (``make clock-tree-report``), so the 40 ps that the lane assumed
+then was 1.8 ps short at the slow corner. A top that used its whole 330 ps
+share with a 4 ps mismatch would reach about 44.4 ps, so the window is
+45 ps. The constraints carry one window for both corners, so it is set by
+the slow corner and cannot be narrowed without moving the point where the
+two clocks part. The lane constraints add it to the uncertainty of the
+crossing paths in both directions, for setup and hold, and the clock-tree
+report checks it at every lane's pins in both directions at both corners.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
 levels add: 0.4% in the lane and 2.6% at the top. At about 2 W/mm2 over the

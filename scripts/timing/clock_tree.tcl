@@ -132,6 +132,46 @@ proc tree_sinks {pins} {
   return $sinks
 }
 
+# clk_dac and clk_half part at the divider, where clk_dac's net enters the gates: the timer
+# takes the spread of early and late arrival up to there off every crossing between them
+set lane_clock_names [dict create clk_dac [lindex $lane_clocks 1] clk_half [lindex $lane_clocks 3]]
+proc clock_drivers {pin clock} {
+  set drivers {}
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    lappend drivers [get_full_name $driver]
+    set inputs {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {![catch {pin_arrivals $input} found] && [dict exists $found $clock]} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] != 1} break
+    set pin [lindex $inputs 0]
+  }
+  return $drivers
+}
+if {$mode eq "func"} {
+  set half_drivers [clock_drivers [get_pins u_clocks.u_divider.u_gate_half.u_icg/CLK] clk_dac]
+  set dac_drivers [clock_drivers [get_pins u_clocks.u_divider.u_gate_dac.u_icg/CLK] clk_dac]
+  set common_pin ""
+  foreach driver $half_drivers {
+    if {$driver in $dac_drivers} {
+      set common_pin [get_pins $driver]
+      break
+    }
+  }
+  if {$common_pin eq ""} {
+    error "the divider's gates share no driver on clk_dac's path"
+  }
+  lassign [clock_arrival $common_pin clk_dac] common_early common_late
+  set common_spread [expr {$common_late - $common_early}]
+  item info [format "clk_dac and clk_half part at %s, early %.1f, late %.1f" \
+    [get_full_name $common_pin] $common_early $common_late]
+}
+
 # the levels' shares at each lane's clock pins, measured at the lane's first cells on the pin's net
 puts $report "\nshares of the levels"
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
@@ -153,6 +193,7 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
     }
     set top_share [tcl::mathfunc::max {*}$at_pin]
     dict set pin_arrival $lane $port $top_share
+    dict set pin_load $lane $port [lindex $loads 0]
     set lane_latest {}
     foreach pin [tree_sinks $loads] {
       lappend lane_latest [lindex [clock_arrival $pin $clock] 1]
@@ -171,8 +212,17 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7} {
   }
   if {$mode eq "func"} {
     set window [expr {[dict get $pin_arrival $lane clk_half] - [dict get $pin_arrival $lane clk_dac]}]
-    item [judge [expr {abs($window)}] $window_target] [format "%-8s clk_half at the pin minus clk_dac %7.1f, window +-%s" \
-      $lane $window $window_target]
+    item info [format "%-8s clk_half at the pin minus clk_dac %7.1f, late arrivals" $lane $window]
+
+    # the window that the lane's constraints assume: the late arrival of one clock against the
+    # early arrival of the other, less the spread that their common path brings to both
+    foreach {late_clock early_clock} {clk_dac clk_half clk_half clk_dac} {
+      set late [lindex [clock_arrival [dict get $pin_load $lane $late_clock] [dict get $lane_clock_names $late_clock]] 1]
+      set early [lindex [clock_arrival [dict get $pin_load $lane $early_clock] [dict get $lane_clock_names $early_clock]] 0]
+      set spread [expr {$late - $early - $common_spread}]
+      item [judge $spread $window_target] [format "%-8s %-8s late minus %-8s early %7.1f beyond the common path, window %s" \
+        $lane $late_clock $early_clock $spread $window_target]
+    }
   }
 }
 
