@@ -31,7 +31,7 @@ lane-gpl: $(LANE)/gpl/ttd_lane.def
 lane-place: $(LANE)/place/ttd_lane.def
 lane-cts: $(LANE)/cts/ttd_lane.odb
 lane-route: $(LANE)/route/ttd_lane.odb
-lane-eco: $(LANE)/eco/ttd_lane.odb
+lane-eco: $(LANE)/eco_last/ttd_lane.odb
 lane-final: $(LANE)/final/ttd_lane.def $(LANE)/final/ttd_lane.gds
 lane-abstract: $(LANE)/abstract/ttd_lane.lef
 lane-equivalence: $(LANE)/equivalence/passed
@@ -41,7 +41,7 @@ top-gpl: $(TOP)/gpl/ttd_top.def
 top-place: $(TOP)/place/ttd_top.def
 top-cts: $(TOP)/cts/ttd_top.odb
 top-route: $(TOP)/route/ttd_top.odb
-top-eco: $(TOP)/eco/ttd_top.odb
+top-eco: $(TOP)/eco_last/ttd_top.odb
 top-final: $(TOP)/final/ttd_top.def $(TOP)/final/ttd_top.gds
 pictures: doc/images/ttd_lane_routed.png doc/images/ttd_top_routed.png
 
@@ -77,7 +77,7 @@ layout_session = LEVEL=$(1) OUT_DIR=$(@D) CLOCK_TREE_BUILT=$(if $(filter shift_h
 	$(PNR_RUN) flow/scripts/$(2).tcl > $(@D)/$(5).log 2>&1 || { tail -40 $(@D)/$(5).log; exit 1; }
 
 layout_inputs = $(SRAM_FAST_LIBS) $($(1)_BLOCK_SLOW_LIBS) $($(1)_BLOCK_FAST_LIBS) $($(1)_BLOCK_TYPICAL_LIBS) $($(1)_BLOCK_INSERTION) \
-	flow/scripts/load.tcl flow/platform.mk tools/flow.mk flow/$(1)/config.tcl $($(1)_SDC)
+	flow/scripts/load.tcl flow/platform.mk tools/flow.mk tools/pnr_settings.tcl flow/$(1)/config.tcl $($(1)_SDC)
 
 # element lane
 $(LANE)/synth/inputs.sha: FORCE | build
@@ -118,22 +118,27 @@ $(LANE)/route/inputs.sha: $(LANE)/shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 $(LANE)/route/ttd_lane.odb: $(LANE)/route/inputs.sha
 	$(call layout,ttd_lane,route,,$(LANE)/shift/ttd_lane.odb)
 
-# the last misses mended on the routed database
+# the last misses mended on the routed database: every repair in functional mode, then the hold
+# of the paths that only shift times, then setup and hold again on the wires that those left
 $(LANE)/eco/inputs.sha: $(LANE)/route/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
 $(LANE)/eco/ttd_lane.odb: $(LANE)/eco/inputs.sha
 	$(call layout,ttd_lane,eco,,$(LANE)/route/ttd_lane.odb)
 
-# the same ECO in shift mode, for the hold of paths that only shift times
 $(LANE)/eco_shift/inputs.sha: $(LANE)/eco/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
 $(LANE)/eco_shift/ttd_lane.odb: $(LANE)/eco_shift/inputs.sha
 	export SIGNOFF_MODE=shift; $(call layout,ttd_lane,eco,,$(LANE)/eco/ttd_lane.odb)
 
-$(LANE)/final/inputs.sha: $(LANE)/eco_shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+$(LANE)/eco_last/inputs.sha: $(LANE)/eco_shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
+$(LANE)/eco_last/ttd_lane.odb: $(LANE)/eco_last/inputs.sha
+	export ECO_DESIGN_REPAIR=0; $(call layout,ttd_lane,eco,,$(LANE)/eco_shift/ttd_lane.odb)
+
+$(LANE)/final/inputs.sha: $(LANE)/eco_last/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/final.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(LANE)/final/ttd_lane.def: $(LANE)/final/inputs.sha
-	$(call layout,ttd_lane,final,,$(LANE)/eco_shift/ttd_lane.odb)
+	$(call layout,ttd_lane,final,,$(LANE)/eco_last/ttd_lane.odb)
 $(LANE)/final/ttd_lane.v $(LANE)/final/ttd_lane.spef: $(LANE)/final/ttd_lane.def ;
 
 # GDS: the routed DEF with the cells' own layouts; the abstract SRAMs have none
@@ -148,14 +153,14 @@ $(LANE)/final/ttd_lane.gds: $(LANE)/final/ttd_lane.def scripts/gds_merge.py
 	$(call merge_gds,ttd_lane,,)
 
 # the lane's abstract for the top: one timing view per corner, each in a session of its own
-$(LANE)/abstract/inputs.sha: $(LANE)/eco_shift/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
+$(LANE)/abstract/inputs.sha: $(LANE)/eco_last/ttd_lane.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/abstract.tcl flow/scripts/clock_delay.tcl)
 $(LANE)/abstract/ttd_lane.lef: $(LANE)/abstract/inputs.sha
 	find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
 	grep -v '^ *set_driving_cell' $(ttd_lane_SDC) > $(@D)/view.sdc
 	for corner in fast typical slow; do \
 	  CORNERS=$$corner SDC_FILE=$(@D)/view.sdc \
-	    $(call layout_session,ttd_lane,abstract,,$(LANE)/eco_shift/ttd_lane.odb,abstract_$$corner); \
+	    $(call layout_session,ttd_lane,abstract,,$(LANE)/eco_last/ttd_lane.odb,abstract_$$corner); \
 	done
 $(LANE)/abstract/ttd_lane_slow.lib $(LANE)/abstract/ttd_lane_fast.lib $(LANE)/abstract/ttd_lane_typical.lib: $(LANE)/abstract/ttd_lane.lef ;
 $(LANE)/abstract/ttd_lane_slow.insertion: $(LANE)/abstract/ttd_lane.lef ;
@@ -190,7 +195,7 @@ $(TOP)/cts/ttd_top.odb: $(TOP)/cts/inputs.sha
 
 # hold repair in shift mode, where every domain runs on test_clk
 $(TOP)/shift/inputs.sha: $(TOP)/cts/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/shift_hold.tcl flow/ttd_top/test_clock_balance.tcl flow/scripts/clock_delay.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/shift_hold.tcl flow/ttd_top/test_clock_balance.tcl flow/ttd_top/shift_outputs.tcl flow/scripts/clock_delay.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(TOP)/shift/ttd_top.odb: $(TOP)/shift/inputs.sha
 	export SIGNOFF_MODE=shift; $(call layout,ttd_top,shift_hold,,$(TOP)/cts/ttd_top.odb)
 
@@ -199,21 +204,27 @@ $(TOP)/route/inputs.sha: $(TOP)/shift/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 $(TOP)/route/ttd_top.odb: $(TOP)/route/inputs.sha
 	$(call layout,ttd_top,route,,$(TOP)/shift/ttd_top.odb)
 
+# the last misses mended on the routed database: every repair in functional mode, then the hold
+# of the paths that only shift times, then setup and hold again on the wires that those left
 $(TOP)/eco/inputs.sha: $(TOP)/route/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
 $(TOP)/eco/ttd_top.odb: $(TOP)/eco/inputs.sha
 	$(call layout,ttd_top,eco,,$(TOP)/route/ttd_top.odb)
 
-# the same ECO in shift mode, for the hold of paths that only shift times
 $(TOP)/eco_shift/inputs.sha: $(TOP)/eco/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl flow/ttd_top/shift_outputs.tcl flow/scripts/clock_delay.tcl)
 $(TOP)/eco_shift/ttd_top.odb: $(TOP)/eco_shift/inputs.sha
 	export SIGNOFF_MODE=shift; $(call layout,ttd_top,eco,,$(TOP)/eco/ttd_top.odb)
 
-$(TOP)/final/inputs.sha: $(TOP)/eco_shift/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+$(TOP)/eco_last/inputs.sha: $(TOP)/eco_shift/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl)
+$(TOP)/eco_last/ttd_top.odb: $(TOP)/eco_last/inputs.sha
+	export ECO_DESIGN_REPAIR=0; $(call layout,ttd_top,eco,,$(TOP)/eco_shift/ttd_top.odb)
+
+$(TOP)/final/inputs.sha: $(TOP)/eco_last/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
 	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/final.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(TOP)/final/ttd_top.def: $(TOP)/final/inputs.sha
-	$(call layout,ttd_top,final,,$(TOP)/eco_shift/ttd_top.odb)
+	$(call layout,ttd_top,final,,$(TOP)/eco_last/ttd_top.odb)
 $(TOP)/final/ttd_top.v $(TOP)/final/ttd_top.spef: $(TOP)/final/ttd_top.def ;
 
 $(TOP)/final/ttd_top.gds: $(TOP)/final/ttd_top.def $(LANE)/final/ttd_lane.gds scripts/gds_merge.py
@@ -235,5 +246,19 @@ doc/images/$(1)_routed.png: build/$(1)/final/picture.sha
 	  -define png:exclude-chunks=date,time $$@
 endef
 $(foreach level,ttd_lane ttd_top,$(eval $(call picture_rules,$(level))))
+
+# the top as placed, with the lanes and SRAMs outlined and named, because the wires hide them in the
+# routed picture. The placed DEF holds the same macro positions as the final one.
+pictures: doc/images/ttd_top_placed.png
+$(TOP)/place/picture.sha: $(TOP)/place/ttd_top.def FORCE
+	@$(call stamp,$< flow/scripts/picture_placement.tcl flow/ttd_top/config.tcl,$(PICTURE_SCALE))
+doc/images/ttd_top_placed.png: $(TOP)/place/picture.sha
+	mkdir -p $(@D)
+	LEVEL=ttd_top DEF_FILE=$(TOP)/place/ttd_top.def IMAGE=$(TOP)/place/picture.png OVERLAY=$(TOP)/place/picture.mvg \
+	  PICTURE_SCALE=$(PICTURE_SCALE) EXTRA_LEFS='$(ttd_top_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/scripts/picture_placement.tcl > $(TOP)/place/picture.log 2>&1
+	convert $(TOP)/place/picture.png -resize $$((100 / $(PICTURE_SCALE)))% -draw "$$(< $(TOP)/place/picture.mvg)" -colors 16 \
+	  -set comment 'placed layout of ttd_top with its macros outlined, drawn by make pictures from $(TOP)/place/ttd_top.def' \
+	  -define png:exclude-chunks=date,time $@
 
 FORCE:

@@ -15,7 +15,7 @@ handoff_dir_ttd_top = $(HANDOFF_TOP_DIR)
 
 # Every view is written from the database that the final stage reads. The GDS and the netlist
 # are the final stage's own.
-handoff_db = $(handoff_dir_$(1))/eco_shift/$(1).odb
+handoff_db = $(handoff_dir_$(1))/eco_last/$(1).odb
 
 # the top's settings name no asynchronous inputs, so both levels' are given here
 ttd_lane_ASYNCHRONOUS_INPUTS = lane_rst_n
@@ -130,12 +130,12 @@ $(HANDOFF_OUT)/manifest.rst: $(handoff_views) $(handoff_model_reports) $(handoff
 	  $(foreach level,$(HANDOFF_LEVELS), \
 	    --view $(level) GDS $(HANDOFF_OUT)/$(level)/$(level).gds 'final, $(handoff_dir_$(level))/final/$(level).gds' \
 	    --view $(level) netlist $(HANDOFF_OUT)/$(level)/$(level).v 'final, $(handoff_dir_$(level))/final/$(level).v' \
-	    --view $(level) LEF $(HANDOFF_OUT)/$(level)/$(level).lef 'eco_shift, $(call handoff_db,$(level))' \
+	    --view $(level) LEF $(HANDOFF_OUT)/$(level)/$(level).lef 'eco_last, $(call handoff_db,$(level))' \
 	    $(foreach corner,$(HANDOFF_CORNERS), \
-	      --view $(level) 'Liberty, $(corner)' $(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib 'eco_shift, $(call handoff_db,$(level))' \
-	      --view $(level) 'SPEF, $(corner)' $(HANDOFF_OUT)/$(level)/$(level)_$(corner).spef 'eco_shift, $(call handoff_db,$(level))') \
+	      --view $(level) 'Liberty, $(corner)' $(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib 'eco_last, $(call handoff_db,$(level))' \
+	      --view $(level) 'SPEF, $(corner)' $(HANDOFF_OUT)/$(level)/$(level)_$(corner).spef 'eco_last, $(call handoff_db,$(level))') \
 	    $(foreach mode,$(HANDOFF_MODES), \
-	      --view $(level) 'SDC, $(mode)' $(HANDOFF_OUT)/$(level)/$(level)_$(mode).sdc 'eco_shift, $(call handoff_db,$(level))')) \
+	      --view $(level) 'SDC, $(mode)' $(HANDOFF_OUT)/$(level)/$(level)_$(mode).sdc 'eco_last, $(call handoff_db,$(level))')) \
 	  $(foreach report,$(handoff_model_reports) $(handoff_pin_reports),--check $(report))
 
 .PHONY: handoff handoff-views handoff-model-check handoff-pin-check handoff-faults

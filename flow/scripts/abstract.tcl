@@ -48,8 +48,9 @@ set output [open $view w]
 puts -nonewline $output [join $rewritten "\n"]
 close $output
 
-# The insertion behind each clock pin, earliest and latest late arrival at the registers, which a
-# timing view does not carry: the top balances its own branches against it.
+# The insertion behind each clock pin, earliest, latest and mean late arrival at the registers
+# with their count, which a timing view does not carry: the top balances its own branches against
+# it, and finds the mean arrival of the whole hierarchy's registers from it.
 source $flow_dir/scripts/clock_delay.tcl
 set insertion {}
 foreach port [get_ports -filter "direction == input"] {
@@ -59,7 +60,8 @@ foreach port [get_ports -filter "direction == input"] {
   foreach pin [all_registers -clock [get_clocks $name] -clock_pins -edge_triggered] {
     lappend arrivals [late_arrival $pin]
   }
-  dict set insertion $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set insertion $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean [llength $arrivals]]
 }
 if {[dict size $insertion] == 0} {
   error "no clock port with registers behind it"

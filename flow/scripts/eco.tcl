@@ -14,16 +14,35 @@ remove_fillers
 global_route -start_incremental
 extract_wires
 
-# the trees of the ports under case analysis, scan_en and test_mode, are mended with the case
-# analysis lifted, since the repairs since placement do not see their loads
-foreach port $static_ports {
-  unset_case_analysis [get_ports $port]
-}
-repair_design
-tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
-set_propagated_clock [all_clocks]
+# A shift session mends hold alone: a design or setup repair there cannot see the functional paths
+# that it lengthens. The first functional session repairs the design too, and its new wires are
+# only estimated when it times them; the last one, on the wires that the others left, repairs
+# setup and hold alone.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne "" ? $::env(SIGNOFF_MODE) : "func"}]
+set design_repair [expr {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)}]
+if {$mode eq "func" && $design_repair} {
 
-repair_timing -setup -setup_margin 0
+  # the trees of the ports under case analysis, scan_en and test_mode, are mended with the case
+  # analysis lifted, since the repairs since placement do not see their loads
+  foreach port $static_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+  set_propagated_clock [all_clocks]
+
+}
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+
+  # the last session hands the slack beyond the margin back for power, where the level asks:
+  # smaller cells and higher thresholds where the paths allow
+  if {!$design_repair && $eco_recover_power} {
+    repair_timing -recover_power 100 -setup_margin $eco_setup_margin
+  }
+} elseif {[file exists $flow_dir/$level/shift_outputs.tcl]} {
+  source $flow_dir/$level/shift_outputs.tcl
+}
 repair_hold $eco_hold_margin
 detailed_placement
 check_placement

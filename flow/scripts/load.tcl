@@ -39,6 +39,11 @@ if {[info exists ::env(IN_DB)] && $::env(IN_DB) ne ""} {
   link_design $level
 }
 
+# settings of the router's own, if the tools' settings give a file of them
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+  source $::env(PNR_SETTINGS_TCL)
+}
+
 # after the tree, port budgets count from its mean arrival and every clock is propagated
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"} {
   set ::clock_tree_built 1
@@ -73,11 +78,19 @@ proc extract_wires {} {
 # Hold repair may take the kit's hold buffers, which the platform bars from every other repair.
 # One of them delays about twice as long as the smallest plain buffer, so half as many cells
 # pad a path, and fewer are pushed out of the crowded places where padding gathers.
-set hold_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+if {![info exists hold_buffer_masters]} {
+  set hold_buffer_masters {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+}
+set hold_cells [get_lib_cells -quiet [lmap master $hold_buffer_masters {string cat */ $master}]]
+# The router's own options for hold repair, if the tools' settings give any, come from PNR_HOLD_OPTIONS.
 proc repair_hold {margin} {
   global hold_cells
+  set options {}
+  if {[info exists ::env(PNR_HOLD_OPTIONS)]} {
+    set options $::env(PNR_HOLD_OPTIONS)
+  }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $hold_cells
 }
 

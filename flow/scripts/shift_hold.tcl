@@ -8,6 +8,11 @@ if {[file exists $flow_dir/$level/test_clock_balance.tcl]} {
   source $flow_dir/$level/test_clock_balance.tcl
 }
 
+# a level may hold its outputs against another reference register in shift
+if {[file exists $flow_dir/$level/shift_outputs.tcl]} {
+  source $flow_dir/$level/shift_outputs.tcl
+}
+
 # In shift, test_clk reaches every domain through its own tree, so paths between domains that
 # are unrelated in functional mode, and the scan links between them, need hold repair of their own
 repair_hold $hold_margin

@@ -39,9 +39,19 @@ set picture_width 400
 set clock_rc_layer M5
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_cluster_size 24
-set cts_cluster_diameter 20
-set hold_margin 5
+set cts_cluster_size 32
+set cts_cluster_diameter 24
+
+# hold repair: margins for the routing's loss after the tree stage and for the flat design's loss
+# inside the lane, and the slower hold buffers alone, since the smallest adds about 13 ps at the
+# fast corner where the others add 20 to 40 ps, so that a path takes fewer cells
+set hold_margin 8
+set eco_hold_margin 7
+set hold_buffer_masters {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# the ECO keeps this much setup slack and hands the rest back for power
+set eco_setup_margin 20
+set eco_recover_power 1
 
 # routing: the stock adjustment, and the rows closed by decaps and fillers of each threshold flavour
 set route_adjustments {}
@@ -51,7 +61,6 @@ foreach flavour {L R SL} {
     lappend filler_cells ${size}_ASAP7_75t_$flavour
   }
 }
-set eco_hold_margin 4
 set route_slew_margin 20
 
 

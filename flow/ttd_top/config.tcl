@@ -56,8 +56,17 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
+
+# hold repair: margins for the routing's loss after the tree stage and on the ECO's own wires,
+# and the slower hold buffers alone, as in the lane
 set hold_margin 5
 set eco_hold_margin 4
+set hold_buffer_masters {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The ECO keeps this much setup slack. It hands none back for power here: resized repeaters on the
+# long pass-through wires then missed their budget by 20 ps once routed.
+set eco_setup_margin 20
+set eco_recover_power 0
 set route_slew_margin 20
 
 # routing: the stock adjustment, and the rows closed by decaps and fillers of each threshold flavour
