@@ -22,6 +22,7 @@ include ci.mk
 include timing.mk
 include signoff.mk
 include handoff.mk
+include power.mk
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-equivalence
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-eco top-final pictures FORCE
