@@ -196,7 +196,7 @@ $(TOP)/cts/ttd_top.odb: $(TOP)/cts/inputs.sha
 
 # hold repair in shift mode, where every domain runs on test_clk
 $(TOP)/shift/inputs.sha: $(TOP)/cts/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/shift_hold.tcl flow/ttd_top/test_clock_balance.tcl flow/ttd_top/shift_outputs.tcl flow/scripts/clock_delay.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/shift_hold.tcl flow/ttd_top/test_clock_balance.tcl flow/ttd_top/shift_ports.tcl flow/scripts/clock_delay.tcl flow/scripts/timing_report.tcl flow/scripts/checks.tcl)
 $(TOP)/shift/ttd_top.odb: $(TOP)/shift/inputs.sha
 	export SIGNOFF_MODE=shift; $(call layout,ttd_top,shift_hold,,$(TOP)/cts/ttd_top.odb)
 
@@ -213,7 +213,7 @@ $(TOP)/eco/ttd_top.odb: $(TOP)/eco/inputs.sha
 	$(call layout,ttd_top,eco,,$(TOP)/route/ttd_top.odb)
 
 $(TOP)/eco_shift/inputs.sha: $(TOP)/eco/ttd_top.odb $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl flow/ttd_top/shift_outputs.tcl flow/scripts/clock_delay.tcl)
+	@$(call stamp,$< $(call layout_inputs,ttd_top) flow/scripts/eco.tcl flow/scripts/timing_report.tcl flow/ttd_top/shift_ports.tcl flow/scripts/clock_delay.tcl)
 $(TOP)/eco_shift/ttd_top.odb: $(TOP)/eco_shift/inputs.sha
 	export SIGNOFF_MODE=shift; $(call layout,ttd_top,eco,,$(TOP)/eco/ttd_top.odb)
 

@@ -1109,15 +1109,64 @@ needs, and the routing after the repairs no longer closed (run record
 "Pass-through bundle"). The output budget is met against ``thru_clk_out``
 at both corners without it.
 
-Hold repair may take the kit's ``HB*xp67`` hold buffers, which the platform
-bars from every other repair. It repairs at the tree stage with a margin of
-5 ps over the 8 ps uncertainty, which covers the change in hold slack that
-routing brings at the 1st percentile of the near-critical endpoints (run
-record "Hold buffers"), and again on extracted wires after routing with 4 ps.
+Hold repair takes the kit's ``HB2xp67`` to ``HB4xp67`` hold buffers, which the
+platform bars from every other repair, and pads only the endpoints under its
+margin. The smallest hold buffer, ``HB1xp67``, adds about 13 ps at the fast
+corner where these add 20 to 40 ps, so without it a path takes fewer cells.
+The top repairs at the tree stage with a margin of 5 ps over the 8 ps
+uncertainty, which covers the change in hold slack that routing brings at the
+1st percentile of the near-critical endpoints (run record "Hold buffers"), and
+again on extracted wires after routing with 11 ps: 4 ps for the ECO's own new
+wires, and 7 ps because the router's extraction read the top's hold up to
+6.6 ps better than sign-off's at the fast corner (run record "Hold buffers at
+their causes"). The lane's margins are 8 and 7 ps, 3 ps above the top's first
+figures, because flat timing read the lane's hold 3 ps worse inside the
+hierarchy than alone (run record "Hold repair of missing ends only").
 Hold is not repaired on global-route estimates, which read it far worse than
 both the placement estimate and the extraction. Slew and load are mended once
 more just before routing, with a fifth of each limit kept in hand, since the
 routed nets run longer than placement estimates them.
+
+The routed database is mended in three sessions. The first repairs the design
+(slew, load and the trees of the static ports), setup with 20 ps kept in hand,
+and hold, in functional mode. The second repairs hold alone in shift mode, so
+that it lengthens no functional path that it cannot time. The third repairs
+setup and hold alone in functional mode on the wires that the first two left,
+because the first one times its new buffers' wires only as estimates. In the
+lane the third also hands the setup slack beyond 20 ps back for power.
+
+In shift the top's ports are timed against the register nearest the mean
+arrival of ``test_clk``. Sign-off of the top alone takes it among the top's
+own registers, without the SRAMs, and the top's shift repairs time the inputs
+against that register too. In the whole hierarchy, where the lanes hold 41,000
+of 48,500 registers, it is a lane's, on another branch of the tree and about
+30 ps later at the fast corner, and flat timing then reads the outputs' hold
+far worse. The top's shift repairs therefore hold the outputs against the
+``clk_dac`` pin of the lane whose registers come nearest the hierarchy's mean,
+plus the mean insertion behind that pin that the lane's view gives.
+
+Power
+~~~~~
+
+The workload power at the typical corner, which sign-off measures, was
+212.99 mW for the top with its eight lanes in release 1.0 (run record "Power
+breakdown"). Registers take 39% of it, nine tenths of that in the lanes'
+40,064 scan flops at 1.0625 GHz, mostly the energy of their clock pins. The
+SRAMs take 23%, the Liberty figure of the abstract models and the fixed
+figure added for each of them (2 mW a register file, 3 mW a window SRAM), so
+that part is an estimate and no layout changes it. Other logic takes 25%,
+mainly the lanes' adders, the clock network 12%, more than half of it the
+switching of the flops' clock pins, hold buffers 0.2% and leakage 0.7%.
+
+What the layout can give back lies in the clock buffers' internal power
+(about 10 mW over the design), in repeaters at the top (about 7 mW), in cell
+sizes and thresholds on paths with slack (a few mW), and in hold buffers
+(0.4 mW). If half of that can be recovered without giving timing margin away,
+the design saves about 10 mW, so the target is 202.3 mW, 5% under release
+1.0. Gating the clocks of the
+lanes' registers that carry the delay word and coefficient down the pipeline
+(316 flops a lane, about 4 mW in all) would need an RTL change and tests of
+its own.
 
 Verification
 ------------

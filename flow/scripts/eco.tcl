@@ -40,8 +40,8 @@ if {$mode eq "func"} {
   if {!$design_repair && $eco_recover_power} {
     repair_timing -recover_power 100 -setup_margin $eco_setup_margin
   }
-} elseif {[file exists $flow_dir/$level/shift_outputs.tcl]} {
-  source $flow_dir/$level/shift_outputs.tcl
+} elseif {[file exists $flow_dir/$level/shift_ports.tcl]} {
+  source $flow_dir/$level/shift_ports.tcl
 }
 repair_hold $eco_hold_margin
 detailed_placement

@@ -9,8 +9,8 @@ if {[file exists $flow_dir/$level/test_clock_balance.tcl]} {
 }
 
 # a level may hold its outputs against another reference register in shift
-if {[file exists $flow_dir/$level/shift_outputs.tcl]} {
-  source $flow_dir/$level/shift_outputs.tcl
+if {[file exists $flow_dir/$level/shift_ports.tcl]} {
+  source $flow_dir/$level/shift_ports.tcl
 }
 
 # In shift, test_clk reaches every domain through its own tree, so paths between domains that

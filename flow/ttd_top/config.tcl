@@ -57,10 +57,11 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24
 set cts_cluster_diameter 20
 
-# hold repair: margins for the routing's loss after the tree stage and on the ECO's own wires,
+# hold repair: margins for the routing's loss after the tree stage and, on extracted wires, for the
+# ECO's own wires and the 7 ps by which the router's extraction read hold better than sign-off's,
 # and the slower hold buffers alone, as in the lane
 set hold_margin 5
-set eco_hold_margin 4
+set eco_hold_margin 11
 set hold_buffer_masters {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # The ECO keeps this much setup slack. It hands none back for power here: resized repeaters on the

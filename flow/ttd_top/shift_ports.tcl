@@ -1,9 +1,12 @@
-# In shift the outputs are timed against the register nearest the mean arrival of test_clk. This
-# level sees the lanes as blocks and takes a register of its own, while in the whole hierarchy,
-# where the lanes hold most registers, it is a lane's register: later, and on another branch of
-# the tree, so that the timer credits less common path. Flat timing then reads the outputs' hold
-# far worse. The repair here holds the outputs against such a register, which the lanes' registers
-# enter at their clock pin's arrival plus the mean insertion that their view gives.
+# In shift the ports are timed against the register nearest the mean arrival of test_clk, at
+# every level its own. Sign-off at this level takes that register among this level's registers,
+# without the SRAMs, and the repair here does the same for the inputs.
+#
+# The whole hierarchy takes a lane's register, where the lanes hold most registers: later, and on
+# another branch of the tree, so that the timer credits less common path, and flat timing reads
+# the outputs' hold far worse. The repair here holds the outputs against such a register, which
+# the lanes' registers enter at their clock pin's arrival plus the mean insertion that their
+# view gives.
 source $flow_dir/scripts/clock_delay.tcl
 
 set shift_corner fast
@@ -18,9 +21,12 @@ foreach lib $::env(EXTRA_FAST_LIBS) {
   close $channel
 }
 
-proc mid_arrival {pin clock_name} {
+proc mid_arrival {pin clock_name {scene ""}} {
   global shift_corner
-  with_output_to_variable text [list report_arrival -scene $shift_corner -digits 3 $pin]
+  if {$scene eq ""} {
+    set scene $shift_corner
+  }
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   foreach line [split $text "\n"] {
     if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> clock early late] && $clock eq $clock_name && $early ne "---"} {
       return [expr {($early + $late) / 2.0}]
@@ -34,6 +40,7 @@ set top_count 0
 set lane_sum 0.0
 set lane_count 0
 set lane_pins {}
+set top_arrival {}
 foreach pin [all_registers -clock [get_clocks test_clk] -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -51,8 +58,12 @@ foreach pin [all_registers -clock [get_clocks test_clk] -clock_pins -edge_trigge
     incr lane_count $count
     lappend lane_pins [list $pin $at $mean $count]
   } elseif {[string match *_ASAP7_75t_* $master] && ![string match ICG* $master]} {
-    set top_sum [expr {$top_sum + [mid_arrival $pin test_clk]}]
+    set at [mid_arrival $pin test_clk]
+    set top_sum [expr {$top_sum + $at}]
     incr top_count
+    foreach corner $corners {
+      dict set top_arrival $pin $corner [mid_arrival $pin test_clk $corner]
+    }
   }
 }
 if {$top_count == 0 || $lane_count == 0} {
@@ -74,3 +85,31 @@ puts [format "shift outputs: mean test_clk arrival %.1f ps over the hierarchy's 
 
 set shift_outputs [get_ports -filter "direction == output" {thru_out[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[*] dac_data[*] dac_valid[*]}]
 set_output_delay -clock test_clk -reference_pin $reference_pin -min [expr {-$insertion}] $shift_outputs
+
+# the inputs against this level's register nearest its own mean at every corner
+set means {}
+foreach corner $corners {
+  set sum 0.0
+  dict for {pin times} $top_arrival {
+    set sum [expr {$sum + [dict get $times $corner]}]
+  }
+  dict set means $corner [expr {$sum / [dict size $top_arrival]}]
+}
+set input_reference ""
+set least_gap 1e30
+dict for {pin times} $top_arrival {
+  set gap 0.0
+  foreach corner $corners {
+    set gap [expr {max($gap, abs([dict get $times $corner] - [dict get $means $corner]))}]
+  }
+  if {$gap < $least_gap} {
+    set least_gap $gap
+    set input_reference $pin
+  }
+}
+puts [format "shift inputs: held against %s, %.1f ps from this level's mean arrival" \
+  [get_full_name $input_reference] $least_gap]
+set shift_inputs [get_ports {beam_data[*] beam_valid thru_in[*] obs_data[*] obs_valid ahb_hresetn ahb_hsel ahb_haddr[*]
+                             ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[*]}]
+set_input_delay -clock test_clk -reference_pin $input_reference -max 2000 $shift_inputs
+set_input_delay -clock test_clk -reference_pin $input_reference -min 0 $shift_inputs
