@@ -27,12 +27,16 @@ if {$mode eq "func" && $design_repair} {
   foreach port $static_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
   set_propagated_clock [all_clocks]
 
 }
 if {$mode eq "func"} {
+  # the hold buffers of the sessions before may load a long net beyond its limits again
+  if {!$design_repair} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
 
   # the last session hands the slack beyond the margin back for power, where the level asks:

@@ -62,6 +62,7 @@ foreach flavour {L R SL} {
   }
 }
 set route_slew_margin 20
+set eco_slew_margin 10
 
 
 # ports held constant by case analysis in both modes

@@ -69,6 +69,7 @@ set hold_buffer_masters {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_7
 set eco_setup_margin 20
 set eco_recover_power 0
 set route_slew_margin 20
+set eco_slew_margin 10
 
 # routing: the stock adjustment, and the rows closed by decaps and fillers of each threshold flavour
 set route_adjustments {}
