@@ -1,5 +1,8 @@
 # floorplan
 set core_utilization 0.58
+
+# the outline frozen at RTL freeze, sized then from this utilization and aspect
+set die_outline {62.856 125.820}
 set die_aspect 2.0
 set core_margin 1.08
 
