@@ -153,16 +153,42 @@ the final DEF.
      - 1,546, +101.5, +11.1
      - sign-off slack and electrical passed at both levels (lane +25.1 and
        +7.5 ps, top +133.4 and +6.6 ps); flat setup +26.9 ps, hold +9.9
-       (func) and +9.1 ps (shift); the release's settings
+       (func) and +9.1 ps (shift); but sign-off's goals failed at the lane:
+       its die, sized for 58% of a netlist that the wider window had grown
+       by 214 cells, was 7,952.7 um2 against the locked 7,950
+   * - 13: as 12, the lane's outline frozen at RTL freeze (58.3% used)
+     - 203, +28.4, +9.8
+     - 1,656, +182.6, +11.3
+     - the release's settings; the lane's port inputs take 82 buffers in
+       shift (30 in trial 12)
+   * - 14: as 13, the lane's shift sessions at the top's margins (5 and
+       4 ps)
+     - 203, +22.1, +10.1
+     - (not built)
+     - not kept
 
 The lane's tree with clusters of 32 registers (24 before) was tried for power
 (run record "Power breakdown"); it also cut the lane's hold buffers from 196 to
 154, mostly at the gearbox.
 
-Not done
---------
+Outcome
+-------
 
-The gearbox's crossing still takes about one buffer per endpoint, since the
-45 ps window and 8 ps uncertainty exceed its register-to-register delay at the
-fast corner. Narrowing it would need the two clocks to part closer to the
-lanes than the port buffer.
+Release 1.1 takes the settings of trial 13: 1,656 hold buffers at the top,
+40% of release 1.0's 4,141 and under the 2,070 aimed at, and 203 in each lane,
+57% of 357 and over the 178 aimed at. The lane's target stays open in
+signoff/pending. Four attempts at it were made: the late ``clk_half`` tree
+(trial 1, 303), the slower hold buffers (trial 3, 204), clusters of 32
+(trial 8, 154, but on a die that the locked outline does not allow, and 203
+once the outline was kept) and the shift sessions at smaller margins
+(trial 14, 203).
+
+What remains in the lane is two groups of about a hundred endpoints, one
+buffer each. The gearbox's crossing takes one per endpoint, since the 45 ps
+window and 8 ps uncertainty exceed its register-to-register delay at the fast
+corner; narrowing the window would need the two clocks to part closer to the
+lanes than the port buffer. The port registers' inputs take one in shift,
+where sign-off times them against the mean arrival of all the lane's
+registers, which the ``clk_dac`` tree sets, while the ``clk_half`` tree that
+clocks the port registers is balanced to the gearbox's ``clk_dac`` registers,
+which arrive 10 to 20 ps after that mean.

@@ -45,3 +45,17 @@ hold-repair-missing-ends,ttd_top,final,scratch,the same with the functional ECO 
 release-1.0,ttd_lane,signoff,committed,f7e7e85,29075,,4490,59.8,+27.8 (sign-off SS),0,+9.7 (sign-off FF),0,0 (router and deck),make signoff 16 of 16 passed (64.5 min); make release SIGNOFF PASS (28); layout identical to 029e36d
 release-1.0,ttd_top,signoff,committed,f7e7e85,44296,,6302.8,,+119.3 (sign-off SS),0,+1.9 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (30); make handoff 22 views and 4 checks passed
 make-signoff-bb70203,both,signoff,committed,bb70203,,,,,same as release 1.0,0,same as release 1.0,0,0,make signoff 19 of 19 passed (78.7 min) with the proofs of both routed netlists; layout identical to release 1.0
+hold-buffers-at-causes,both,final,scratch,852a490 with trial 1 settings (missing ends only; window 42 ps; lane clk_half 24 ps late),,,,,+19.9 lane / +49.8 top (flow SS),0,+10.3 / +4.6 (flow FF),0,0 (router),hold buffers lane 303 top 2083; flat shift hold -4.7 ps at 5 scan_out ports; not kept
+hold-buffers-at-causes,both,final,scratch,trial 2 (window 45 ps; lane margins 8/7 ps),,,,,+20.6 / -15.8 (flow SS),,+8.3 / +5.1 (flow FF),0,0 (router),hold buffers 211 / 2390; thru_out short after the functional ECO's design repair; not kept
+hold-buffers-at-causes,both,final,scratch,trial 3 (hold buffers HB2 to HB4 only),,,,,+20.6 / -19.8 (flow SS),,+8.6 / +2.7 (flow FF),0,0 (router),hold buffers 204 / 1533; flat shift hold -0.5 ps; not kept
+hold-buffers-at-causes,both,final,scratch,trial 4 (three ECO sessions; shift outputs against a lane pin),,,,,+20.6 / +26.4 (flow SS),,+8.6 / +4.2 (flow FF),0,0 (router),hold buffers 204 / 2034
+hold-buffers-at-causes,both,final,scratch,trial 5 (no buffering against coupling),,,,,+23.7 / +115.3 (flow SS),,+8.3 / +4.4 (flow FF),0,0 (router),hold buffers 196 / 1617; flat setup +31.9 hold +2.6/+0.9 ps; power lane 18.396 top 65.408 mW
+hold-buffers-at-causes,both,final,scratch,trial 6 (lane clusters 32; power recovery at both levels),,,,,+20.3 / -19.7 (flow SS),,+9.2 / +4.5 (flow FF),0,0 (router),hold buffers 154 / 1405; lane power 18.298 mW; thru_out 20 ps short; not kept
+hold-buffers-at-causes,both,final,scratch,trial 7 (as 6 with low-threshold lane clock buffers),,,,,+20.6 / +160.4 (flow SS),,+7.1 / +4.6 (flow FF),0,0 (router),hold buffers 238 / 2125; lane power 18.222 mW; not kept
+hold-buffers-at-causes,both,final,scratch,trial 8 (as 6 without recovery at the top),,,,,+20.3 / +101.2 (flow SS),,+9.2 / +4.5 (flow FF),0,0 (router),hold buffers 154 / 1405; sign-off top shift hold -7.6 ps at 58 beam inputs; lane sign-off +25.1/+7.5 ps
+hold-buffers-at-causes,both,final,scratch,trial 9 (as 8 with lane clusters 64),,,,,+23.3 / +141.2 (flow SS),,+8.5 / +4.6 (flow FF),0,0 (router),hold buffers 205 / 1595; lane power 18.128 mW; not kept
+hold-buffers-at-causes,both,final,scratch,trial 10 (as 8 with clusters 48 at both levels),,,,,+23.4 / +144.4 (flow SS),,+7.7 / +4.3 (flow FF),0,0 (router),hold buffers 257 / 1895; lane power 18.208 mW; not kept
+hold-buffers-at-causes,both,final,scratch,trial 11 (shift inputs against sign-off's register; top ECO margin 11 ps),,,,,+20.3 / +101.5 (flow SS),,+9.2 / +11.0 (flow FF),0,0 (router),hold buffers 154 / 1542; sign-off top slack passed; slew 329 ps on 4 pins
+hold-buffers-at-causes,both,final,scratch,trial 12 (ECO design repair with 10% in hand and in the last session),,,,,+25.1 / +133.4 (sign-off SS),0,+7.5 / +6.6 (sign-off FF),0,0 (router),hold buffers 154 / 1546; flat setup +26.9 hold +9.9/+9.1 ps; lane die 7952.7 um2 over the locked 7950 (sign-off goals)
+hold-buffers-at-causes,both,final,scratch,trial 13 (lane outline frozen at RTL freeze; the release's settings),,,,,+28.4 / +182.6 (flow SS),,+9.8 / +11.3 (flow FF),0,0 (router),hold buffers 203 / 1656
+hold-buffers-at-causes,ttd_lane,final,scratch,trial 14 (as 13 with the lane's shift sessions at 5 and 4 ps),,,,,+22.1 (flow SS),,+10.1 (flow FF),0,0 (router),hold buffers 203; not kept
