@@ -34,28 +34,6 @@ delay_by [$divider_branch findITerm A] $wanted $delay_master divider_delay
 puts [format "clock balance: %d divider registers at %.1f ps, the lanes' clk_dac registers %.1f to %.1f ps" \
   [llength $divider_iterms] [late_arrival $divider_pin] {*}$lane_range]
 
-# The two trunks match, but the lanes load their clk_dac pins with the tree's root and their
-# clk_half pins with a small cell, so clk_half reaches the pins earlier. The clk_half trunk's root
-# is delayed by the mean difference, where that is more than half a delay cell, since the lanes
-# are timed with a window between the two.
-set pin_differences {}
-foreach lane [$block getInsts] {
-  if {![dict exists $block_insertion [[$lane getMaster] getName]]} continue
-  set name [$lane getName]
-  lappend pin_differences [expr {[late_arrival [get_pins $name/clk_dac]] - [late_arrival [get_pins $name/clk_half]]}]
-}
-if {![llength $pin_differences]} {
-  error "clock balance: no lane's clock pins found"
-}
-set trunk_root [$block findInst trunk_clk_half_root]
-set pin_gap [expr {[tcl::mathop::+ {*}$pin_differences] / [llength $pin_differences]}]
-if {$pin_gap > 5.0} {
-  delay_by [$trunk_root findITerm A] $pin_gap $delay_master half_trunk_delay
-}
-estimate_parasitics -placement
-puts [format "clock balance: clk_dac minus clk_half at the lanes' pins %.1f to %.1f ps, the clk_half trunk delayed for %.1f ps" \
-  [tcl::mathfunc::min {*}$pin_differences] [tcl::mathfunc::max {*}$pin_differences] [expr {$pin_gap > 5.0 ? $pin_gap : 0.0}]]
-
 # the top's own clk_half registers against the lanes': the tree builder balances them to the
 # lanes' pins, not to the lanes' trees behind them, and the branch that leaves the trunk's root
 # for them is delayed until the two meet
