@@ -163,7 +163,7 @@ clock-tree-fault: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	grep -Eq '^[1-9][0-9]* failed$$' $$report \
 	  || { echo "the clock tree check did not run"; tail -20 $(TIMING_DIR)/faults/clock_tree_func_slow.log; exit 1; }; \
 	for pattern in 'clk_dac_gated +insertion' 'clk_half +insertion' 'clk_dac_gated +skew' \
-	    'u_lane0 +clk_dac +top share' 'u_lane0 +clk_dac +lane share' 'u_lane0 +clk_half at the pin' \
+	    'u_lane0 +clk_dac +top share' 'u_lane0 +clk_dac +lane share' 'u_lane0 +clk_dac +late minus clk_half early' \
 	    'u_lane0 +clk_half to clk_dac_gated' 'top +clk_qtr to clk_half'; do \
 	  grep -Eq "^FAIL  $$pattern" $$report || { echo "no failing line '$$pattern' in $$report"; exit 1; }; \
 	done; \
