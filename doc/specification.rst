@@ -1016,15 +1016,20 @@ test multiplexer, its own gate and its own trunk, about 280 ps at the slow
 corner and 190 ps at the fast one. The 5% on-chip variation, compounded
 along the stages, opens each clock's early and late arrivals there by 37 to
 39 ps at the slow corner and 23 to 24 ps at the fast one, while the nominal
-arrivals of the two clocks at the pins differed by 4 ps at most in release 1.0 and by
-6.6 ps in release 1.1. On the layout of release 1.0 the window measured up to
+arrivals of the two clocks at the lanes' first cells differed by 4 ps at most
+in release 1.0. On the layout of release 1.0 the window measured up to
 41.8 ps at the slow corner and 27.4 ps at the fast one (``make
 clock-tree-report``), so the 40 ps that the lane assumed then was 1.8 ps
 short at the slow corner. A top that used its whole 330 ps share with a 4 ps
-mismatch would reach about 44.4 ps, so the window is 45 ps. Release 1.1
-measures up to 43.4 ps at the slow corner and 26.4 ps at the fast one, with
-the top's share at 296 to 305 ps, so a top that grows toward its share must
-also bring the mismatch back toward 4 ps. The constraints carry one window
+mismatch would reach about 44.4 ps, so the window is 45 ps. In release 1.1
+``clk_half`` reaches the first cells of lanes 0 and 1 9.3 and 9.1 ps before
+``clk_dac`` in flat timing, and the window there reads 46.7 and 46.5 ps at the
+slow corner, over its 45 ps; the other lanes stay within it, and the fast
+corner reads 30.0 ps at most. The top's own timing, on the router's extraction,
+reads ``clk_dac`` at most 4.2 ps after ``clk_half`` at the lanes' pins, too
+little for a delay cell, so the rest of the gap arises between what the two
+timings read on the last wires into lanes 0 and 1. It was not traced further
+and stays open (signoff/pending). The constraints carry one window
 for both corners, so it is set by the slow corner and cannot be narrowed
 without moving the point where the two clocks part. The lane constraints add
 it to the uncertainty of the crossing paths in both directions, for setup and
