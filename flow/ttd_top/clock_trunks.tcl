@@ -138,6 +138,14 @@ lappend direct_nets [$test_net getName]
 # the pass-through's multiplexer stands at clk_thru's pin, which drives it directly
 lappend direct_nets [[[$block findBTerm clk_thru] getNet] getName]
 
+# The two trunks match only if their wires see the same neighbours. Both run along the lanes'
+# south edge, where the lanes' port wires crowd one trunk more than the other, so each trunk wire
+# keeps its neighbours three spacings away.
+create_ndr -name trunk_spacing -spacing {M4:M7 *3}
+foreach net $::trunk_nets {
+  assign_ndr -ndr trunk_spacing -net [$net getName]
+}
+
 # the trunks keep their cells and wires through the tree and the repairs
 global_connect
 detailed_placement
