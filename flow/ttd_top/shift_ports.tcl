@@ -113,3 +113,21 @@ set shift_inputs [get_ports {beam_data[*] beam_valid thru_in[*] obs_data[*] obs_
                              ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[*]}]
 set_input_delay -clock test_clk -reference_pin $input_reference -max 2000 $shift_inputs
 set_input_delay -clock test_clk -reference_pin $input_reference -min 0 $shift_inputs
+
+# At the slow corner the whole hierarchy's reference, a lane register, can arrive before this
+# level's, and then the inputs' hold is shorter there. The inputs are also held against it: the
+# lane's clock pin plus the earliest insertion that its slow view gives. That view holds late
+# arrivals, so the insertion is scaled to an early one under the 5% derate.
+set slow_insertion {}
+foreach lib $::env(EXTRA_SLOW_LIBS) {
+  set channel [open [file rootname $lib].insertion]
+  dict set slow_insertion {*}[read $channel]
+  close $channel
+}
+set reference_master [get_property [get_cells -of_objects $reference_pin] ref_name]
+set reference_port [get_property $reference_pin lib_pin_name]
+set earliest [lindex [dict get $slow_insertion $reference_master $reference_port] 0]
+set early_insertion [expr {$earliest * 0.95 / 1.05}]
+puts [format "shift inputs: also held against %s plus %.1f ps, its earliest slow insertion taken early" \
+  [get_full_name $reference_pin] $early_insertion]
+set_input_delay -clock test_clk -reference_pin $reference_pin -min $early_insertion -add_delay $shift_inputs
