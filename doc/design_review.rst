@@ -350,6 +350,9 @@ specification and listed here in the same form.
        noted that the ``clk_dac`` to ``clk_half`` setup uncertainty takes
        3% of the ``clk_half`` period over a ``clk_dac`` interval, which is
        pessimistic by 28 ps and is kept, since the flat design applies the
-       capturing clock's uncertainty the same way.
+       capturing clock's uncertainty the same way. The first layout of
+       release 1.1 read 46.7 ps at lane 0, from unequal coupling on the two
+       trunks' wires; every trunk net now keeps its neighbours three
+       spacings away (run record "The lane clock window at lanes 0 and 1").
      - ``make clock-tree-report``, which checks the window at each lane's
        pins in both directions at both corners

@@ -1021,20 +1021,18 @@ in release 1.0. On the layout of release 1.0 the window measured up to
 41.8 ps at the slow corner and 27.4 ps at the fast one (``make
 clock-tree-report``), so the 40 ps that the lane assumed then was 1.8 ps
 short at the slow corner. A top that used its whole 330 ps share with a 4 ps
-mismatch would reach about 44.4 ps, so the window is 45 ps. In release 1.1
-``clk_half`` reaches the first cells of lanes 0 and 1 9.3 and 9.1 ps before
-``clk_dac`` in flat timing, and the window there reads 46.7 and 46.5 ps at the
-slow corner, over its 45 ps; the other lanes stay within it, and the fast
-corner reads 30.0 ps at most. The top's own timing, on the router's extraction,
-reads ``clk_dac`` at most 4.2 ps after ``clk_half`` at the lanes' pins, too
-little for a delay cell, so the rest of the gap arises between what the two
-timings read on the last wires into lanes 0 and 1. It was not traced further
-and stays open (signoff/pending). The constraints carry one window
-for both corners, so it is set by the slow corner and cannot be narrowed
-without moving the point where the two clocks part. The lane constraints add
-it to the uncertainty of the crossing paths in both directions, for setup and
-hold, and the clock-tree report checks it at every lane's pins in both
-directions at both corners.
+mismatch would reach about 44.4 ps, so the window is 45 ps. The mismatch
+depends on the two trunks' wires as routed, which the tree stage does not see:
+without a spacing rule the ``clk_dac`` trunk's wires took 5 to 6 fF more
+coupling than the ``clk_half`` trunk's, the two clocks parted by 9.3 ps at
+lane 0 and the window reached 46.7 ps (run record "The lane clock window at
+lanes 0 and 1"). With the rule, release 1.1 reads the window at most
+43.6 ps at the slow corner and 29.4 ps at the fast one. The constraints carry
+one window for both corners, so it is set by the slow corner and cannot be
+narrowed without moving the point where the two clocks part. The lane
+constraints add it to the uncertainty of the crossing paths in both
+directions, for setup and hold, and the clock-tree report checks it at every
+lane's pins in both directions at both corners.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
 levels add: 0.4% in the lane and 2.6% at the top. At about 2 W/mm2 over the
@@ -1062,7 +1060,10 @@ fifteen buffers: a root at the middle of the row, a buffer at the middle of
 each half, at the middle of each pair of lanes, and one under each lane's
 clock pins. Every lane pin therefore lies four buffers and the same 243 um of
 trunk (3.5 lane pitches) from its gate, and the ``clk_half`` trunk repeats the
-``clk_dac`` trunk 1.08 um lower. The root and the halves, which drive the
+``clk_dac`` trunk 1.08 um lower. Every trunk net keeps its neighbours three
+spacings away on M4 to M7, because the two trunks match only if their wires
+see the same coupling, and the lanes' port wires crowd the one nearer the
+lanes. The root and the halves, which drive the
 longest wires, are ``BUFx24`` cells, the others ``BUFx12f``, all of super-low
 threshold. The trunks are built and fixed before the tree builder runs, which
 then builds every other clock net: the gates' outputs with the top's own
@@ -1152,7 +1153,12 @@ of 48,500 registers, it is a lane's, on another branch of the tree and about
 30 ps later at the fast corner, and flat timing then reads the outputs' hold
 far worse. The top's shift repairs therefore hold the outputs against the
 ``clk_dac`` pin of the lane whose registers come nearest the hierarchy's mean,
-plus the mean insertion behind that pin that the lane's view gives.
+plus the mean insertion behind that pin that the lane's view gives. At the
+slow corner that lane register can also arrive before the top's own reference
+(8.4 ps before it once the trunks were spaced), which shortens the inputs'
+hold in flat timing, so the inputs are held against the same lane pin as well,
+plus the earliest insertion of the lane's slow view taken as an early arrival
+(scaled by 0.95/1.05 for the 5% derate).
 
 Power
 ~~~~~

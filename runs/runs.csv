@@ -59,3 +59,6 @@ hold-buffers-at-causes,both,final,scratch,trial 11 (shift inputs against sign-of
 hold-buffers-at-causes,both,final,scratch,trial 12 (ECO design repair with 10% in hand and in the last session),,,,,+25.1 / +133.4 (sign-off SS),0,+7.5 / +6.6 (sign-off FF),0,0 (router),hold buffers 154 / 1546; flat setup +26.9 hold +9.9/+9.1 ps; lane die 7952.7 um2 over the locked 7950 (sign-off goals)
 hold-buffers-at-causes,both,final,scratch,trial 13 (lane outline frozen at RTL freeze; the release's settings),,,,,+28.4 / +182.6 (flow SS),,+9.8 / +11.3 (flow FF),0,0 (router),hold buffers 203 / 1656
 hold-buffers-at-causes,ttd_lane,final,scratch,trial 14 (as 13 with the lane's shift sessions at 5 and 4 ps),,,,,+22.1 (flow SS),,+10.1 (flow FF),0,0 (router),hold buffers 203; not kept
+lane-clock-window,ttd_top,final,scratch,layout of 1636e60 (first build of release 1.1),,,,,+182.6 (flow SS),,+11.3 (flow FF),0,0 (router),lane window 46.7 ps slow at lane 0 (clk_half 9.3 ps ahead); flat shift hold +7.3
+lane-clock-window,ttd_top,final,scratch,run a (spacing rule on the trunks' nets),,,,,+136.5 (flow SS),,+11.1 (flow FF),0,0 (router),lane window at most 39.2 ps slow; flat shift hold -3.4 ps slow at ahb_hwdata[25]; not kept
+lane-clock-window,ttd_top,final,scratch,run b (as a with shift inputs also held against a lane's register),,,,,+153.0 (flow SS),,+11.1 (flow FF),0,0 (router),lane window at most 43.6 ps slow and 29.4 fast; flat hold +7.8 func fast and +6.0 shift fast; kept
