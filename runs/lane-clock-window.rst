@@ -104,6 +104,7 @@ In run b the ``clk_half`` trunk became the slower one: its root's net carried
 47.3 fF of wire against 43.1 fF for ``clk_dac``, because the router took it
 over a longer path. The spacing rule keeps neighbours off the trunks but does
 not make the router give both the same route, so the window's margin at the
-slow corner (1.4 ps in run b) still depends on the two routes. The release
-that followed was built from the same commit and gave the same figures (run
-record "Release 1.1").
+slow corner (1.4 ps in run b) still depends on the two routes. Release 1.1
+was built from commit ``13ef397``, whose flow is that of run b, and its
+layouts are the same files (SHA-256 of the top's DEF ``4ff5db21``), so its
+figures are these (run record "Release 1.1").
