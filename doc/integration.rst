@@ -14,12 +14,12 @@ whole die, which leaves no layer free for chip routing across the block.
 ``make handoff`` writes the views into ``build/handoff/ttd_top/``: GDS, LEF,
 netlist, one Liberty view and one SPEF per corner, and one SDC per mode. The
 LEF is the reference for every pin. The positions and figures below are
-those of release 1.0, made by ``make signoff`` from a clean clone of commit
-``f7e7e85``, which gave SIGNOFF PASS at both levels (run record "Release
-1.0"). Timing figures credited to the project's timing scripts come from
-``make clock-tree-report``, ``beam-inputs``, ``pass-through`` and
-``flat-timing`` in that run, with the final netlists and extracted parasitics
-of both levels.
+those of release 1.1, made by ``make signoff`` from a clean clone of commit
+``13ef397``, which gave SIGNOFF PASS at both levels (run
+record "Release 1.1"). Timing figures credited to the project's timing
+scripts come from ``make clock-tree-report``, ``beam-inputs``,
+``pass-through`` and ``flat-timing`` on the layout of that release, with the
+final netlists and extracted parasitics of both levels.
 
 The SRAMs have typical Liberty views only, which the constraints
 (``constraints/ttd_top.sdc``) derate by 10% at every corner. A figure that
@@ -51,7 +51,8 @@ The pins of each edge are listed below. Pins on one layer are at least two
 tracks apart (0.096 um on M4 and M5, 0.128 um on M6 and M7), and the DAC ports
 are 0.192 um apart, the four-track spacing of the lanes' pins below them. Pin
 shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on
-M6 and 0.032 x 0.070 um on M7, at the die edge.
+M6, and on M7 0.032 x 0.070 um at the north edge and 0.032 x 0.069 um at the
+south edge, all at the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +66,7 @@ M6 and 0.032 x 0.070 um on M7, at the die edge.
      - north
      - 400
      - M7
-     - x = 36.304 to 537.616, in eight groups (next section)
+     - x = 35.536 to 537.616, in eight groups (next section)
    * - ``clk_dac``
      - north
      - 1
@@ -74,38 +75,38 @@ M6 and 0.032 x 0.070 um on M7, at the die edge.
    * - ``clk_thru``
      - west
      - 1
-     - M4
-     - y = 6.012
+     - M6
+     - y = 5.968
    * - ``thru_in``
      - west
      - 256
-     - M4 (151), M6 (105)
-     - y = 2.172 to 58.908
+     - M4 (143), M6 (113)
+     - y = 2.172 to 59.580
    * - ``beam_data``, ``beam_valid``
      - west
      - 129
-     - M4 (72), M6 (57)
-     - y = 27.088 to 61.980
+     - M4 (79), M6 (50)
+     - y = 25.040 to 61.980
    * - ``beam_clk_qtr``
      - west
      - 1
      - M4
-     - y = 50.268
+     - y = 47.100
    * - ``thru_out``
      - east
      - 256
-     - M4 (145), M6 (111)
+     - M4 (144), M6 (112)
      - y = 2.000 to 61.980
    * - ``thru_clk_out``
      - east
      - 1
-     - M4
-     - y = 39.324
+     - M6
+     - y = 43.216
    * - ``clk_obs``, ``obs_data``, ``obs_valid``, ``rst_obs_n``
      - south
      - 67
      - M5, M7
-     - x = 215.964 to 244.860
+     - x = 207.516 to 241.212
    * - ``rst_thru_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``rst_dac_n``
      - south
      - 5
@@ -115,13 +116,13 @@ M6 and 0.032 x 0.070 um on M7, at the die edge.
      - south
      - 92
      - M5, M7
-     - x = 324.924 to 340.668, and ``ahb_htrans[0]``, which the slave does
+     - x = 324.924 to 349.308, and ``ahb_htrans[0]``, which the slave does
        not read, at 549.372
    * - ``scan_in``, ``scan_out``
      - south
      - 32
      - M5, M7
-     - bits 2i and 2i+1 of each within 4 um of lane i's centre
+     - bits 2i and 2i+1 of each within 4.2 um of lane i's centre
    * - ``VDD``, ``VSS``
      - top face
      - 57 straps each
@@ -138,7 +139,7 @@ DAC ports
 
 Lane i owns ``dac_data[48i+47:48i]``, ``dac_valid[i]`` and
 ``dac_clk_out[i]``. Its 50 ports stand on M7 straight above the lane's own
-pins, between 25.47 and 41.26 um east of the lane's west edge, and each leaves
+pins, between 24.70 and 41.26 um east of the lane's west edge, and each leaves
 the lane through a port buffer in the north strip.
 
 .. list-table::
@@ -152,58 +153,59 @@ the lane through a port buffer in the north strip.
    * - 0
      - 10.800
      - 47 to 0
-     - 36.304
+     - 35.536
      - 52.048
    * - 1
      - 80.352
      - 95 to 48
-     - 105.872
+     - 105.104
      - 121.616
    * - 2
      - 149.472
      - 143 to 96
-     - 174.992
+     - 174.224
      - 190.736
    * - 3
      - 219.024
      - 191 to 144
-     - 244.496
+     - 243.728
      - 260.240
    * - 4
      - 288.144
      - 239 to 192
-     - 313.616
+     - 312.848
      - 329.360
    * - 5
      - 357.696
      - 287 to 240
-     - 383.184
+     - 382.416
      - 398.928
    * - 6
      - 426.816
      - 335 to 288
-     - 452.304
+     - 451.536
      - 468.048
    * - 7
      - 496.368
      - 383 to 336
-     - 521.872
+     - 521.104
      - 537.616
 
 Within every group the ports run in the same order, west to east, given here
 as the ``dac_data`` bit less 48i, with C for ``dac_clk_out[i]`` and V for
 ``dac_valid[i]``::
 
-   34 33 35 32 31 30 29 28 27 26 24 25 11 10  9  6  7  8  0  3  5  C  4  2  1
-   13 14 12 17 15  V 16 18 19 20 22 21 23 38 37 36 39 47 46 40 41 45 44 43 42
+   35 34 32 33 31 30 29 28 27 26 25 24  9 10 11  8  6  C  4  7  5  0  3  1  2
+   14 15 13 12 20 17 19 16 18 21 22 23 36 37 38 39 41 40 42  V 47 43 46 45 44
 
 The order is not the bit order of the sample format. It is the one that the
 pin placer chose for the lane's north pins, so it can change when the lane is
-laid out again, and the LEF of the hand-off governs.
+laid out again, as it did between releases 1.0 and 1.1, and the LEF of the
+hand-off governs.
 
 The requirements set the block's width by the pitch of the DAC row but give no
 figure for that pitch. The block therefore offers the lane pitch above: each
-group is 15.744 um wide, and the first ports of neighbouring groups lie 69.120
+group is 16.512 um wide, and the first ports of neighbouring groups lie 69.120
 to 69.568 um apart. A DAC row at another pitch, or one whose inputs stand in
 bit order, needs its own routing between the row and the north edge.
 
@@ -212,18 +214,18 @@ Clocks
 
 The chip supplies four functional clocks and the test clock. ``clk_half`` and
 ``clk_qtr`` are divided inside from ``clk_dac``, and three clocks are returned
-on output ports beside the data that they time. Every clock is taken with a
-50% duty cycle, the constraints' default waveform. The constraints hold 3% of
-each period as setup uncertainty and 8 ps for hold, and give source jitter no
-further allowance.
+on output ports beside the data that they time. Every clock that the chip
+supplies is taken with a 50% duty cycle, the constraints' default waveform.
+The constraints hold 3% of each period as setup uncertainty and 8 ps for hold,
+and give source jitter no further allowance.
 
 Clocks into the block
 ~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the clocks that the chip supplies, with the two divided
 clocks for reference. Insertion is the arrival at the domain's registers after
-the rising edge at the clock's pin, from the project's timing scripts in
-release 1.0 (``make clock-tree-report``). The target is
+the rising edge at the clock's pin, from the project's timing scripts on the
+layout of release 1.1 (``make clock-tree-report``). The target is
 600 ps for every clock here and 710 ps for the divided ones.
 
 .. list-table::
@@ -237,44 +239,50 @@ release 1.0 (``make clock-tree-report``). The target is
    * - ``clk_dac``
      - 0.941176 ns
      - converter clock, master of the divided clocks
-     - 380.3 to 455.1 at the lanes' registers
-     - 251.0 to 299.7
+     - 356.7 to 427.2 at the lanes' registers
+     - 233.2 to 276.3
    * - ``clk_half`` (inside)
      - 1.882353 ns
      - divided from ``clk_dac``
-     - 348.4 to 450.8
-     - 221.6 to 291.5
+     - 368.1 to 463.9
+     - 233.1 to 297.7
    * - ``clk_qtr`` (inside)
      - 3.764706 ns
      - divided from ``clk_dac``
-     - 363.4 to 425.0
-     - 233.4 to 270.5
+     - 386.0 to 453.9
+     - 247.7 to 285.9
    * - ``clk_obs``
      - 1.882353 ns
      - forwarded by the feedback ADC with ``obs_data``, asynchronous
-     - 143.5 to 173.7
-     - 87.5 to 104.8
+     - 140.2 to 170.2
+     - 85.0 to 102.6
    * - ``clk_thru``
      - 1.882353 ns
      - forwarded by the western neighbour with ``thru_in``, asynchronous,
        clocks only the pass-through
-     - 161.6 to 203.1
-     - 98.3 to 124.4
+     - 164.4 to 204.4
+     - 98.6 to 121.9
    * - ``hclk``
      - 4.000 ns
      - AHB fabric clock, asynchronous
-     - 164.4 to 204.8
-     - 98.8 to 128.2
+     - 156.8 to 195.9
+     - 95.4 to 120.0
    * - ``test_clk``
      - 10.0 ns
      - scan shift only, replaces every clock above
-     - 420.4 to 545.7 over every register
-     - 248.7 to 344.2
+     - 390.4 to 515.7 over every register
+     - 236.9 to 320.6
 
-The widest skew within a functional domain is 42.0 ps (``clk_half``, slow
-corner), and ``test_clk`` reaches all registers within 56.2 ps (slow) and
-58.3 ps (fast) in shift mode. ``clk_half`` reaches each lane's pin within
-4.0 ps of ``clk_dac`` at both corners.
+The widest skew within a functional domain is 32.4 ps (``clk_half``, slow
+corner), and ``test_clk`` reaches all registers within 57.5 ps (slow) and
+43.2 ps (fast) in shift mode. ``clk_half`` reaches each lane's pins 2.6 to
+7.1 ps after ``clk_dac`` at both corners, by late arrivals. The late arrival
+of one of the two clocks against the early arrival of the other, beyond the
+path that they share, comes to at most 43.6 ps at the slow corner and 29.4 ps
+at the fast corner, within the 45 ps window that the lanes' constraints
+assume. Both trunks that carry the two clocks along the lanes keep their
+neighbours three spacings away on M4 to M7, so that their wires see the same
+coupling.
 
 The AHB-Lite budgets count from ``hclk`` as it reaches the block's port
 registers (the register nearest the mean arrival), not from its pin. The
@@ -285,7 +293,7 @@ Clocks that the block returns
 
 Arrivals at the output pin are counted from the rising edge at the source
 clock's pin and include the constraints' 5% derates. They come from the
-project's timing scripts in release 1.0. The
+project's timing scripts on the layout of release 1.1. The
 ``dac_clk_out`` figures are from ``make flat-timing``, with early arrivals
 taken from the setup checks and late ones from the hold checks. The
 ``beam_clk_qtr`` figure is the early arrival in ``make beam-inputs``, and
@@ -304,21 +312,21 @@ taken from the setup checks and late ones from the hold checks. The
      - north, M7, in lane i's group
      - 0.941176 ns
      - ``clk_dac``, from lane i's output-register tree
-     - 436.2 to 442.8 early, 508.2 to 515.6 late
-     - 284.6 to 290.2 early, 327.6 to 333.8 late
+     - 414.3 to 416.2 early, 484.7 to 486.6 late
+     - 267.8 to 269.3 early, 309.3 to 310.9 late
    * - ``beam_clk_qtr``
      - west, M4
      - 3.764706 ns
      - ``clk_qtr``, behind the delay chain that also delays the beam
        registers' clock
-     - 391.6 after ``clk_dac``
-     - 250.1 after ``clk_dac``
+     - 418.8 after ``clk_dac``
+     - 264.7 after ``clk_dac``
    * - ``thru_clk_out``
-     - east, M4
+     - east, M6
      - 1.882353 ns
      - ``clk_thru``
-     - 312.7 after ``clk_thru``
-     - 199.6 after ``clk_thru``
+     - 312.0 after ``clk_thru``
+     - 200.5 after ``clk_thru``
 
 ``dac_clk_out`` runs whenever ``clk_dac`` runs, in reset too.
 ``beam_clk_qtr`` stops while ``rst_dac_n`` is asserted, because the divider
@@ -333,9 +341,9 @@ later than 2000 ps after the rising edge of ``beam_clk_qtr`` at the block's
 west pin, with its clock wire, its clock-to-output delay and the data wires
 counted in. Sign-off holds this budget against the mean arrival of ``clk_qtr``
 at the beam registers. ``make beam-inputs`` holds it against the
-``beam_clk_qtr`` pin, which is what the source sees, and in release 1.0 it
-leaves 1314.2 ps of setup and 126.2 ps of hold slack at
-the slow corner, and 1494.1 ps and 57.1 ps at the fast corner. The
+``beam_clk_qtr`` pin, which is what the source sees, and on the layout of
+release 1.1 it leaves 1337.4 ps of setup and 124.1 ps of hold slack at the
+slow corner, and 1505.3 ps and 59.3 ps at the fast corner. The
 specification, section "Beam input", explains why the source's clock follows
 the beam registers' clock.
 
@@ -354,8 +362,8 @@ Both budgets are taken at the pins, each against the clock that travels with
 the bus. ``thru_in`` must arrive between 0 and 940 ps after the rising edge of
 ``clk_thru`` at the west pin, and ``thru_out`` is timed as if its receiver
 needed 940 ps of setup and no hold against ``thru_clk_out`` at the east pin.
-The slacks come from the project's timing scripts in release 1.0
-(``make pass-through``).
+The slacks come from the project's timing scripts on the layout of release
+1.1 (``make pass-through``).
 
 .. list-table::
    :header-rows: 1
@@ -366,34 +374,34 @@ The slacks come from the project's timing scripts in release 1.0
      - Setup slack, fast (ps)
      - Hold slack, fast (ps)
    * - ``thru_in`` against ``clk_thru`` at its pin, 940 ps
-     - 476.4
-     - 104.0
-     - 726.5
-     - 24.9
+     - 497.3
+     - 89.4
+     - 734.1
+     - 20.8
    * - ``thru_out`` against ``thru_clk_out`` at its pin, 940 ps
-     - 164.9
-     - 186.0
-     - 508.6
-     - 96.1
+     - 291.5
+     - 185.6
+     - 548.2
+     - 114.9
 
-In the same runs ``clk_thru`` reaches the stages 161.6 to 203.1 ps after its
-pin at the slow corner (98.3 to 124.4 ps fast). ``thru_out`` reaches the east
-pins 578.4 to 1011.4 ps after ``clk_thru``'s pin at the slow corner and 343.5
-to 561.9 ps at the fast corner, so its bits arrive up to 433.1 ps apart. The
-entry carries 961 hold buffers, on all 256 inputs.
+In the same runs ``clk_thru`` reaches the stages 164.4 to 204.4 ps after its
+pin at the slow corner (98.6 to 121.9 ps fast). ``thru_out`` reaches the east
+pins 603.8 to 884.1 ps after ``clk_thru``'s pin at the slow corner and 370.8
+to 523.0 ps at the fast corner, so its bits arrive up to 280.3 ps apart. The
+entry carries 866 hold buffers, on all 256 inputs.
 
 Each budget is about half the ``clk_thru`` period, so the exit budget of one
 block is the entry budget of the next, and two of these blocks meet each
 other when the wires between them delay the clock and the bus alike. A
 difference between those wires is taken from the exit slack, which allows
-about 165 ps more delay on the bus than on the clock at the slow corner and
-about 96 ps more on the clock than on the bus at the fast corner. This follows
+about 291 ps more delay on the bus than on the clock at the slow corner and
+about 115 ps more on the clock than on the bus at the fast corner. This follows
 from the budgets and was not timed on two blocks together.
 
 The two edges do not mirror each other. Bit k of ``thru_out`` stands from
-4.5 um below to 17.4 um above bit k of ``thru_in``, on the other layer for
-120 of the 256 bits, and ``thru_clk_out`` leaves at y = 39.324 um while
-``clk_thru`` enters at 6.012 um. Two blocks placed edge to edge therefore do
+2.6 um below to 17.9 um above bit k of ``thru_in``, on the other layer for
+121 of the 256 bits, and ``thru_clk_out`` leaves at y = 43.216 um while
+``clk_thru`` enters at 5.968 um. Two blocks placed edge to edge therefore do
 not connect by abutment. The bus needs a routing channel between them, which
 also carries the beam bus to the west pins of the eastern block.
 
@@ -429,9 +437,9 @@ Resets
 
 The three asynchronous resets have no budget at their pins, only the bound
 inside the block, so their sources need not be timed. The bound on
-``rst_dac_n`` inside the block leaves 209.1 ps (slow) and 419.1 ps
-(fast), from the project's timing scripts in release 1.0
-(``make flat-timing``).
+``rst_dac_n`` inside the block leaves 242.9 ps (slow) and 423.8 ps (fast),
+from the project's timing scripts on the layout of release 1.1 (``make
+flat-timing``).
 
 The four resets may be asserted in any combination and order, and no port
 accepts a transfer while the logic behind it is in reset (specification,
@@ -528,11 +536,11 @@ x = 22.608 + 40k um (k = 0 to 13). Each is a pad 16 um long that feeds its
 strap at five points 4 um apart, 375 points for VDD and 350 for VSS. A bump
 map that feeds the straps less densely will give a larger drop.
 
-The figures come from ``make signoff`` in release 1.0.
-The power is the one recorded in ``runs/signoff.csv``, and the IR drop is from
-sign-off's ``ir`` check in the same run. Sign-off computes both at the typical
-corner, 0.70 V. The current is derived here as power over 0.70 V. No power
-figure exists at the slow corner's 0.63 V, so no current at 0.63 V is given.
+The figures come from ``make signoff`` in release 1.1. The power is
+sign-off's ``power_mw`` figure, and the IR drop is from sign-off's ``ir``
+check in the same run. Sign-off computes both at the typical corner, 0.70 V.
+The current is derived here as power over 0.70 V. No power figure exists at
+the slow corner's 0.63 V, so no current at 0.63 V is given.
 
 .. list-table::
    :header-rows: 1
@@ -542,28 +550,28 @@ figure exists at the slow corner's 0.63 V, so no current at 0.63 V is given.
      - ``ttd_top``
      - Levels together
    * - Power in the workload, typical corner
-     - 18.43 mW
-     - 212.99 mW with the eight lanes (estimate)
+     - 18.34 mW
+     - 212.52 mW with the eight lanes (estimate)
      -
    * - Current of each rail at 0.70 V
-     - 26.3 mA
+     - 26.2 mA
      - 304 mA with the eight lanes (estimate)
      -
    * - Static IR drop on VDD
-     - 0.202% (1.41 mV)
-     - 2.537% (17.8 mV, estimate)
-     - 2.739% (estimate)
+     - 0.179% (1.25 mV)
+     - 2.524% (17.7 mV, estimate)
+     - 2.703% (estimate)
    * - Static IR drop on VSS
-     - 0.210% (1.47 mV)
-     - 2.546% (17.8 mV, estimate)
-     - 2.756%, 19.3 mV (estimate)
+     - 0.204% (1.43 mV)
+     - 2.534% (17.7 mV, estimate)
+     - 2.737%, 19.2 mV (estimate)
    * - Limit per rail
      - 0.4%
      - 2.6%
      - 3%
 
-The top's figures count each lane at the 18.43 mW of its own run and each
-SRAM at what its typical-only Liberty view states plus the 2 mW
+The top's figures count each lane at the 18.34 mW of its
+own run and each SRAM at what its typical-only Liberty view states plus the 2 mW
 (``fakeregfile_64x64``) or 3 mW (``fakeram_256x64``) that the specification
 assumes, so they are estimates. The levels' drops add because the top's drop
 is measured to the lanes' supply pins and the lane's from them. Their sum is
@@ -586,7 +594,8 @@ through 470 or 471 of the top's own flip-flops. The lengths below come from
 the scan shift run of the first routed pass (``make scan-shift-top``), which
 flushed every chain at 100 MHz on the routed netlists and failed on a copy
 with a broken chain (run record "First routed pass"). ``make signoff`` ran it
-again in release 1.0 and found the same lengths.
+again in release 1.1 and found the same lengths. The routed netlists of release 1.1 connect the chains as the table
+shows.
 
 .. list-table::
    :header-rows: 1
@@ -624,10 +633,11 @@ Port budgets
 The budgets below stand in the top's sign-off configuration
 (``signoff/ttd_top.limits.toml``, with the scan ports' functional budgets in
 ``signoff/ttd_top.toml``) and in ``constraints/ttd_top.sdc``. Every minimum
-delay is 0 ps. Sign-off passed them in release 1.0, and the slacks are from
-the project's timing scripts in the same run (``make flat-timing``, and
-``pass-through`` and ``beam-inputs`` where named), functional mode unless stated. Where a port group's slack is
-not reported apart, the worst slack of its clock domain is given as a bound.
+delay is 0 ps. Sign-off passed them at both levels in release 1.1. The slacks are from the project's timing scripts on the layout
+of the release (``make flat-timing``, and ``pass-through`` and
+``beam-inputs`` where named), in functional mode unless stated. Where a port
+group's slack is not reported apart, the worst slack of its clock domain is
+given as a bound.
 
 .. list-table::
    :header-rows: 1
@@ -642,78 +652,78 @@ not reported apart, the worst slack of its clock domain is given as a bound.
      - ``dac_data[48i+47:48i]``, ``dac_valid[i]``
      - ``dac_clk_out[i]`` at its pin
      - output 330 ps
-     - 355.0 / 483.3
-     - 77.6 / 25.8
+     - 364.5 / 490.0
+     - 77.5 / 25.2
    * - Beam
      - ``beam_data``, ``beam_valid``
      - ``clk_qtr`` at the beam registers' mean arrival
      - input 2000 ps
-     - 1291.6 / 1480.9
-     - 49.6 / 11.6
+     - 1313.4 / 1490.3
+     - 42.2 / 11.5
    * - Beam, against the source's clock
      - ``beam_data``, ``beam_valid``
      - ``beam_clk_qtr`` at its pin (``make beam-inputs``)
      - input 2000 ps
-     - 1314.2 / 1494.1
-     - 126.2 / 57.1
+     - 1337.4 / 1505.3
+     - 124.1 / 59.3
    * - Pass-through entry
      - ``thru_in``
      - ``clk_thru`` at its pin (``make pass-through``)
      - input 940 ps
-     - 476.4 / 726.5
-     - 104.0 / 24.9
+     - 497.3 / 734.1
+     - 89.4 / 20.8
    * - Pass-through exit
      - ``thru_out``
      - ``thru_clk_out`` at its pin (``make pass-through``)
      - output 940 ps
-     - 164.9 / 508.6
-     - 186.0 / 96.1
+     - 291.5 / 548.2
+     - 185.6 / 114.9
    * - Feedback ADC
      - ``obs_data``, ``obs_valid``
      - ``clk_obs`` at its pin
      - input 850 ps
-     - 601.2 / 830.7
-     - not apart, at least 56.1 / 18.3
+     - 706.9 / 876.2
+     - not apart, at least 52.7 / 13.6
    * - AHB-Lite inputs
      - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
        ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - ``hclk`` at the port registers' mean arrival
      - input 2000 ps
-     - not apart, at least 807.6 / 1381.4
-     - not apart, at least 46.9 / 13.8
+     - not apart, at least 848.8 / 1401.4
+     - not apart, at least 49.7 / 15.3
    * - AHB-Lite outputs
      - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - as the inputs
      - output 2000 ps
-     - 807.6 / 1381.4
-     - 203.0 / 93.2
+     - 848.8 / 1401.4
+     - 157.4 / 73.5
    * - Scan, functional mode
      - ``scan_in``, ``scan_out``
      - ``clk_half`` at the mean arrival
      - input 1129.411 ps, output 941.176 ps
-     - ``scan_out`` 615.2 / 750.4
-     - ``scan_out`` 131.0 / 50.7
+     - ``scan_out`` 604.2 / 745.7
+     - ``scan_out`` 100.6 / 39.9
    * - Every port, shift mode
      - all data ports
      - ``test_clk`` at the mean arrival
      - input and output 2000 ps
-     - outputs 6584.4 / 7201.6
-     - outputs 81.5 / 13.6
+     - outputs 6585.3 / 7188.3
+     - outputs 68.8 / 17.8
    * - Reset
      - ``rst_dac_n``
      - none, a bound inside the block
      - 641 ps
-     - 209.1 / 419.1
+     - 242.9 / 423.8
      -
    * - Resets
      - ``rst_obs_n``, ``rst_thru_n``
      - none, a bound inside the block
      - 1882.353 ps
-     - not apart, at least 209.1 / 419.1
+     - not apart, at least 242.9 / 423.8
      -
 
 Sign-off also holds the spread of clock arrival over each interface's port
-registers to 5% of the clock's period. In release 1.0 the widest distance
-of a port register's clock arrival from the mean was 18.5 ps (``clk_half``,
-slow corner, of 94.1 ps allowed) in functional mode and 24.9 ps
-(``test_clk``, fast corner, of 500 ps allowed) in shift mode.
+registers to 5% of the clock's period. In release 1.1 the widest distance
+of a port register's clock arrival from the mean was 22.2 ps
+(``clk_half``, slow corner, of 94.1 ps allowed) in functional mode and
+29.1 ps (``test_clk``, slow corner, of 500 ps allowed) in shift mode.
