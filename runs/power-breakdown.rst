@@ -100,6 +100,84 @@ What sets the largest groups:
   pins, and 10.3 mW the buffers' own internal power.
 * Hold buffers: 0.44 mW in all. Cutting them saves area, not power.
 
+Release 1.1
+-----------
+
+From ``make power-breakdown`` on the layout of release 1.1, with sign-off's
+power runs of that release's ``make signoff`` (the build of ``13ef397``), in
+mW, for the top with its eight lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Share
+   * - clock network
+     - 3,284
+     - 9.481
+     - 15.885
+     - 0.060
+     - 25.427
+     - 12.0%
+   * - registers
+     - 48,554
+     - 70.998
+     - 11.947
+     - 0.017
+     - 82.961
+     - 39.0%
+   * - hold buffers
+     - 3,486
+     - 0.138
+     - 0.112
+     - 0.000
+     - 0.250
+     - 0.1%
+   * - other logic
+     - 218,382
+     - 23.156
+     - 31.438
+     - 0.153
+     - 54.747
+     - 25.8%
+   * - SRAMs, Liberty
+     - 10
+     - 25.682
+     - 0.166
+     - 1.289
+     - 27.137
+     - 12.8%
+   * - SRAMs, added figure
+     - 10
+     -
+     -
+     -
+     - 22.000
+     - 10.4%
+   * - total
+     -
+     - 129.454
+     - 59.548
+     - 1.519
+     - 212.522
+     - 100%
+
+The table counts as hold buffers every cell of the hold buffers' masters (246
+a lane), where the hold-buffer table of ``make hold-buffers`` counts 203 a
+lane and 1,779 at the top on hold paths. By clock domain: the lanes'
+``clk_dac`` 145.7 mW (68.6%), ``clk_half`` 60.0 mW (28.2%, of which the SRAMs
+49.1), ``clk_thru`` 4.6, ``clk_obs`` 1.2, ``hclk`` 0.7, ``clk_qtr`` 0.2. One
+lane takes 18.34 mW (registers 9.67, other logic 5.93, clock network 2.73,
+hold buffers 0.01, leakage 0.02), the top alone 65.82 mW. Against release
+1.0 the clock network gave back 1.08 mW, the registers 0.48 mW and the hold
+buffers 0.19 mW, while other logic took 1.27 mW more, 1.0 mW of it in the
+lanes (5.93 against 5.80 mW a lane): in all 0.47 mW less.
+
 Attempts
 --------
 
@@ -152,8 +230,9 @@ larger clusters left more skew at the gearbox's crossing.
 Outcome
 -------
 
-The target is missed. The layout gave back 1.2 mW at best with the hold
-target kept, and 2.6 mW without it. What remains lies in the registers' clock
+The target is missed. Release 1.1 takes 212.52 mW against the 202.3 mW aimed
+at. The layout gave back 1.2 mW at best with the hold target kept, and 2.6 mW
+without it. What remains lies in the registers' clock
 pins (39%) and the SRAMs' estimated figures (23%), beyond the layout's reach.
 One RTL change would reach a part: the lanes' registers that carry the delay
 word, the offset and the coefficient down the pipeline (316 flops a lane,
