@@ -174,9 +174,11 @@ The lane's tree with clusters of 32 registers (24 before) was tried for power
 Outcome
 -------
 
-Release 1.1 takes the settings of trial 13: 1,656 hold buffers at the top,
-40% of release 1.0's 4,141 and under the 2,070 aimed at, and 203 in each lane,
-57% of 357 and over the 178 aimed at. The lane's target stays open in
+Release 1.1 takes the settings of trial 13 with the spaced clock trunks and
+the shift inputs' second reference (run record "The lane clock window at
+lanes 0 and 1"): 1,779 hold buffers at the top (1,656 in trial 13), 43% of
+release 1.0's 4,141 and under the 2,070 aimed at, and 203 in each lane, 57%
+of 357 and over the 178 aimed at. The lane's target stays open in
 signoff/pending. Four attempts at it were made: the late ``clk_half`` tree
 (trial 1, 303), the slower hold buffers (trial 3, 204), clusters of 32
 (trial 8, 154, but on a die that the locked outline does not allow, and 203
