@@ -1181,7 +1181,8 @@ the design saves about 10 mW, so the target is 202.3 mW, 5% under release
 1.0. Gating the clocks of the
 lanes' registers that carry the delay word and coefficient down the pipeline
 (316 flops a lane, about 4 mW in all) would need an RTL change and tests of
-its own.
+its own. Release 1.1 takes 212.52 mW, so the target is not met (run record
+"Power breakdown").
 
 Verification
 ------------
