@@ -166,6 +166,11 @@ the final DEF.
      - 203, +22.1, +10.1
      - (not built)
      - not kept
+   * - release 1.1: as 13, with the spaced clock trunks and the shift
+       inputs' second reference
+     - 203, +35.0, +7.6 (sign-off)
+     - 1,779, +182.0, +6.4 (sign-off)
+     - run record "Release 1.1"
 
 The lane's tree with clusters of 32 registers (24 before) was tried for power
 (run record "Power breakdown"); it also cut the lane's hold buffers from 196 to

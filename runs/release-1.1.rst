@@ -188,6 +188,103 @@ the release's files, the breakdown on this run's own sign-off power runs.
      - ``make power-breakdown`` on this run's power runs, which it matched to
        0.0000%
 
+Hold buffers by group
+---------------------
+
+From ``make hold-buffers`` on the release's layouts, at the fast corner, each
+buffer counted once in the group of the endpoint that needs it most. Groups
+of fewer than 20 buffers are summed in the last row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Clocks
+     - Endpoint group
+     - Buffers
+     - Endpoints
+   * - ``ttd_lane``
+     - func
+     - ``clk_half`` to ``clk_dac``
+     - ``u_gearbox``
+     - 114
+     - 113
+   * - ``ttd_lane``
+     - shift
+     - ``test_clk``
+     - ``u_ports``
+     - 82
+     - 82
+   * - ``ttd_lane``
+     - both
+     - several
+     - three other groups
+     - 7
+     - 6
+   * - ``ttd_top``
+     - func
+     - ``clk_thru``
+     - ``u_passthru``
+     - 866
+     - 256
+   * - ``ttd_top``
+     - shift
+     - ``test_clk``
+     - ``u_beam_in``
+     - 283
+     - 178
+   * - ``ttd_top``
+     - func
+     - ``clk_obs``
+     - ``u_obs_path.u_fifo``
+     - 195
+     - 65
+   * - ``ttd_top``
+     - shift
+     - ``test_clk``
+     - ``u_regfile.u_update_handshake``
+     - 131
+     - 131
+   * - ``ttd_top``
+     - func
+     - ``clk_half``
+     - ``u_obs_path.u_feedback_window``
+     - 96
+     - 38
+   * - ``ttd_top``
+     - func
+     - ``clk_half``
+     - ``u_obs_path.u_aligner``
+     - 55
+     - 50
+   * - ``ttd_top``
+     - shift
+     - ``test_clk``
+     - ``u_regfile.u_access_handshake``
+     - 34
+     - 34
+   * - ``ttd_top``
+     - shift
+     - ``test_clk``
+     - ``u_regfile.u_ahb_slave``
+     - 25
+     - 15
+   * - ``ttd_top``
+     - shift
+     - ``test_clk``
+     - ``u_obs_path.u_fifo``, ``u_regfile.u_lane_shadow``
+     - 42
+     - 42
+   * - ``ttd_top``
+     - both
+     - several
+     - ten other groups
+     - 52
+     - 45
+
+The top's total is 1,779 and each lane's 203.
+
 Against release 1.0
 -------------------
 
