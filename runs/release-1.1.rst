@@ -5,7 +5,7 @@ Release 1.1 is commit ``13ef397``. It was made on this machine from a clean
 clone of that commit, with an empty home folder and only the installed tools,
 in three steps: ``make signoff``, then ``make release`` (sign-off's release
 bars at each level, on the same build), then ``make handoff handoff-faults``.
-{RELEASE_OUTCOME} The commits after ``13ef397`` change documents and records
+Every step passed. The commits after ``13ef397`` change documents and records
 only. None of them changes the layout, its constraints or the scripts.
 
 A first build for this release, from ``a04495c`` (the layout of
@@ -36,7 +36,15 @@ That build was stopped before ``make release``.
    * - the project's 16 scripts
      - all passed (below)
      - 18.6 min
-{RELEASE_ROWS}
+   * - ``make release``, ``ttd_lane``
+     - SIGNOFF PASS, 27 checks (``record`` added)
+     - 28.1 min
+   * - ``make release``, ``ttd_top``
+     - SIGNOFF PASS, 29 checks (``record`` added)
+     - 71.0 min
+   * - ``make handoff handoff-faults``
+     - 22 views and 5 checks passed, each check failed on its bad input
+     - 4.7 min
 
 Sign-off did not apply ``lock`` at either level, because a clean clone has no
 lock beside it, and ``signoff lock`` passed in the working tree on the same
@@ -112,7 +120,19 @@ The project's scripts
 Hand-off
 --------
 
-{HANDOFF}
+``make handoff`` wrote the GDS, LEF, netlist, three Liberty views, three SPEF
+files and two SDC files of each level from the release build. Its manifest,
+copied unchanged to runs/release-1.1-handoff.rst as
+scripts/handoff/manifest.py generated it, lists each with its stage and
+SHA-256, and names the three tracked files that ``make signoff`` had
+rewritten in the clone (the two routed pictures and runs/signoff.csv). The
+views themselves are not committed. The top's slow, fast and typical models
+agree with flat timing of its ports on every one of 4,923 arcs within 1% or
+0.5 ps, and the LEF pins of both levels (175 and 1,244) match the GDS's pin
+shapes and labels. ``make handoff-faults`` showed the model check failing on
+a shifted hold arc and on the fast model against slow flat timing, the pin
+check on a GDS with pin shapes removed, and the constraint read-back on a
+mode-dependent SDC and on a written file with one line added.
 
 Figures against the README
 --------------------------

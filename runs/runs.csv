@@ -62,3 +62,5 @@ hold-buffers-at-causes,ttd_lane,final,scratch,trial 14 (as 13 with the lane's sh
 lane-clock-window,ttd_top,final,scratch,layout of 1636e60 (first build of release 1.1),,,,,+182.6 (flow SS),,+11.3 (flow FF),0,0 (router),lane window 46.7 ps slow at lane 0 (clk_half 9.3 ps ahead); flat shift hold +7.3
 lane-clock-window,ttd_top,final,scratch,run a (spacing rule on the trunks' nets),,,,,+136.5 (flow SS),,+11.1 (flow FF),0,0 (router),lane window at most 39.2 ps slow; flat shift hold -3.4 ps slow at ahb_hwdata[25]; not kept
 lane-clock-window,ttd_top,final,scratch,run b (as a with shift inputs also held against a lane's register),,,,,+153.0 (flow SS),,+11.1 (flow FF),0,0 (router),lane window at most 43.6 ps slow and 29.4 fast; flat hold +7.8 func fast and +6.0 shift fast; kept
+release-1.1,ttd_lane,signoff,committed,13ef397,29174,,4506.3,60.6,+35.0 (sign-off SS),0,+7.6 (sign-off FF),0,0 (router and deck),make signoff 19 of 19 passed (140.0 min); make release SIGNOFF PASS (27); hold buffers 203; power 18.34 mW
+release-1.1,ttd_top,signoff,committed,13ef397,40314,,6064.7,,+182.0 (sign-off SS),0,+6.4 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (29); make handoff 22 views and 5 checks passed; hold buffers 1779; power 212.52 mW with lanes; lane window 43.6 ps

@@ -12,21 +12,55 @@ beamformer passes through. The block is a hierarchy of one lane partition,
 `ttd_lane`, placed eight times, and a top, `ttd_top`, that holds the shared
 logic and all ten SRAMs.
 
-![Routed top level: eight lanes under the strip of DAC port buffers along the north edge, the delay-buffer SRAM spine below them, the observation path and register file in the south half](doc/images/ttd_top_routed.png)
+![Placed top level with its macros outlined: the eight lanes in a row along the north edge, the eight delay-buffer SRAMs of the spine under them, and the reference and feedback window SRAMs at the south centre](doc/images/ttd_top_placed.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit `f7e7e85`. From a
-clean clone of it, `make signoff` rebuilt both levels to GDS and passed all 16
-of its steps in 64.5 minutes: SIGNOFF PASS at `ttd_lane` (27 checks) and at
-`ttd_top` (29 checks), in both modes at every corner, and every project
-script. `make release` then passed sign-off's release bars at both levels
-(28 and 30 checks), and `make handoff` wrote and checked the hand-off views.
-signoff/pending is empty. Every figure below comes from that run (run record
-runs/release-1.0.rst, which compares them line by line), unless a row names
-another source. The commits after `f7e7e85` change documents and records,
-add a check of the top's typical-corner model to `make handoff` and proofs
-of both routed netlists to `make signoff`; none changes the layout or its
-constraints. `make signoff` from a clean clone of `bb70203`, with those
-checks, passed all 19 steps on the same layout.
+The routed pictures of both levels are in doc/images/.
+
+**Status: release 1.1, signed off, with two of its recovery targets missed.** Release 1.1 is commit `13ef397`
+(tag `release-1.1`). From a clean clone of it, `make signoff` rebuilt both
+levels to GDS and gave SIGNOFF PASS at `ttd_lane` (26 checks) and at `ttd_top`
+(28 checks), in both modes at every corner, and all 16 of the project's
+scripts passed (19 steps in 140 minutes). `make release` on the same build
+gave SIGNOFF PASS at both levels with sign-off's release bars, and `make
+handoff handoff-faults` wrote the hand-off views and passed its checks, each
+of which failed on its bad input. signoff/pending lists the two recovery
+targets that release 1.1 misses: the lane's hold buffers (203 against the 178
+aimed at) and the power (212.52 mW against 202.3 mW). Every figure below comes from that run (run record
+runs/release-1.1.rst, which compares them line by line) unless a row names
+another source. Release 1.0, tag `release-1.0`, stays buildable from its
+commit.
+
+## What 1.1 changes
+
+Release 1.1 removes hold buffers at their causes and breaks the power down
+(run records runs/hold-buffers-at-causes.rst and runs/power-breakdown.rst).
+No RTL and no port changed, but the top's pins stand in new places, and the
+hand-off's LEF governs (doc/integration.rst). The flow changed as follows:
+
+- hold repair pads only the endpoints under its margin, with the kit's slower
+  hold buffers;
+- the routed database is mended in three sessions, so that no repair
+  lengthens paths of a mode that its session cannot see;
+- the top's shift repairs hold its ports against the reference registers
+  that sign-off and the whole hierarchy use;
+- the router no longer buffers nets over the lanes against coupling;
+- the lane's clock window is counted with on-chip variation and widened from
+  40 to 45 ps (design review, P4);
+- the two clock trunks to the lanes keep their neighbours three spacings
+  away, so that they stay matched as routed (run record
+  runs/lane-clock-window.rst);
+- the lane keeps the outline of RTL freeze and builds its trees with clusters
+  of 32.
+
+| Figure | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Hold buffers, each lane / top / hierarchy | 357 / 4,141 / 6,997 | 203 / 1,779 / 3,403 |
+| Logic cells routed, lane / top / hierarchy | 29,075 / 44,296 / 276,896 | 29,174 / 40,314 / 273,706 |
+| Setup slack, slow corner: lane / top / flat (sign-off, flat timing) | +27.8 / +119.3 / +29.5 ps | +35.0 / +182.0 / +36.6 ps |
+| Hold slack, fast corner: lane / top / flat functional / flat shift | +9.7 / +1.9 / +10.3 / +10.3 ps | +7.6 / +6.4 / +7.8 / +6.0 ps |
+| Power in the workload, lane / top with lanes (typical, estimate) | 18.43 / 212.99 mW | 18.34 / 212.52 mW |
+| Static IR drop, lane / top (estimate) | 0.21% / 2.55% | 0.20% / 2.53% |
+| SLVT share of logic cells | 6.9% | 6.5% |
 
 ## Targets and results
 
@@ -35,65 +69,78 @@ only, derated by 10%, so the power and IR-drop figures are estimates.
 
 | Target | Specification | Result | Run and commit |
 | --- | --- | --- | --- |
-| Clock | clk_dac 1.0625 GHz (0.941176 ns), clk_half and clk_obs 531.25 MHz, clk_qtr 265.625 MHz, hclk 250 MHz | setup met in both modes at both corners: lane +27.8 ps, top +119.3 ps, flat hierarchy +29.5 ps | release 1.0: sign-off and flat timing |
-| Uncertainty | setup 3% of each period, hold 8 ps | held in both levels' constraints and sign-off's clocks; hold slack lane +9.7 ps, top +1.9 ps, flat +10.3 ps in both modes (+13.6 ps at the outputs in shift) | same |
-| DAC outputs | 330 ps | setup +355.0 / +483.3 ps, hold +77.6 / +25.8 ps (slow / fast) | flat timing, release 1.0 |
-| Beam input | 2.0 ns | setup +1291.6 / +1480.9 ps, hold +49.6 / +11.6 ps; against the `beam_clk_qtr` pin +1314.2 / +1494.1 and +126.2 / +57.1 ps | flat timing and beam inputs, release 1.0 |
-| Feedback ADC | 850 ps | setup +601.2 / +830.7 ps | flat timing, release 1.0 |
-| Pass-through | 940 ps each way | entry setup +476.4 / +726.5, hold +104.0 / +24.9 ps; exit setup +164.9 / +508.6, hold +186.0 / +96.1 ps | pass-through, release 1.0 |
-| AHB-Lite | 2.0 ns in and out | setup at least +807.6 / +1381.4 ps; outputs' hold +203.0 / +93.2 ps | flat timing, release 1.0 |
-| Insertion delay | 600 ps undivided, 710 ps divided | clk_dac 455 ps at the lanes' registers; clk_half 451, clk_qtr 425; clk_obs 174, clk_thru 203, hclk 205; test_clk 546 in shift | clock tree, release 1.0 |
-| Insertion split | (derived) top 330 ps, lane 240 ps | top 306 to 313 ps, lane 141 ps, for clk_dac and clk_half | same |
-| Skew in each domain | 100 ps | at most 42 ps in functional mode; test_clk over every register in shift 56.2 ps slow, 58.3 ps fast | same |
-| Skew at crossing registers | 100 ps between related clocks | lanes' half-to-dac 3 to 9 ps, top's qtr-to-half 20 ps slow, 14 ps fast | ratio crossings (doc/ratio_crossings.rst), release 1.0 |
-| SLVT share | at most 28% of cells | 6.9% of the hierarchy's 276,896 logic cells (lane 6.2%, top 10.9%) | SLVT share, release 1.0 |
-| Static IR drop | 3% per rail, shared 0.4% lane and 2.6% top | lane 0.21%, top 2.55% (estimate), together 2.76% | sign-off ir, release 1.0 |
-| Transmit latency | at most 24 clk_half cycles beyond the programmed delay | 18.0, checked against the stage count | sign-off bench, release 1.0 |
+| Clock | clk_dac 1.0625 GHz (0.941176 ns), clk_half and clk_obs 531.25 MHz, clk_qtr 265.625 MHz, hclk 250 MHz | setup met in both modes at both corners: lane +35.0 ps, top +182.0 ps, flat hierarchy +36.6 ps | release 1.1: sign-off and flat timing |
+| Uncertainty | setup 3% of each period, hold 8 ps | held in both levels' constraints and sign-off's clocks; hold slack lane +7.6 ps, top +6.4 ps, flat +7.8 ps (functional) and +6.0 ps (shift, +17.8 ps at the outputs) | same |
+| DAC outputs | 330 ps | setup +364.5 / +490.0 ps, hold +77.5 / +25.2 ps (slow / fast) | flat timing, release 1.1 |
+| Beam input | 2.0 ns | setup +1313.4 / +1490.3 ps, hold +42.2 / +11.5 ps; against the `beam_clk_qtr` pin +1337.4 / +1505.3 and +124.1 / +59.3 ps | flat timing and beam inputs, release 1.1 |
+| Feedback ADC | 850 ps | setup +706.9 / +876.2 ps | flat timing, release 1.1 |
+| Pass-through | 940 ps each way | entry setup +497.3 / +734.1, hold +89.4 / +20.8 ps; exit setup +291.5 / +548.2, hold +185.6 / +114.9 ps | pass-through, release 1.1 |
+| AHB-Lite | 2.0 ns in and out | setup at least +848.8 / +1401.4 ps; outputs' hold +157.4 / +73.5 ps | flat timing, release 1.1 |
+| Insertion delay | 600 ps undivided, 710 ps divided | clk_dac 427 ps at the lanes' registers (470 at the divider's own); clk_half 464, clk_qtr 454; clk_obs 170, clk_thru 204, hclk 196; test_clk 516 in shift | clock tree, release 1.1 |
+| Insertion split | (derived) top 330 ps, lane 240 ps | top 284 to 292 ps, lane 141 ps (clk_dac) and 150 ps (clk_half) | same |
+| Lane clock window | (derived) clk_half within 45 ps of clk_dac at the lanes' pins, late against early | at most 43.6 ps at the slow corner and 29.4 ps at the fast one | same |
+| Skew in each domain | 100 ps | at most 32.4 ps in functional mode; test_clk over every register in shift 57.5 ps slow, 43.2 ps fast | same |
+| Skew at crossing registers | 100 ps between related clocks | lanes' half-to-dac 16.4 to 20.8 ps, top's qtr-to-half 11.8 ps slow | clock tree and ratio crossings (doc/ratio_crossings.rst), release 1.1 |
+| SLVT share | at most 28% of cells | 6.5% of the hierarchy's 273,706 logic cells (lane 5.8%, top 10.7%) | SLVT share, release 1.1 |
+| Static IR drop | 3% per rail, shared 0.4% lane and 2.6% top | lane 0.20%, top 2.53% (estimate), together 2.74% | sign-off ir, release 1.1 |
+| Transmit latency | at most 24 clk_half cycles beyond the programmed delay | 18.0, checked against the stage count | sign-off bench, release 1.1 |
 | Aligner loop | at most 14 clk_half cycles | 10, checked | same |
-| Lane output rate | 2.125 GS/s, two samples per clk_dac cycle | 2.0 samples per cycle on every lane | sign-off bench, workload run, release 1.0 |
-| Size | about 243,000 cells and 10 SRAMs as placed; lane about 28,000, top about 19,000 of its own | 10 SRAMs. 249,914 cells at synthesis (+2.8%; lane 27,504, top's own 30,043); 276,896 logic cells routed (+13.9%; lane 29,075, top 44,296), the rest being repair, clock and hold buffers | synthesis and SLVT share, release 1.0 |
+| Lane output rate | 2.125 GS/s, two samples per clk_dac cycle | 2.0 samples per cycle on every lane | sign-off bench, workload run, release 1.1 |
+| Size | about 243,000 cells and 10 SRAMs as placed; lane about 28,000, top about 19,000 of its own | 10 SRAMs. 251,654 cells at synthesis (+3.6%; lane 27,718, top's own 29,910); 273,706 logic cells routed (+12.6%; lane 29,174, top 40,314), the rest being repair, clock and hold buffers | synthesis and SLVT share, release 1.1 |
 | Farrow length | 6 taps planned, 4 to 8 accepted | 6 | RTL (`FARROW_TAPS`), frozen at `b7a0789` |
 | Usable bandwidth | 0.7 to 0.85 of Nyquist | 0.716 of Nyquist at -20 dBc, the specification's criterion (0.225 at -40 dBc) | model/coefficients.py (specification, section "Filter design"), not run in the release |
-| Lane outline | 1:2 at 58% starting utilization, M1 to M5 | 62.856 x 125.820 um, 58% at the floorplan, 59.8% of the core in cells routed, signals on M1 to M5 | sign-off placement and size, release 1.0; floorplan check in CI |
+| Lane outline | 1:2 at 58% starting utilization, M1 to M5 | 62.856 x 125.820 um, the outline of RTL freeze, 58.3% at the floorplan, 60.6% of the core in cells routed, signals on M1 to M5 | sign-off placement and size, release 1.1; floorplan check in CI |
 | Top outline | about 3:1, signals M1 to M7, power M8 and M9, channels at most 10 um | 569.808 x 193.050 um (2.95:1), channels 6.26 to 6.70 um | same |
-| Pass-through latency | exactly two clk_thru flops | two, checked by the bench on every word | sign-off bench, release 1.0 |
-| Scan shift | 100 MHz, test_clk replacing every domain | 16 chains of 3,028 to 3,030 flops flushed at 100 MHz on the routed netlists; shift timing met at both corners | scan shift and sign-off, release 1.0 |
-| Mutants | 26 of 30, and 14 of 20 in control | lane 90% and 85%, top 87% and 80% | sign-off mutants, release 1.0 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 96.4% and 95.4% | sign-off coverage, release 1.0 |
+| Pass-through latency | exactly two clk_thru flops | two, checked by the bench on every word | sign-off bench, release 1.1 |
+| Scan shift | 100 MHz, test_clk replacing every domain | 16 chains of 3,028 to 3,030 flops flushed at 100 MHz on the routed netlists; shift timing met at both corners | scan shift and sign-off, release 1.1 |
+| Mutants | 26 of 30, and 14 of 20 in control | lane 90% and 85%, top 87% and 80% | sign-off mutants, release 1.1 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 96.4% and 95.4% | sign-off coverage, release 1.1 |
+| Hold buffers (recovery) | at most half of release 1.0's: top 2,070, lane 178 | top 1,779, **lane 203, missed** | hold buffers, release 1.1 |
+| Power (recovery) | 202.3 mW, 5% under release 1.0 (specification, section "Power") | 212.52 mW, **missed** (release 1.0: 212.99 mW) | sign-off power and power breakdown, release 1.1 |
 
 ## What is closed and what is open
 
-signoff/pending is empty: every check of sign-off and every script of
-`make signoff` passes.
+signoff/pending lists two open items, each with its best figure and cause:
 
-Closed: release 1.0 (runs/release-1.0.rst) with its hand-off views, whose
-manifest is runs/release-1.0-handoff.rst; the specification, interface
-specification and review table (doc/);
-the bit-exact reference model (model/), whose self-check passes at every
-accepted Farrow length; the RTL of every unit, frozen (below); the
-self-checking testbench; constraints of both levels in both modes; both levels
-routed to GDS with no router violation; the clock trees at both levels, in
-both modes, with the split derived from them (run record
-runs/clock-tree-closure.rst); the pass-through's stages at the west edge
-(review table, R14); the hold buffers tabulated by cause
-(runs/hold-buffers.rst); the divider's phase after reset asserted with the
-layout's delays at both corners; the ratio-crossing report
-(doc/ratio_crossings.rst) and the integration notes (doc/integration.rst).
+- `lane_hold_buffers`: 203 hold buffers in each lane against the 178 aimed
+  at, after four attempts; the gearbox's crossing and the port registers'
+  inputs in shift take about one each (runs/hold-buffers-at-causes.rst);
+- `power_target`: 212.52 mW against 202.3 mW; the registers' clock pins and
+  the SRAMs' estimated figures, 62% of the power, lie beyond the layout's
+  reach, and three attempts gave back at most 1.2 mW with the hold target
+  kept (runs/power-breakdown.rst).
 
-Open:
+Closed:
 
-- the plan's matched bundle of `thru_out` and `thru_clk_out` was built and
-  dropped, since its tracks over the window SRAMs left the routing after the
-  ECO unclosable (runs/pass-through-bundle.rst); the bits now reach the east
-  pins 433 ps apart at the slow corner, within their budget against
-  `thru_clk_out`, and their pins do not mirror the `thru_in` pins, so two
-  blocks do not abut on the bus without a routing channel (doc/integration.rst);
-- 2,444 hold buffers of the shift-mode repairs keep 36 ps or more of hold
-  slack at the fast corner, more than the paths need, because the router's
-  hold repair also pads ends that meet its margin narrowly; limiting it to the
-  ends that miss cut the hold buffers by 40% at both levels, but flat shift
-  hold then failed by 5.7 ps at two `scan_out` ports and the trial was not
-  kept (runs/hold-repair-missing-ends.rst).
+- the lane clock window, which the first build of release 1.1 missed at
+  lanes 0 and 1 (46.7 ps against 45 ps) because the `clk_dac` trunk's wires
+  carried more coupling than the `clk_half` trunk's; the spaced trunks bring
+  it to at most 43.6 ps at the slow corner and 29.4 ps at the fast one
+  (runs/lane-clock-window.rst);
+- release 1.1 (runs/release-1.1.rst) with its hand-off views, whose manifest
+  is runs/release-1.1-handoff.rst, and release 1.0 (runs/release-1.0.rst);
+- the top's hold buffers at their causes, 43% of release 1.0's
+  (runs/hold-buffers-at-causes.rst), and the power breakdown by group and
+  clock domain (`make power-breakdown`, runs/power-breakdown.rst);
+- the specification, interface specification and review table (doc/), the
+  ratio-crossing report (doc/ratio_crossings.rst) and the integration notes
+  (doc/integration.rst);
+- the bit-exact reference model (model/), whose self-check passes at every
+  accepted Farrow length, the RTL of every unit, frozen (below), and the
+  self-checking testbench;
+- constraints of both levels in both modes, and both levels routed to GDS
+  with no router violation;
+- the clock trees at both levels, in both modes, with the split derived from
+  them (runs/clock-tree-closure.rst), and the divider's phase after reset
+  asserted with the layout's delays at both corners;
+- the pass-through's stages at the west edge (review table, R14).
+
+Also open: the plan's matched bundle of `thru_out` and `thru_clk_out` was
+built and dropped, since its tracks over the window SRAMs left the routing
+after the ECO unclosable (runs/pass-through-bundle.rst); the bits now reach
+the east pins 280 ps apart at the slow corner, within their budget against
+`thru_clk_out`, and their pins do not mirror the `thru_in` pins, so two blocks
+do not abut on the bus without a routing channel (doc/integration.rst).
 
 Known weaknesses of the checks:
 
@@ -109,14 +156,32 @@ Known weaknesses of the checks:
   step changes them was not traced;
 - only the feedback window is compared in full; the reference window is
   checked at spot words;
-- sign-off's equivalence check is not a full proof at either level: 1,177 of
-  15,413 compare points in the lane and 722 of 25,699 at the top rest on
+- sign-off's equivalence check is not a full proof at either level: 1,175 of
+  15,413 compare points in the lane and 724 of 25,699 at the top rest on
   random simulation. The project's own proofs close that gap:
   `make lane-equivalence-final` and `make top-equivalence-final` proved the
-  routed netlists of release 1.0 (the same files, built again) equal to the
-  RTL after the release, the top with the lanes as black boxes and
-  `test_mode` and `scan_en` held low. `make signoff` runs both since (passed
-  from a clean clone of `bb70203`), but release 1.0's run did not.
+  routed netlists equal to the RTL in release 1.1's `make signoff`, the top
+  with the lanes as black boxes and `test_mode` and `scan_en` held low;
+- the top's shift repairs and sign-off time the top's ports against different
+  reference registers in shift, which the flow reproduces by script
+  (flow/ttd_top/shift_ports.tcl); the router's extraction reads hold up to
+  6.6 ps better than sign-off's at the fast corner, which the top's ECO margin
+  covers (specification, section "Clock trees");
+- the lane window's margin at the slow corner (1.4 ps) rests on
+  the two trunks' routes, which the spacing rule keeps apart from their
+  neighbours but does not make equal: the `clk_half` trunk's root net took a
+  longer path and carries 4 fF more wire than `clk_dac`'s;
+- the top's shift repairs hold the inputs against a lane's register through
+  the lane view's earliest slow insertion scaled by 0.95/1.05, an estimate of
+  its early arrival, not the arrival itself;
+- flat timing's table of output ports shows, for a bus whose bits lie in
+  several clock groups, the path of the last group it reads (`dac_valid` at
+  +364.6 ps where the DAC groups' worst is +364.5 ps); the group table holds
+  the worst;
+- the hand-off's lane view keeps the clock window in its crossing
+  uncertainty, and flat timing reads 39.5 to 42.9 ps of hold slack at the
+  fast corner on the gearbox (doc/ratio_crossings.rst), so the lane pads that crossing more than the
+  hierarchy needs.
 
 ## RTL freeze
 
@@ -139,7 +204,7 @@ check.
 
 | Target | Does |
 | --- | --- |
-| `make lane-final`, `make top-final` | each level to its routed DEF, netlist, SPEF and GDS, from the last stage whose inputs changed (stages synth, floorplan, gpl, place, cts, shift, route, eco, eco_shift, final) |
+| `make lane-final`, `make top-final` | each level to its routed DEF, netlist, SPEF and GDS, from the last stage whose inputs changed (stages synth, floorplan, gpl, place, cts, shift, route, eco, eco_shift, eco_last, final) |
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, from its routed database |
 | `make lane-equivalence`, `lane-equivalence-final` | proves the lane's placed or routed netlist equal to the RTL |
 | `make top-equivalence-final`, `top-equivalence-fault` | proves the top's routed netlist equal to the RTL, the lanes as black boxes, and shows the proof failing on a copy with one register input inverted |
@@ -152,13 +217,14 @@ check.
 | `make timing-faults` | shows the clock-tree, beam-input, pass-through, SLVT and ratio-crossing checks failing on bad inputs |
 | `make hold-buffers` | the hold buffers of both routed levels by mode, clocks and endpoint group |
 | `make handoff`, `handoff-faults` | the hand-off views of both levels with their manifest, the checks of the top's model against flat timing and of the LEF pins against the GDS, and those checks failing on bad inputs |
-| `make pictures` | the layout pictures in doc/images |
+| `make power-breakdown`, `power-breakdown-fault` | the workload power of both levels by group and clock domain from sign-off's power runs, and the table failing on a cut or altered run |
+| `make pictures` | the layout pictures in doc/images, the routed levels and the placed top with its macros outlined |
 | `python3 tests/cases/gen_vectors.py` | regenerates the testbench vectors from the reference model |
 
 A release is made from a clean clone with `make signoff`, then
 `make release` and `make handoff handoff-faults` on the same build, which
 leaves the hand-off views and their manifest in `build/handoff/`
-(runs/release-1.0.rst).
+(runs/release-1.1.rst).
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 synthesis, place-and-route, simulation and equivalence programs named in
