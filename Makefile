@@ -87,7 +87,7 @@ $(LANE)/synth/ttd_lane.v: $(LANE)/synth/inputs.sha
 	$(call synthesize,ttd_lane)
 
 $(LANE)/floorplan/inputs.sha: $(LANE)/synth/ttd_lane.v $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(addprefix flow/ttd_lane/,die.tcl pins.tcl pdn.tcl))
+	@$(call stamp,$< $(call layout_inputs,ttd_lane) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pin_table.tcl $(addprefix flow/ttd_lane/,die.tcl pins.tcl pin_table.csv pdn.tcl))
 $(LANE)/floorplan/ttd_lane.odb: $(LANE)/floorplan/inputs.sha
 	$(call layout,ttd_lane,floorplan,$(LANE)/synth/ttd_lane.v,)
 
@@ -173,7 +173,7 @@ $(TOP)/synth/ttd_top.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,ttd_top)
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/ttd_top.v $(SRAM_FAST_LIBS) FORCE
-	@$(call stamp,$< $(ttd_top_BLOCK_LEFS) $(call layout_inputs,ttd_top) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(addprefix flow/ttd_top/,die.tcl macros.tcl pins.tcl pdn.tcl))
+	@$(call stamp,$< $(ttd_top_BLOCK_LEFS) $(call layout_inputs,ttd_top) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pin_table.tcl $(addprefix flow/ttd_top/,die.tcl macros.tcl pins.tcl pin_table.csv pdn.tcl))
 $(TOP)/floorplan/ttd_top.odb: $(TOP)/floorplan/inputs.sha
 	$(call layout,ttd_top,floorplan,$(TOP)/synth/ttd_top.v,)
 

@@ -1,7 +1,9 @@
 # floorplan: one row of lanes under a strip of eight rows along the north edge, which holds the
-# DAC ports' buffers, and a channel between the lanes
+# DAC ports' buffers, and a channel between the lanes. The channel makes the lane pitch 69.12 um,
+# a whole number of sites, M5 tracks and M7 tracks, so that every lane and its DAC pins repeat
+# exactly at that pitch.
 set north_strip 2.16
-set lane_channel 6.48
+set lane_channel 6.264
 set edge_margin 10.8
 set die_aspect 3.0
 set core_margin 1.08
