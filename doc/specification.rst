@@ -829,9 +829,9 @@ logic. The beam input sits at the west end of the spine, the divider at its
 centre, and the observation path and register file in the south half near
 their pins. Routing is on M1 to M7, with M8 and M9 for power. SRAM pins are on
 their left edge on M4, so the SRAMs stay at R0 or MY with the pin edge facing
-their logic. SRAMs stand on a 2.16 um grid in y and lanes on a 0.432 um grid
-in x, where the rows meet the M4 and M5 tracks, so that their pins lie on the
-top's tracks. The top's M5 straps stop short of the lanes' south pins, and
+their logic. SRAMs stand on a 2.16 um grid in y, where the rows meet the M4
+tracks, and lanes at a pitch of 69.12 um from x = 10.8 um (pin plan below), so
+that their pins lie on the top's tracks. The top's M5 straps stop short of the lanes' south pins, and
 its M5 and M7 straps stay out of the north strip over the DAC pins.
 
 Sizes
@@ -854,12 +854,12 @@ The outlines follow from the synthesis at ``FARROW_TAPS`` = 6 (run record
        height of twice the width, rounded to the row and track grid
    * - ``ttd_top``
      - 29,882 of its own
-     - 569.808 x 193.050 um
-     - eight lane pitches of 69.336 um (the lane width and a channel of
-       6.48 um) and the edge margins, at a height of a third of the width,
-       with the north strip (2.16 um) and a core margin above it; each lane
-       stands on the 0.432 um grid, so the placed pitch alternates between
-       69.552 and 69.120 um (channels of 6.696 and 6.264 um)
+     - 568.350 x 192.780 um
+     - eight lane pitches of 69.12 um (the lane width and a channel of
+       6.264 um) and the edge margins of 10.8 um, at a height of a third of
+       the width, with the north strip (2.16 um) and a core margin above it.
+       Releases 1.0 and 1.1 had a channel of 6.48 um, snapped each lane to a
+       0.432 um grid, and were 569.808 x 193.050 um.
 
 Eight lanes and the top's own logic come to 249,914 cells at synthesis,
 2.8% above the estimate of 243,000. ``FARROW_TAPS`` = 6 is the accepted value
@@ -965,33 +965,133 @@ the top's units"). A direct-form Farrow in the aligner departs from the
 transposed form of the filters, and a clock gate for each FIFO entry needs a
 test enable on the observation path.
 
-Pins per edge
-~~~~~~~~~~~~~
+Pin plan
+~~~~~~~~
 
-.. list-table::
+Every signal pin of both levels stands at a fixed position, which chip
+integration can build on. The plan below gives, for each edge, the order,
+layer, pitch and first position of every group of ports. ``flow/pin_plan.tcl``
+writes it out as one table per level (``flow/ttd_lane/pin_table.csv`` and
+``flow/ttd_top/pin_table.csv``: port, edge, layer, x, y), the floorplan places
+each port from its table with ``place_pin``, and the floorplan and hand-off
+checks hold the placed and routed DEF and the LEF to it. A pin moves only when
+the table changes, and doc/integration.rst gives the reason for each move.
+
+Positions are the middle of the pin's edge on the die boundary, in um from the
+die's lower-left corner. Pins lie on their layer's routing tracks (M4 and M5 at
+0.048 um from 0.012 um, M6 and M7 at 0.064 um from 0.016 um). Within a group,
+ports follow bit order from west to east on the north and south edges and from
+south to north on the west and east edges. Every group has a pitch of
+0.192 um, which is four tracks of M4 or M5 and three of M6 or M7, and leaves
+room for a via and its landing pad between neighbours.
+
+.. list-table:: Lane (``ttd_lane``, 62.856 x 125.820 um, all pins on M5)
    :header-rows: 1
 
-   * - Level
-     - North
-     - West
-     - East
-     - South
-   * - ``ttd_top``
-     - 401: ``clk_dac``, ``dac_data``, ``dac_valid``, ``dac_clk_out``
-     - 387: ``beam_*``, ``clk_thru``, ``thru_in``
-     - 257: ``thru_out``, ``thru_clk_out``
-     - 196: ``clk_obs``, ``obs_*``, ``hclk``, ``ahb_*``, resets, test
-   * - ``ttd_lane``
-     - 50: ``dac_data``, ``dac_valid``, ``dac_clk_out``
-     - none
-     - none
-     - 122: clocks, reset, ``rd_*``, ``cfg_*``, scan
+   * - Edge
+     - Ports in order
+     - From x (um)
+     - To x (um)
+   * - north
+     - ``dac_data[0]`` to ``[23]`` (sample 0: I then Q), ``dac_valid``,
+       ``dac_clk_out``, ``dac_data[24]`` to ``[47]`` (sample 1)
+     - 26.652
+     - 36.060
+   * - south
+     - ``scan_en``, ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``,
+       ``cfg_coef_i``, ``cfg_coef_q``, ``cfg_frac_delay``, ``cfg_odd``,
+       ``cfg_enable``, ``lane_rst_n``
+     - 20.844
+     - 31.020
+   * - south
+     - ``clk_dac``, ``clk_half``
+     - 31.212
+     - 31.692
+   * - south
+     - ``rd_valid``, ``rd_update``, ``rd_data[0]`` to ``[63]``
+     - 31.884
+     - 44.364
 
-The busiest edge, the top's west edge, holds 387 pins in the 60 um beside
-the spine, below the lanes (y = 2 to 62 um), one pin every 0.16 um, which the
-horizontal pin layers M4 and M6 place at two tracks or more apart. The east
-edge's 257 pins stand in the same band. Each lane's 50 north pins lie within
-its own 63 um, directly under the top's ``dac_*`` ports.
+The DAC group is centred on the lane, with ``dac_clk_out`` on the track next
+to the centre line, so that each sample's bits leave on the same side of the
+forwarded clock in every lane. The two clock pins keep the positions where the
+top's trunks end, 0.48 um apart about the centre. The read word stands east of
+them and the configuration, reset and scan west of them, so that the port
+registers of each group sit together at the lane's south edge.
+
+.. list-table:: Top (``ttd_top``, 568.350 x 192.780 um)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports in order
+     - First position (um)
+   * - north
+     - M7
+     - for lane i: the lane's own order, as ``dac_data[48i]`` to
+       ``[48i+23]``, ``dac_valid[i]``, ``dac_clk_out[i]``, ``dac_data[48i+24]``
+       to ``[48i+47]``
+     - x = 37.456 + 69.12 i
+   * - north
+     - M7
+     - ``clk_dac``, in the channel between lanes 3 and 4
+     - x = 284.176
+   * - west
+     - M6
+     - ``thru_in[0]`` to ``[127]``, ``clk_thru``, ``thru_in[128]`` to ``[255]``
+     - y = 7.312
+   * - west
+     - M4
+     - ``beam_data[0]`` to ``[63]``, ``beam_valid``, ``beam_clk_qtr``,
+       ``beam_data[64]`` to ``[127]``
+     - y = 19.404
+   * - east
+     - M6
+     - ``thru_out[i]`` at the y of ``thru_in[i]``, ``thru_clk_out`` at that
+       of ``clk_thru``
+     - y = 7.312
+   * - south
+     - M5
+     - ``obs_data[0]`` to ``[31]``, ``clk_obs``, ``obs_valid``,
+       ``obs_data[32]`` to ``[63]``, ``rst_obs_n``
+     - x = 213.852
+   * - south
+     - M5
+     - ``rst_dac_n``, ``test_mode``, ``test_clk``, ``scan_en``, ``rst_thru_n``
+     - x = 283.788
+   * - south
+     - M5
+     - ``ahb_hwdata``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``,
+       ``ahb_hwrite``, ``ahb_hsel``, ``ahb_hready``, ``ahb_hresetn``,
+       ``hclk``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - x = 325.020
+   * - south
+     - M5
+     - for lane i: ``scan_in[2i]``, ``scan_in[2i+1]``, ``scan_out[2i]``,
+       ``scan_out[2i+1]``
+     - x = 41.964 + 69.12 i
+
+The lanes stand at a pitch of 69.12 um, which is a whole number of placement
+sites, M5 tracks and M7 tracks, so every lane's pins fall on the top's tracks
+and the DAC groups repeat exactly at the lane pitch. Each top DAC pin lies on
+the M7 track nearest the lane pin below it, 4 nm east of it, and its port
+buffer in the north strip joins the two.
+
+The west edge holds 387 pins in the band beside the spine, below the lanes.
+The pass-through entry takes M6, on which the bus crosses the die, and is
+centred on the band (y = 7.3 to 56.5 um) with ``clk_thru`` in its middle. The
+beam input takes M4 and is centred on the same line (y = 19.4 to 44.2 um),
+with ``beam_valid`` and ``beam_clk_qtr`` in its middle. The east edge holds
+only the pass-through exit, each pin at the y and layer of its entry, so two
+blocks side by side join ``thru_out`` to the neighbour's ``thru_in`` with
+straight M6 wires. doc/integration.rst says how the eastern block's beam bus
+then reaches its west pins.
+
+The south edge holds the feedback ADC's group in the west half, between the
+lanes' scan pairs under lanes 2 and 3, the resets and test pins at the centre
+between the two window SRAMs, and the AHB group in the east half, past the
+feedback window SRAM. Each lane's pair of scan chains starts and ends under the
+lane's centre.
 
 Clock insertion and IR-drop budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
