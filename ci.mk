@@ -54,5 +54,15 @@ ci: | build
 	  && grep -q 'not at R0 or MY: .*R270' $(CI_DIR)/floorplan_fault.out \
 	  && grep -q 'thru_out\[0\] on west' $(CI_DIR)/floorplan_fault.out)
 
+	@# the pin table check must fail on the placed lane with dac_data[3] one track west of its row, and on
+	@# nothing else; the pattern writes the DEF's parenthesis as \x28 because make counts a bare one in the call
+	@$(call ci_step,pin_table_fault,perl -0pe 's/(\n *- dac_data\[3\] \+ NET [^;]*?(?:PLACED|FIXED) \x28 )(\d+)/$$1 . ($$2 - 48)/se' \
+	  $(LANE)/gpl/ttd_lane.def > $(CI_DIR)/pin_moved.def \
+	  && test "$$(diff $(LANE)/gpl/ttd_lane.def $(CI_DIR)/pin_moved.def | grep -c '^>')" -eq 1 \
+	  && { $(PYTHON3) scripts/check_floorplan.py --level ttd_lane --def $(CI_DIR)/pin_moved.def --only pin_table \
+	  > $(CI_DIR)/pin_table_fault.out; status=$$?; cat $(CI_DIR)/pin_table_fault.out; test $$status -eq 1; } \
+	  && grep -q '^ *dac_data\[3\] at x [0-9.]*$(ci_comma) table [0-9.]*$$' $(CI_DIR)/pin_table_fault.out \
+	  && test "$$(grep -c '^      ' $(CI_DIR)/pin_table_fault.out)" -eq 1)
+
 	@passed=$$(grep -c pass $(CI_DIR)/tally || true); failed=$$(grep -c fail $(CI_DIR)/tally || true); \
 	  echo "$$passed passed, $$failed failed"; test "$$failed" -eq 0 && test "$$passed" -gt 0

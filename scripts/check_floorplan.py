@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from check_pin_table import TableError, compare, def_pins, manufacturing_grid, read_table
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # floorplan and scan targets of the specification
@@ -47,7 +49,7 @@ DEFAULT_INPUTS = {
     "ttd_lane": ["build/ttd_lane/gpl/ttd_lane.def", "build/ttd_lane/place/ttd_lane.def"],
     "ttd_top": ["build/ttd_top/place/ttd_top.def"],
 }
-CHECKS = ["settings", "outline", "utilization", "keepouts", "pin_sides", "orientation", "scan", "layers"]
+CHECKS = ["settings", "outline", "utilization", "keepouts", "pin_sides", "orientation", "scan", "layers", "pin_table"]
 
 
 class Failure(Exception):
@@ -96,8 +98,12 @@ def read_lef(paths, masters):
                 pin = None
 
 
+def platform_dir():
+    return Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
+
+
 def platform_lefs(with_lane):
-    platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"))
+    platform = platform_dir()
     lefs = sorted(platform.glob("lef/asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [platform / "lef/fakeregfile_64x64.lef", platform / "lef/fakeram_256x64.lef"]
     if with_lane:
@@ -494,6 +500,24 @@ def check_layers(design, target, report):
            f"supply wires on {', '.join(sorted(design['special_layers'], key=layer_number)) or 'no layer'}, at most {target['top_supply_layer']}")
 
 
+# pin table
+
+def check_pin_table(level, path, report):
+    table_path = ROOT / "flow" / level / "pin_table.csv"
+    tech_lef = os.environ.get("TECH_LEF") or platform_dir() / "lef/asap7_tech_1x_201209.lef"
+    try:
+        table_die, rows = read_table(table_path)
+        grid = manufacturing_grid(tech_lef)
+        die, pins = def_pins(path)
+    except TableError as error:
+        raise Failure(str(error))
+    misses = compare(table_die, rows, die, pins, grid)
+    report(not misses, f"{len(rows)} ports against {table_path.relative_to(ROOT)} (edge, layer, position to the {grid} um grid), "
+           f"{len(misses)} {'miss' if len(misses) == 1 else 'misses'}")
+    for miss in misses:
+        print(f"      {miss}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=sorted(TARGETS), action="append")
@@ -557,6 +581,8 @@ def main():
                     check_scan(design, masters, target, check)
                 if "layers" in selected:
                     check_layers(design, target, check)
+                if "pin_table" in selected:
+                    check_pin_table(level, path, check)
             except Failure as error:
                 report(False, str(error), where)
             except (ValueError, IndexError, KeyError) as error:

@@ -200,7 +200,12 @@ The test command is `make ci` (CI runs `.ci/run`, which installs what it uses
 and calls it). It runs the function checks of sign-off at both levels
 (lock, design, bench, mutants, coverage), the lane through global placement
 with its equivalence proof, early sign-off at both levels and the floorplan
-check.
+check. The floorplan check holds each placed level to the floorplan and scan
+targets and to its committed pin table (`flow/ttd_lane/pin_table.csv`,
+`flow/ttd_top/pin_table.csv`, written by `tclsh flow/pin_plan.tcl`): every
+port on the edge and layer of its row, with the middle of its edge at the
+row's position to the 0.001 um manufacturing grid, and no other signal pin.
+A copy of the placed lane with one pin moved by one track must fail it.
 
 | Target | Does |
 | --- | --- |
