@@ -88,6 +88,15 @@ $(HANDOFF_WORK)/pin_check/$(1).rpt: $(HANDOFF_OUT)/$(1)/$(1).lef $(HANDOFF_OUT)/
 	$$(PYTHON_EXE) scripts/handoff/pin_check.py --lef $(HANDOFF_OUT)/$(1)/$(1).lef --gds $(HANDOFF_OUT)/$(1)/$(1).gds \
 	  --tech $$(KLAYOUT_TECH) --report $$@.tmp || { mv $$@.tmp $$(@D)/$(1).failed; exit 1; }
 	mv $$@.tmp $$@
+
+# the routed DEF's and the abstract's pins against the level's committed pin table
+$(HANDOFF_WORK)/pin_table/$(1).rpt: $(handoff_dir_$(1))/final/$(1).def $(HANDOFF_OUT)/$(1)/$(1).lef flow/$(1)/pin_table.csv \
+    scripts/check_pin_table.py
+	mkdir -p $$(@D)
+	$$(PYTHON3) scripts/check_pin_table.py --table flow/$(1)/pin_table.csv --tech-lef $$(TECH_LEF) \
+	  --def $(handoff_dir_$(1))/final/$(1).def --lef $(HANDOFF_OUT)/$(1)/$(1).lef --report $$@.tmp \
+	  || { mv $$@.tmp $$(@D)/$(1).failed; exit 1; }
+	mv $$@.tmp $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS), \
@@ -98,7 +107,7 @@ $(foreach level,$(HANDOFF_LEVELS), \
 handoff_views = $(foreach level,$(HANDOFF_LEVELS), \
 	$(addprefix $(HANDOFF_OUT)/$(level)/$(level),.gds .v .lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
-handoff_pin_reports = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/pin_check/$(level).rpt)
+handoff_pin_reports = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/pin_check/$(level).rpt $(HANDOFF_WORK)/pin_table/$(level).rpt)
 
 # The top's timing model against flat timing of its ports on the handed-off netlists and SPEF of
 # both levels: every setup, hold, recovery and removal arc and every clocked output delay must
@@ -150,13 +159,15 @@ handoff-pin-check: $(handoff_pin_reports)
 
 # Each check must fail on a bad input: a model whose hold arc at ahb_haddr[0] is 1 ps too large,
 # the fast model against slow flat timing, an abstract with one pin moved by 0.5 um and another
-# on the wrong layer, the constraints as written by hand, which source the sign-off helper, and
+# on the wrong layer (against the GDS and against the pin table), a routed DEF with one pin moved
+# by one track, the constraints as written by hand, which source the sign-off helper, and
 # written constraints with a line that names a port the lane does not have.
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 handoff-faults: THREADS = $(HANDOFF_THREADS)
 handoff-faults: $(HANDOFF_OUT)/ttd_top/ttd_top_slow.lib $(HANDOFF_OUT)/ttd_top/ttd_top_fast.lib \
     $(HANDOFF_MODEL_DIR)/port_timing_slow.tsv $(HANDOFF_OUT)/ttd_top/ttd_top_func.sdc $(HANDOFF_OUT)/ttd_lane/ttd_lane_func.sdc \
-    $(HANDOFF_OUT)/ttd_lane/ttd_lane.lef $(HANDOFF_OUT)/ttd_lane/ttd_lane.gds $(call handoff_db,ttd_lane) $(SRAM_FAST_LIBS)
+    $(HANDOFF_OUT)/ttd_lane/ttd_lane.lef $(HANDOFF_OUT)/ttd_lane/ttd_lane.gds $(call handoff_db,ttd_lane) $(SRAM_FAST_LIBS) \
+    $(handoff_dir_ttd_lane)/final/ttd_lane.def
 	@rm -rf $(HANDOFF_FAULTS); mkdir -p $(HANDOFF_FAULTS)
 	@perl -0pe 's/(pin\("ahb_haddr\[0\]"\)(?:(?!pin\().)*?timing_type : hold_rising;\s*rise_constraint\(\w+\) \{\s*values\(")(-?[\d.]+)/$$1 . ($$2 + 1)/se' \
 	  $(HANDOFF_OUT)/ttd_top/ttd_top_slow.lib > $(HANDOFF_FAULTS)/hold_shifted.lib
@@ -181,6 +192,23 @@ handoff-faults: $(HANDOFF_OUT)/ttd_top/ttd_top_slow.lib $(HANDOFF_OUT)/ttd_top/t
 	@test $$(grep -cE '^FAIL  (dac_data\[0\]|dac_valid):' $(HANDOFF_FAULTS)/pins_moved.rpt) -eq 2 \
 	  || { echo "the pin check did not fail on both pins"; exit 1; }
 	@echo "the pin check failed as expected: $$(tail -n 1 $(HANDOFF_FAULTS)/pins_moved.rpt)"
+	@if $(PYTHON3) scripts/check_pin_table.py --table flow/ttd_lane/pin_table.csv --tech-lef $(TECH_LEF) --lef $(HANDOFF_FAULTS)/pins_moved.lef \
+	    --report $(HANDOFF_FAULTS)/pins_moved_table.rpt > $(HANDOFF_FAULTS)/pins_moved_table.log; then \
+	  echo "the pin table check passed a moved pin and a pin on the wrong layer"; exit 1; fi
+	@grep -E '^ +(dac_data\[0\] at x|dac_valid on M4, table M5$$)' $(HANDOFF_FAULTS)/pins_moved_table.rpt
+	@test $$(grep -cE '^ +(dac_data\[0\] at x|dac_valid on M4, table M5$$)' $(HANDOFF_FAULTS)/pins_moved_table.rpt) -eq 2 \
+	  && test $$(grep -c '^ ' $(HANDOFF_FAULTS)/pins_moved_table.rpt) -eq 2 \
+	  || { echo "the pin table check did not fail on exactly those two pins"; cat $(HANDOFF_FAULTS)/pins_moved_table.rpt; exit 1; }
+	@echo "the pin table check failed as expected on the abstract: $$(tail -n 1 $(HANDOFF_FAULTS)/pins_moved_table.rpt)"
+	@perl -0pe 's/(\n *- dac_data\[0\] \+ NET [^;]*?(?:PLACED|FIXED) \( )(\d+)/$$1 . ($$2 + 48)/se' \
+	  $(handoff_dir_ttd_lane)/final/ttd_lane.def > $(HANDOFF_FAULTS)/pin_moved.def
+	@test "$$(diff $(handoff_dir_ttd_lane)/final/ttd_lane.def $(HANDOFF_FAULTS)/pin_moved.def | grep -c '^>')" -eq 1
+	@if $(PYTHON3) scripts/check_pin_table.py --table flow/ttd_lane/pin_table.csv --tech-lef $(TECH_LEF) --def $(HANDOFF_FAULTS)/pin_moved.def \
+	    --report $(HANDOFF_FAULTS)/pin_moved_table.rpt > $(HANDOFF_FAULTS)/pin_moved_table.log; then \
+	  echo "the pin table check passed a routed DEF with a moved pin"; exit 1; fi
+	@grep -E '^ +dac_data\[0\] at x' $(HANDOFF_FAULTS)/pin_moved_table.rpt && test $$(grep -c '^ ' $(HANDOFF_FAULTS)/pin_moved_table.rpt) -eq 1 \
+	  || { echo "the pin table check did not fail on exactly the moved pin"; cat $(HANDOFF_FAULTS)/pin_moved_table.rpt; exit 1; }
+	@echo "the pin table check failed as expected on the routed DEF: $$(tail -n 1 $(HANDOFF_FAULTS)/pin_moved_table.rpt)"
 	@if ( CORNERS=slow SIGNOFF_MODE=func $(call handoff_session,ttd_lane,read_back,$(ttd_lane_SDC),read_back_source,$(HANDOFF_FAULTS)) ) \
 	    > /dev/null; then echo "the constraint read-back passed a file that sources the sign-off helper"; exit 1; fi
 	@grep -A1 'depend on the session' $(HANDOFF_FAULTS)/read_back_source.log \

@@ -221,7 +221,7 @@ A copy of the placed lane with one pin moved by one track must fail it.
 | `make flat-timing`, `clock-tree-report`, `ratio-crossings`, `beam-inputs`, `pass-through`, `slvt-share` | flat timing of the hierarchy, insertion and skew, the ratio-crossing report, the beam inputs against their port's clock, the pass-through at its pins, the SLVT share |
 | `make timing-faults` | shows the clock-tree, beam-input, pass-through, SLVT and ratio-crossing checks failing on bad inputs |
 | `make hold-buffers` | the hold buffers of both routed levels by mode, clocks and endpoint group |
-| `make handoff`, `handoff-faults` | the hand-off views of both levels with their manifest, the checks of the top's model against flat timing and of the LEF pins against the GDS, and those checks failing on bad inputs |
+| `make handoff`, `handoff-faults` | the hand-off views of both levels with their manifest, the checks of the top's model against flat timing, of the LEF pins against the GDS and of the routed DEF's and the LEF's pins against the pin table, and those checks failing on bad inputs |
 | `make power-breakdown`, `power-breakdown-fault` | the workload power of both levels by group and clock domain from sign-off's power runs, and the table failing on a cut or altered run |
 | `make pictures` | the layout pictures in doc/images, the routed levels and the placed top with its macros outlined |
 | `python3 tests/cases/gen_vectors.py` | regenerates the testbench vectors from the reference model |
