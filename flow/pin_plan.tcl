@@ -87,7 +87,7 @@ foreach name {north_strip lane_channel edge_margin die_aspect core_margin} {
 set site_width 0.054
 set row_height 0.270
 set top_width [expr {8 * $lane_width + 7 * $lane_channel + 2 * $edge_margin}]
-set sites [expr {int(ceil(($top_width - 2.0 * $core_margin) / $site_width))}]
+set sites [expr {int(ceil(($top_width - 2.0 * $core_margin) / $site_width - 1e-6))}]
 set top_width [expr {$sites * $site_width + 2.0 * $core_margin}]
 set top_rows [expr {int(round(($top_width / $die_aspect - $core_margin) / $row_height))}]
 set top_height [expr {$top_rows * $row_height + $core_margin + $north_strip + $core_margin}]
@@ -110,13 +110,14 @@ for {set index 0} {$index < 8} {incr index} {
 set channel_x [expr {$edge_margin + 4 * $lane_pitch - $lane_channel / 2.0}]
 add_row ttd_top clk_dac north M7 [track M7 [nearest_track M7 $channel_x]] $top_height
 
-# west and east: both buses centred in the band beside the spine, below the lanes, with their
-# clocks in the middle; thru_out leaves exactly opposite thru_in
+# west and east: the pass-through centred in the band beside the spine, below the lanes, with
+# its clock in the middle, and thru_out exactly opposite thru_in; the beam input at the foot of
+# the band, below the delay-buffer SRAMs, which block M4, so that its bits run straight east
 set band_centre [expr {(2.0 + $lane_y - 2.0) / 2.0}]
 set thru_ports [concat [bits thru_in 0 127] clk_thru [bits thru_in 128 255]]
 set thru_first [expr {[nearest_track M6 $band_centre] - 3 * 128}]
 set beam_ports [concat [bits beam_data 0 63] beam_valid beam_clk_qtr [bits beam_data 64 127]]
-set beam_first [expr {[nearest_track M4 $band_centre] - $top_step * 65}]
+set beam_first [nearest_track M4 2.6]
 foreach {port y} [group $thru_ports M6 $thru_first 3] {
   add_row ttd_top $port west M6 0.0 $y
   if {$port eq "clk_thru"} {

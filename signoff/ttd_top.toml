@@ -133,6 +133,8 @@ macro_mw.fakeram_256x64 = 3.0
 # One bump a rail every 40 um in both directions over the whole die, each a 16 um pad centred
 # on one of its rail's M9 straps (VDD at 7.608 + 40k um, VSS midway at 22.608 + 40k um), in five
 # rows 40 um apart. Each pad feeds its strap at five points, 4 um apart, along its footprint.
+# The die's east end has no VDD strap at 567.608, so the last VDD column stands on the last
+# VDD strap at 557.608, 30 um from the one before it.
 sources.VDD = [
   ["M9", 7.608, 12], ["M9", 7.608, 16], ["M9", 7.608, 20], ["M9", 7.608, 24], ["M9", 7.608, 28],
   ["M9", 47.608, 12], ["M9", 47.608, 16], ["M9", 47.608, 20], ["M9", 47.608, 24], ["M9", 47.608, 28],
@@ -148,7 +150,7 @@ sources.VDD = [
   ["M9", 447.608, 12], ["M9", 447.608, 16], ["M9", 447.608, 20], ["M9", 447.608, 24], ["M9", 447.608, 28],
   ["M9", 487.608, 12], ["M9", 487.608, 16], ["M9", 487.608, 20], ["M9", 487.608, 24], ["M9", 487.608, 28],
   ["M9", 527.608, 12], ["M9", 527.608, 16], ["M9", 527.608, 20], ["M9", 527.608, 24], ["M9", 527.608, 28],
-  ["M9", 567.608, 12], ["M9", 567.608, 16], ["M9", 567.608, 20], ["M9", 567.608, 24], ["M9", 567.608, 28],
+  ["M9", 557.608, 12], ["M9", 557.608, 16], ["M9", 557.608, 20], ["M9", 557.608, 24], ["M9", 557.608, 28],
   ["M9", 7.608, 52], ["M9", 7.608, 56], ["M9", 7.608, 60], ["M9", 7.608, 64], ["M9", 7.608, 68],
   ["M9", 47.608, 52], ["M9", 47.608, 56], ["M9", 47.608, 60], ["M9", 47.608, 64], ["M9", 47.608, 68],
   ["M9", 87.608, 52], ["M9", 87.608, 56], ["M9", 87.608, 60], ["M9", 87.608, 64], ["M9", 87.608, 68],
@@ -163,7 +165,7 @@ sources.VDD = [
   ["M9", 447.608, 52], ["M9", 447.608, 56], ["M9", 447.608, 60], ["M9", 447.608, 64], ["M9", 447.608, 68],
   ["M9", 487.608, 52], ["M9", 487.608, 56], ["M9", 487.608, 60], ["M9", 487.608, 64], ["M9", 487.608, 68],
   ["M9", 527.608, 52], ["M9", 527.608, 56], ["M9", 527.608, 60], ["M9", 527.608, 64], ["M9", 527.608, 68],
-  ["M9", 567.608, 52], ["M9", 567.608, 56], ["M9", 567.608, 60], ["M9", 567.608, 64], ["M9", 567.608, 68],
+  ["M9", 557.608, 52], ["M9", 557.608, 56], ["M9", 557.608, 60], ["M9", 557.608, 64], ["M9", 557.608, 68],
   ["M9", 7.608, 92], ["M9", 7.608, 96], ["M9", 7.608, 100], ["M9", 7.608, 104], ["M9", 7.608, 108],
   ["M9", 47.608, 92], ["M9", 47.608, 96], ["M9", 47.608, 100], ["M9", 47.608, 104], ["M9", 47.608, 108],
   ["M9", 87.608, 92], ["M9", 87.608, 96], ["M9", 87.608, 100], ["M9", 87.608, 104], ["M9", 87.608, 108],
@@ -178,7 +180,7 @@ sources.VDD = [
   ["M9", 447.608, 92], ["M9", 447.608, 96], ["M9", 447.608, 100], ["M9", 447.608, 104], ["M9", 447.608, 108],
   ["M9", 487.608, 92], ["M9", 487.608, 96], ["M9", 487.608, 100], ["M9", 487.608, 104], ["M9", 487.608, 108],
   ["M9", 527.608, 92], ["M9", 527.608, 96], ["M9", 527.608, 100], ["M9", 527.608, 104], ["M9", 527.608, 108],
-  ["M9", 567.608, 92], ["M9", 567.608, 96], ["M9", 567.608, 100], ["M9", 567.608, 104], ["M9", 567.608, 108],
+  ["M9", 557.608, 92], ["M9", 557.608, 96], ["M9", 557.608, 100], ["M9", 557.608, 104], ["M9", 557.608, 108],
   ["M9", 7.608, 132], ["M9", 7.608, 136], ["M9", 7.608, 140], ["M9", 7.608, 144], ["M9", 7.608, 148],
   ["M9", 47.608, 132], ["M9", 47.608, 136], ["M9", 47.608, 140], ["M9", 47.608, 144], ["M9", 47.608, 148],
   ["M9", 87.608, 132], ["M9", 87.608, 136], ["M9", 87.608, 140], ["M9", 87.608, 144], ["M9", 87.608, 148],
@@ -193,7 +195,7 @@ sources.VDD = [
   ["M9", 447.608, 132], ["M9", 447.608, 136], ["M9", 447.608, 140], ["M9", 447.608, 144], ["M9", 447.608, 148],
   ["M9", 487.608, 132], ["M9", 487.608, 136], ["M9", 487.608, 140], ["M9", 487.608, 144], ["M9", 487.608, 148],
   ["M9", 527.608, 132], ["M9", 527.608, 136], ["M9", 527.608, 140], ["M9", 527.608, 144], ["M9", 527.608, 148],
-  ["M9", 567.608, 132], ["M9", 567.608, 136], ["M9", 567.608, 140], ["M9", 567.608, 144], ["M9", 567.608, 148],
+  ["M9", 557.608, 132], ["M9", 557.608, 136], ["M9", 557.608, 140], ["M9", 557.608, 144], ["M9", 557.608, 148],
   ["M9", 7.608, 172], ["M9", 7.608, 176], ["M9", 7.608, 180], ["M9", 7.608, 184], ["M9", 7.608, 188],
   ["M9", 47.608, 172], ["M9", 47.608, 176], ["M9", 47.608, 180], ["M9", 47.608, 184], ["M9", 47.608, 188],
   ["M9", 87.608, 172], ["M9", 87.608, 176], ["M9", 87.608, 180], ["M9", 87.608, 184], ["M9", 87.608, 188],
@@ -208,7 +210,7 @@ sources.VDD = [
   ["M9", 447.608, 172], ["M9", 447.608, 176], ["M9", 447.608, 180], ["M9", 447.608, 184], ["M9", 447.608, 188],
   ["M9", 487.608, 172], ["M9", 487.608, 176], ["M9", 487.608, 180], ["M9", 487.608, 184], ["M9", 487.608, 188],
   ["M9", 527.608, 172], ["M9", 527.608, 176], ["M9", 527.608, 180], ["M9", 527.608, 184], ["M9", 527.608, 188],
-  ["M9", 567.608, 172], ["M9", 567.608, 176], ["M9", 567.608, 180], ["M9", 567.608, 184], ["M9", 567.608, 188],
+  ["M9", 557.608, 172], ["M9", 557.608, 176], ["M9", 557.608, 180], ["M9", 557.608, 184], ["M9", 557.608, 188],
 ]
 sources.VSS = [
   ["M9", 22.608, 12], ["M9", 22.608, 16], ["M9", 22.608, 20], ["M9", 22.608, 24], ["M9", 22.608, 28],

@@ -11,7 +11,8 @@ set lane_pitch [expr {$lane_width + $lane_channel}]
 set site_width 0.054
 set row_height 0.270
 set die_width [expr {8 * $lane_width + 7 * $lane_channel + 2 * $edge_margin}]
-set sites [expr {int(ceil(($die_width - 2.0 * $core_margin) / $site_width))}]
+# the small offset keeps a width that is already a whole number of sites from rounding up
+set sites [expr {int(ceil(($die_width - 2.0 * $core_margin) / $site_width - 1e-6))}]
 set die_width [expr {$sites * $site_width + 2.0 * $core_margin}]
 set rows [expr {int(round(($die_width / $die_aspect - $core_margin) / $row_height))}]
 set die_height [expr {$rows * $row_height + $core_margin + $north_strip + $core_margin}]

@@ -29,3 +29,17 @@ foreach lane [instances_of ttd_lane] {
 if {[llength $misplaced] > 0} {
   error "[llength $misplaced] DAC pins not above their lane pins, such as [lrange $misplaced 0 2]"
 }
+
+# the beam input runs east on M4, which the delay-buffer SRAMs block, so its pins stay below them
+set sram_bottom {}
+foreach inst [instances_of fakeregfile_64x64] {
+  lappend sram_bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
+}
+set sram_bottom [tcl::mathfunc::min {*}$sram_bottom]
+foreach bterm [$block getBTerms] {
+  if {[string match beam_* [$bterm getName]] && [$bterm getBBox] ne "NULL"} {
+    if {[[$bterm getBBox] yMax] / double($dbu) >= $sram_bottom} {
+      error "[$bterm getName] at or above the delay-buffer SRAMs' south edge at $sram_bottom um"
+    }
+  }
+}
