@@ -143,6 +143,16 @@ pass-through: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	    || { echo "$$corner: could not run"; tail -20 $(TIMING_OUT)/pass_through_func_$$corner.log; failed=1; }; \
 	done; test $$failed -eq 0
 
+# each lane's DAC group at the top's pins as the DAC sees it: data and valid against dac_clk_out
+.PHONY: dac-group
+dac-group: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
+	@failed=0; for corner in slow fast; do \
+	  $(call timing_session,dac_group,func,$${corner},$(TIMING_OUT)) || failed=1; \
+	  grep -Eq '^8 lanes reported$$' $(TIMING_OUT)/dac_group_$$corner.rpt 2>/dev/null \
+	    || { echo "$$corner: could not run"; tail -20 $(TIMING_OUT)/dac_group_func_$$corner.log; failed=1; }; \
+	done; test $$failed -eq 0
+	@cat $(TIMING_OUT)/dac_group_slow.rpt $(TIMING_OUT)/dac_group_fast.rpt
+
 # The checks must fail on bad inputs: every clock target tightened to 1 ps (the window to 0),
 # a layout in which half the logic cells are SLVT, the pass-through's output budget widened
 # to the whole clk_thru period, and a crossing report that lacks one lane's hold path.
