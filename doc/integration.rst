@@ -1,7 +1,7 @@
 Gunsaro-TTD integration notes
 =============================
 
-``ttd_top`` is a hard block of 569.808 x 193.050 um. Four of them stand side
+``ttd_top`` is a hard block of 568.296 x 192.780 um. Four of them stand side
 by side under the row of DAC chains, and each feeds eight chains from the
 eight lanes that stand in one row along its north edge, every lane directly
 under the ports of its own chain. The beam stream enters on the west edge, the
@@ -39,178 +39,151 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 569.808 x 193.050 um, origin at the south-west corner
+     - 568.296 x 192.780 um, origin at the south-west corner
    * - Core
      - 1.08 um inside every edge
    * - Lanes
-     - eight of 62.856 x 125.820 um in one row, from y = 63.990 to 189.810 um
+     - eight of 62.856 x 125.820 um in one row, lane i from x = 10.800 +
+       69.120 i um, from y = 63.720 to 189.540 um
    * - North strip
-     - y = 189.810 to 191.970 um, the buffers of the DAC ports
+     - y = 189.540 to 191.700 um, the buffers of the DAC ports
    * - Lane pitch
-     - 69.336 um planned (lane and a channel of 6.48 um). The lanes stand on
-       a 0.432 um grid, so the placed pitch alternates 69.552 and 69.120 um.
+     - 69.120 um (lane and a channel of 6.264 um), exactly
 
-The pins of each edge are listed below. Pins on one layer are at least two
-tracks apart (0.096 um on M4 and M5, 0.128 um on M6 and M7), and the DAC ports
-are 0.192 um apart, the four-track spacing of the lanes' pins below them. Pin
-shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.069 x 0.032 um on
-M6, and on M7 0.032 x 0.070 um at the north edge and 0.032 x 0.069 um at the
-south edge, all at the die edge.
+The pin tables ``flow/ttd_top/pin_table.csv`` and
+``flow/ttd_lane/pin_table.csv`` are the contract for every signal pin: port,
+edge, layer, and the middle of the pin's edge on the die boundary in um. The
+floorplan places each pin from its table, and both the CI floorplan check and
+the hand-off checks fail on any pin that differs from it. The specification
+derives the plan in its section "Pin plan". From release 1.2 on, a pin moves
+only when its table changes, and this section then gives the reason. Pin
+shapes are 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5, 0.070 x 0.032 um on
+M6 and 0.032 x 0.070 um on M7, all at the die edge. Within a group the pitch
+is 0.192 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
+   * - Ports, in order
      - Edge
-     - Pins
-     - Layers
+     - Layer
      - Position (um)
-   * - ``dac_data``, ``dac_valid``, ``dac_clk_out``
+   * - lane i's DAC group: ``dac_data[48i]`` to ``[48i+23]``,
+       ``dac_valid[i]``, ``dac_clk_out[i]``, ``dac_data[48i+24]`` to
+       ``[48i+47]``
      - north
-     - 400
      - M7
-     - x = 35.536 to 537.616, in eight groups (next section)
+     - x = 37.456 to 46.864, plus 69.120 i
    * - ``clk_dac``
      - north
-     - 1
      - M7
-     - x = 284.880, above the channel between lanes 3 and 4
-   * - ``clk_thru``
+     - x = 284.176, above the channel between lanes 3 and 4
+   * - ``thru_in[0]`` to ``[127]``, ``clk_thru``, ``thru_in[128]`` to
+       ``[255]``
      - west
-     - 1
      - M6
-     - y = 5.968
-   * - ``thru_in``
+     - y = 7.312 to 56.464, ``clk_thru`` at 31.888
+   * - ``beam_data[0]`` to ``[63]``, ``beam_valid``, ``beam_clk_qtr``,
+       ``beam_data[64]`` to ``[127]``
      - west
-     - 256
-     - M4 (143), M6 (113)
-     - y = 2.172 to 59.580
-   * - ``beam_data``, ``beam_valid``
-     - west
-     - 129
-     - M4 (79), M6 (50)
-     - y = 25.040 to 61.980
-   * - ``beam_clk_qtr``
-     - west
-     - 1
      - M4
-     - y = 47.100
-   * - ``thru_out``
+     - y = 2.604 to 27.372, ``beam_clk_qtr`` at 15.084
+   * - ``thru_out[0]`` to ``[127]``, ``thru_clk_out``, ``thru_out[128]`` to
+       ``[255]``
      - east
-     - 256
-     - M4 (144), M6 (112)
-     - y = 2.000 to 61.980
-   * - ``thru_clk_out``
-     - east
-     - 1
      - M6
-     - y = 43.216
-   * - ``clk_obs``, ``obs_data``, ``obs_valid``, ``rst_obs_n``
+     - the y of the matching west pin
+   * - ``obs_data[0]`` to ``[31]``, ``clk_obs``, ``obs_valid``,
+       ``obs_data[32]`` to ``[63]``, ``rst_obs_n``
      - south
-     - 67
-     - M5, M7
-     - x = 207.516 to 241.212
-   * - ``rst_thru_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``rst_dac_n``
+     - M5
+     - x = 213.852 to 226.524, ``clk_obs`` at 219.996
+   * - ``rst_dac_n``, ``test_mode``, ``test_clk``, ``scan_en``,
+       ``rst_thru_n``
      - south
-     - 5
-     - M5, M7
-     - x = 274.908 to 291.324
-   * - ``hclk`` and the AHB-Lite ports
+     - M5
+     - x = 283.788 to 284.556
+   * - ``ahb_hwdata``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``,
+       ``ahb_hwrite``, ``ahb_hsel``, ``ahb_hready``, ``ahb_hresetn``,
+       ``hclk``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, each
+       from bit 0
      - south
-     - 92
-     - M5, M7
-     - x = 324.924 to 349.308, and ``ahb_htrans[0]``, which the slave does
-       not read, at 549.372
-   * - ``scan_in``, ``scan_out``
+     - M5
+     - x = 325.020 to 342.492, ``hclk`` at 335.964
+   * - ``scan_in[2i]``, ``scan_in[2i+1]``, ``scan_out[2i]``,
+       ``scan_out[2i+1]``
      - south
-     - 32
-     - M5, M7
-     - bits 2i and 2i+1 of each within 4.2 um of lane i's centre
+     - M5
+     - x = 41.964 to 42.540, plus 69.120 i
    * - ``VDD``, ``VSS``
      - top face
-     - 57 straps each
      - M9
      - section "Power"
 
-The edges hold 401, 387, 257 and 196 signal pins (north, west, east, south),
-as the specification plans in its section "Pins per edge". Note that the west
-and east pins lie within the lowest 62 um of the edges, beside the SRAM spine
-and below the lanes.
+The edges hold 401, 387, 257 and 196 signal pins (north, west, east, south).
+The west and east pins lie in the band beside the SRAM spine, below the lanes.
+
+What moved against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 introduced the pin plan, so every signal pin moved once, apart
+from the lanes' ``clk_dac``, ``clk_half`` and ``dac_clk_out`` pins, which kept
+their positions in the lane. Releases 1.0 and 1.1 left the order within each
+group to the pin placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Release 1.1
+     - Release 1.2
+     - Reason
+   * - whole block
+     - 569.808 x 193.050 um, lanes on a 0.432 um grid at a pitch of 69.120 or
+       69.552 um
+     - 568.296 x 192.780 um, lanes at 69.120 um exactly
+     - every lane's pins, and so every DAC group, repeat at one pitch
+   * - DAC groups
+     - placer's order, M7, 16.5 um wide per lane
+     - bit order by sample, I and Q, with ``dac_clk_out`` in the middle and
+       ``dac_valid`` beside it, M7, 9.4 um per lane
+     - a DAC row takes its bits in order, and each sample's bits stand on
+       one side of the forwarded clock
+   * - ``thru_in``, ``clk_thru``
+     - M4 and M6 mixed, y = 2.2 to 59.6
+     - M6 in bit order, y = 7.3 to 56.5, ``clk_thru`` in the middle
+     - the bus crosses the die on M6
+   * - ``thru_out``, ``thru_clk_out``
+     - M4 and M6 mixed, up to 17.9 um from the matching entry pin
+     - at the y and layer of the matching entry pin
+     - two blocks side by side join the bus with straight wires
+   * - ``beam_*``
+     - M4 and M6 mixed, y = 25.0 to 62.0
+     - M4 in bit order, y = 2.6 to 27.4, below the delay-buffer SRAMs, clock and valid in the middle
+     - one layer, apart from the pass-through's
+   * - feedback ADC, resets and test, AHB-Lite, scan
+     - placer's order, M5 and M7, within their 1.1 regions
+     - M5 in bit order at fixed positions within the same regions, and
+       ``ahb_htrans[0]`` with its group
+     - fixed positions for the board and the fabric
 
 DAC ports
 ~~~~~~~~~
 
 Lane i owns ``dac_data[48i+47:48i]``, ``dac_valid[i]`` and
-``dac_clk_out[i]``. Its 50 ports stand on M7 straight above the lane's own
-pins, between 24.70 and 41.26 um east of the lane's west edge, and each leaves
-the lane through a port buffer in the north strip.
+``dac_clk_out[i]``. Its 50 ports stand on M7 on the track nearest each of the
+lane's own pins, 4 nm east of it, and each leaves the lane through a port
+buffer in the north strip. Within every group the ports run in bit order
+from west to east: sample 0 (I in bits 0 to 11, Q in 12 to 23),
+``dac_valid[i]``, ``dac_clk_out[i]``, then sample 1 (I in 24 to 35, Q in 36 to
+47), 0.192 um apart. The first port of lane i is ``dac_data[48i]`` at
+x = 37.456 + 69.120 i um and its last ``dac_data[48i+47]`` at
+46.864 + 69.120 i um.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Lane
-     - Instance's west edge (um)
-     - ``dac_data`` bits
-     - First port (um)
-     - Last port (um)
-   * - 0
-     - 10.800
-     - 47 to 0
-     - 35.536
-     - 52.048
-   * - 1
-     - 80.352
-     - 95 to 48
-     - 105.104
-     - 121.616
-   * - 2
-     - 149.472
-     - 143 to 96
-     - 174.224
-     - 190.736
-   * - 3
-     - 219.024
-     - 191 to 144
-     - 243.728
-     - 260.240
-   * - 4
-     - 288.144
-     - 239 to 192
-     - 312.848
-     - 329.360
-   * - 5
-     - 357.696
-     - 287 to 240
-     - 382.416
-     - 398.928
-   * - 6
-     - 426.816
-     - 335 to 288
-     - 451.536
-     - 468.048
-   * - 7
-     - 496.368
-     - 383 to 336
-     - 521.104
-     - 537.616
-
-Within every group the ports run in the same order, west to east, given here
-as the ``dac_data`` bit less 48i, with C for ``dac_clk_out[i]`` and V for
-``dac_valid[i]``::
-
-   35 34 32 33 31 30 29 28 27 26 25 24  9 10 11  8  6  C  4  7  5  0  3  1  2
-   14 15 13 12 20 17 19 16 18 21 22 23 36 37 38 39 41 40 42  V 47 43 46 45 44
-
-The order is not the bit order of the sample format. It is the one that the
-pin placer chose for the lane's north pins, so it can change when the lane is
-laid out again, as it did between releases 1.0 and 1.1, and the LEF of the
-hand-off governs.
-
-The requirements set the block's width by the pitch of the DAC row but give no
-figure for that pitch. The block therefore offers the lane pitch above: each
-group is 16.512 um wide, and the first ports of neighbouring groups lie 69.120
-to 69.568 um apart. A DAC row at another pitch, or one whose inputs stand in
-bit order, needs its own routing between the row and the north edge.
+The requirements set the block's width by the pitch of the DAC row but give
+no figure for that pitch. The block therefore offers the lane pitch of
+69.120 um. A DAC row at another pitch needs its own routing between the row
+and the north edge.
 
 Clocks
 ------
@@ -401,12 +374,23 @@ about 291 ps more delay on the bus than on the clock at the slow corner and
 about 115 ps more on the clock than on the bus at the fast corner. This follows
 from the budgets and was not timed on two blocks together.
 
-The two edges do not mirror each other. Bit k of ``thru_out`` stands from
-2.6 um below to 17.9 um above bit k of ``thru_in``, on the other layer for
-121 of the 256 bits, and ``thru_clk_out`` leaves at y = 43.216 um while
-``clk_thru`` enters at 5.968 um. Two blocks placed edge to edge therefore do
-not connect by abutment. The bus needs a routing channel between them, which
-also carries the beam bus to the west pins of the eastern block.
+The east edge mirrors the west edge for the bus: ``thru_out[k]`` stands at
+the y and on the layer (M6) of ``thru_in[k]``, and ``thru_clk_out`` at those
+of ``clk_thru``, with the same pin shapes. Two blocks placed edge to edge
+therefore join the pass-through by abutment, and two blocks with a channel
+between them join it with 257 straight M6 wires across the channel, 0.192 um
+apart.
+
+The eastern block's beam bus cannot reach its west pins through an abutted
+edge, because the western block uses every layer up to M7 for signals and M8
+and M9 for power across its whole die. Blocks in a row therefore stand with a
+routing channel between them. The beam bus of the eastern block comes up the
+channel from the south on vertical layers (M5 and M7), past the M6
+pass-through wires, and turns onto M4 into the ``beam_*`` pins at y = 2.604
+to 27.372 um. ``beam_clk_qtr`` leaves on M4 at y = 15.084 um and goes down the
+channel with the bus to the beam source. The 130 beam wires need about 4 um of
+the channel's width on M5 and M7 at their minimum pitches, and more at the
+spacing that the source's budget allows.
 
 Resets
 ------

@@ -854,7 +854,7 @@ The outlines follow from the synthesis at ``FARROW_TAPS`` = 6 (run record
        height of twice the width, rounded to the row and track grid
    * - ``ttd_top``
      - 29,882 of its own
-     - 568.350 x 192.780 um
+     - 568.296 x 192.780 um
      - eight lane pitches of 69.12 um (the lane width and a channel of
        6.264 um) and the edge margins of 10.8 um, at a height of a third of
        the width, with the north strip (2.16 um) and a core margin above it.
@@ -1019,7 +1019,7 @@ top's trunks end, 0.48 um apart about the centre. The read word stands east of
 them and the configuration, reset and scan west of them, so that the port
 registers of each group sit together at the lane's south edge.
 
-.. list-table:: Top (``ttd_top``, 568.350 x 192.780 um)
+.. list-table:: Top (``ttd_top``, 568.296 x 192.780 um)
    :header-rows: 1
 
    * - Edge
@@ -1044,7 +1044,7 @@ registers of each group sit together at the lane's south edge.
      - M4
      - ``beam_data[0]`` to ``[63]``, ``beam_valid``, ``beam_clk_qtr``,
        ``beam_data[64]`` to ``[127]``
-     - y = 19.404
+     - y = 2.604
    * - east
      - M6
      - ``thru_out[i]`` at the y of ``thru_in[i]``, ``thru_clk_out`` at that
@@ -1079,9 +1079,15 @@ buffer in the north strip joins the two.
 
 The west edge holds 387 pins in the band beside the spine, below the lanes.
 The pass-through entry takes M6, on which the bus crosses the die, and is
-centred on the band (y = 7.3 to 56.5 um) with ``clk_thru`` in its middle. The
-beam input takes M4 and is centred on the same line (y = 19.4 to 44.2 um),
-with ``beam_valid`` and ``beam_clk_qtr`` in its middle. The east edge holds
+centred on the band (y = 7.3 to 56.5 um) with ``clk_thru`` in its middle. At a
+uniform pitch, 41 of its 257 tracks lie under the top's M6 power straps, which
+run from 1.3 um inside the west edge to about 5 um short of the east edge.
+Those wires leave their pin's track within that margin and cross the die on a
+free M6 track beside the strap, which the plan accepts for the sake of one
+pitch across the whole group. The beam input takes M4 at the foot of the band
+(y = 2.6 to 27.4 um), below the delay-buffer SRAMs, which block M1 to M4 from
+y = 30.24 um, so its bits run straight east to the beam registers. Its
+``beam_valid`` and ``beam_clk_qtr`` stand in its middle. The east edge holds
 only the pass-through exit, each pin at the y and layer of its entry, so two
 blocks side by side join ``thru_out`` to the neighbour's ``thru_in`` with
 straight M6 wires. doc/integration.rst says how the eastern block's beam bus
@@ -1158,7 +1164,7 @@ stand under the channel where the trunks begin. From the divider's gates,
 ``clk_dac`` and ``clk_half`` each reach the eight lanes through a trunk of
 fifteen buffers: a root at the middle of the row, a buffer at the middle of
 each half, at the middle of each pair of lanes, and one under each lane's
-clock pins. Every lane pin therefore lies four buffers and the same 243 um of
+clock pins. Every lane pin therefore lies four buffers and the same 242 um of
 trunk (3.5 lane pitches) from its gate, and the ``clk_half`` trunk repeats the
 ``clk_dac`` trunk 1.08 um lower. Every trunk net keeps its neighbours three
 spacings away on M4 to M7, because the two trunks match only if their wires
