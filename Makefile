@@ -11,6 +11,7 @@ export SDC_READ_DIRS ?= /opt/signoff
 
 LANE := build/ttd_lane
 TOP := build/ttd_top
+PICTURE_DIR := build/pictures
 
 include flow/platform.mk
 include flow/ttd_lane/config.mk
@@ -44,7 +45,7 @@ top-cts: $(TOP)/cts/ttd_top.odb
 top-route: $(TOP)/route/ttd_top.odb
 top-eco: $(TOP)/eco_last/ttd_top.odb
 top-final: $(TOP)/final/ttd_top.def $(TOP)/final/ttd_top.gds
-pictures: doc/images/ttd_lane_routed.png doc/images/ttd_top_routed.png
+pictures: $(PICTURE_DIR)/ttd_lane_routed.png $(PICTURE_DIR)/ttd_top_routed.png
 
 # a fresh checkout builds into a plain folder; a working copy may link build to a cache of its own
 build:
@@ -232,12 +233,12 @@ $(TOP)/final/ttd_top.gds: $(TOP)/final/ttd_top.def $(LANE)/final/ttd_lane.gds sc
 	$(call merge_gds,ttd_top,$(ttd_top_BLOCK_LEFS),$(LANE)/final/ttd_lane.gds)
 
 # pictures of the routed levels, drawn by OpenROAD from the final DEF at four times their width
-# and averaged down to a few colours, which keeps them small
+# and averaged down to a few colours, which keeps them small; make publish copies them into doc/images
 PICTURE_SCALE := 4
 define picture_rules
 build/$(1)/final/picture.sha: build/$(1)/final/$(1).def FORCE
 	@$$(call stamp,$$< flow/scripts/picture.tcl flow/$(1)/config.tcl,$(PICTURE_SCALE))
-doc/images/$(1)_routed.png: build/$(1)/final/picture.sha
+$(PICTURE_DIR)/$(1)_routed.png: build/$(1)/final/picture.sha
 	mkdir -p $$(@D)
 	LEVEL=$(1) DEF_FILE=build/$(1)/final/$(1).def IMAGE=build/$(1)/final/picture.png PICTURE_SCALE=$(PICTURE_SCALE) \
 	  EXTRA_LEFS='$$($(1)_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
@@ -250,10 +251,10 @@ $(foreach level,ttd_lane ttd_top,$(eval $(call picture_rules,$(level))))
 
 # the top as placed, with the lanes and SRAMs outlined and named, because the wires hide them in the
 # routed picture. The placed DEF holds the same macro positions as the final one.
-pictures: doc/images/ttd_top_placed.png
+pictures: $(PICTURE_DIR)/ttd_top_placed.png
 $(TOP)/place/picture.sha: $(TOP)/place/ttd_top.def FORCE
 	@$(call stamp,$< flow/scripts/picture_placement.tcl flow/ttd_top/config.tcl,$(PICTURE_SCALE))
-doc/images/ttd_top_placed.png: $(TOP)/place/picture.sha
+$(PICTURE_DIR)/ttd_top_placed.png: $(TOP)/place/picture.sha
 	mkdir -p $(@D)
 	LEVEL=ttd_top DEF_FILE=$(TOP)/place/ttd_top.def IMAGE=$(TOP)/place/picture.png OVERLAY=$(TOP)/place/picture.mvg \
 	  PICTURE_SCALE=$(PICTURE_SCALE) EXTRA_LEFS='$(ttd_top_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \

@@ -17,21 +17,45 @@ endef
 .PHONY: signoff views
 views: lane-final lane-abstract top-final pictures
 
+# Sign-off writes its record only to runs/signoff.csv, so the build keeps that record in
+# build/signoff/signoff.csv and puts the committed file back before the reports that name the
+# commit are written. make publish copies the record in.
 signoff: | build
-	@rm -rf $(SIGNOFF_DIR)/steps; mkdir -p $(SIGNOFF_DIR)/steps
+	@rm -rf $(SIGNOFF_DIR)/steps $(SIGNOFF_DIR)/signoff.csv; mkdir -p $(SIGNOFF_DIR)/steps
 	@$(call signoff_step,layout,$(MAKE) --no-print-directory views)
+	@cp runs/signoff.csv $(SIGNOFF_DIR)/steps/committed.csv
 	@$(call signoff_step,ttd_lane,$(SIGNOFF) run signoff/ttd_lane.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/ttd_lane \
 	  && grep -Eq '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_DIR)/steps/ttd_lane.log)
 	@$(call signoff_step,ttd_top,$(SIGNOFF) run signoff/ttd_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/ttd_top \
 	  && grep -Eq '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_DIR)/steps/ttd_top.log)
+	@cp runs/signoff.csv $(SIGNOFF_DIR)/signoff.csv; cp $(SIGNOFF_DIR)/steps/committed.csv runs/signoff.csv
 	@for check in $(OWN_CHECKS); do \
 	  $(call signoff_step,$$check,$(MAKE) --no-print-directory $$check); \
 	done
-	@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_DIR)/steps/summary) passed, $$(grep -c '^FAIL' $(SIGNOFF_DIR)/steps/summary) failed"
+	@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_DIR)/steps/summary) passed, $$(grep -c '^FAIL' $(SIGNOFF_DIR)/steps/summary) failed" \
+	  | tee -a $(SIGNOFF_DIR)/steps/summary
 	@! grep -q '^FAIL' $(SIGNOFF_DIR)/steps/summary
 
-# Release bars at each level, after make signoff on the same build: nothing may be open. Each
-# level writes its own folder, so the sign-off runs of make signoff stay readable.
+# make publish: the pictures, the ratio-crossing report and the sign-off record of the last make
+# signoff, copied into doc/ and runs/ to be committed. It refuses a make signoff that failed, did
+# not finish or ran on a checkout with uncommitted changes.
+PUBLISH_CROSSINGS = $(TIMING_DIR)/final/ratio_crossings.rst
+.PHONY: publish
+publish:
+	@grep -Eq '^make signoff: [0-9]+ passed, 0 failed$$' <<< "$$(tail -n 1 $(SIGNOFF_DIR)/steps/summary 2>/dev/null)" \
+	  || { echo "no passing make signoff in $(SIGNOFF_DIR)/steps/summary: nothing published"; exit 1; }
+	@grep -o 'from commit ``[^`]*``' $(PUBLISH_CROSSINGS) | grep -v 'uncommitted' \
+	  || { echo "$(PUBLISH_CROSSINGS) names no clean commit: nothing published"; exit 1; }
+	cp $(PICTURE_DIR)/ttd_lane_routed.png doc/images/ttd_lane_routed.png
+	cp $(PICTURE_DIR)/ttd_top_routed.png doc/images/ttd_top_routed.png
+	cp $(PICTURE_DIR)/ttd_top_placed.png doc/images/ttd_top_placed.png
+	cp $(PUBLISH_CROSSINGS) doc/ratio_crossings.rst
+	cp $(SIGNOFF_DIR)/signoff.csv runs/signoff.csv
+	@git status --short -- doc runs
+
+# Release bars at each level: nothing may be open. They run on the build of make signoff once what
+# make publish copied is committed, because their record check reads runs/signoff.csv. Each level
+# writes its own folder, so the sign-off runs of make signoff stay readable.
 RELEASE_DIR := build/release
 .PHONY: release
 release: | build
