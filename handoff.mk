@@ -138,13 +138,21 @@ $(HANDOFF_OUT)/manifest.rst: $(handoff_views) $(handoff_model_reports) $(handoff
 	      --view $(level) 'SDC, $(mode)' $(HANDOFF_OUT)/$(level)/$(level)_$(mode).sdc 'eco_last, $(call handoff_db,$(level))')) \
 	  $(foreach report,$(handoff_model_reports) $(handoff_pin_reports),--check $(report))
 
-.PHONY: handoff handoff-views handoff-model-check handoff-pin-check handoff-faults
+.PHONY: handoff handoff-views handoff-model-check handoff-pin-check handoff-faults publish-handoff
 handoff: $(HANDOFF_OUT)/manifest.rst
 handoff-views: $(handoff_views)
 handoff-model-check: $(handoff_model_reports)
 	@for report in $^; do tail -n 1 $$report; done
 handoff-pin-check: $(handoff_pin_reports)
 	@for report in $^; do tail -n 1 $$report; done
+
+# the manifest of a release, copied into runs/ to be committed with its run record
+publish-handoff:
+	@test -n "$(RELEASE)" || { echo "name the release: make publish-handoff RELEASE=1.2"; exit 1; }
+	@grep -o 'from commit ``[^`]*`` ([^)]*)' $(HANDOFF_OUT)/manifest.rst | grep '(clean)$$' \
+	  || { echo "$(HANDOFF_OUT)/manifest.rst names no clean commit: nothing published"; exit 1; }
+	cp $(HANDOFF_OUT)/manifest.rst runs/release-$(RELEASE)-handoff.rst
+	@git status --short -- runs
 
 .PRECIOUS: $(HANDOFF_MODEL_DIR)/port_timing_%.tsv
 
