@@ -208,8 +208,9 @@ check.
 | `make lane-abstract` | the lane's LEF and one Liberty view per corner, from its routed database |
 | `make lane-equivalence`, `lane-equivalence-final` | proves the lane's placed or routed netlist equal to the RTL |
 | `make top-equivalence-final`, `top-equivalence-fault` | proves the top's routed netlist equal to the RTL, the lanes as black boxes, and shows the proof failing on a copy with one register input inverted |
-| `make signoff` | builds both levels to GDS, runs sign-off at each (recording figures) and the project's own scripts below; fails if any step fails |
-| `make release` | after `make signoff` on the same build, sign-off's release bars at each level |
+| `make signoff` | builds both levels to GDS, runs sign-off at each (recording figures) and the project's own scripts below, writing only into `build/`; fails if any step fails |
+| `make publish` | copies the pictures, the ratio-crossing report and sign-off's record of the last passing `make signoff` into doc/ and runs/ |
+| `make release` | after `make signoff` on the same build and the commit of what `make publish` copied, sign-off's release bars at each level |
 | `make scan-shift-lane`, `scan-shift-top` | flushes every scan chain of the routed netlists at 100 MHz, and checks that a broken chain fails |
 | `make reset-known`, `divider-phase-netlist` | no control output unknown after reset; the divider's phase on the routed top |
 | `make divider-phase-timed` | the divider's phase on the routed top with the layout's delays at both corners, and a broken copy that must fail |
@@ -217,14 +218,39 @@ check.
 | `make timing-faults` | shows the clock-tree, beam-input, pass-through, SLVT and ratio-crossing checks failing on bad inputs |
 | `make hold-buffers` | the hold buffers of both routed levels by mode, clocks and endpoint group |
 | `make handoff`, `handoff-faults` | the hand-off views of both levels with their manifest, the checks of the top's model against flat timing and of the LEF pins against the GDS, and those checks failing on bad inputs |
+| `make publish-handoff RELEASE=N` | copies the hand-off manifest to runs/release-N-handoff.rst |
 | `make power-breakdown`, `power-breakdown-fault` | the workload power of both levels by group and clock domain from sign-off's power runs, and the table failing on a cut or altered run |
-| `make pictures` | the layout pictures in doc/images, the routed levels and the placed top with its macros outlined |
+| `make pictures` | the layout pictures in `build/pictures/`, the routed levels and the placed top with its macros outlined |
 | `python3 tests/cases/gen_vectors.py` | regenerates the testbench vectors from the reference model |
 
-A release is made from a clean clone with `make signoff`, then
-`make release` and `make handoff handoff-faults` on the same build, which
-leaves the hand-off views and their manifest in `build/handoff/`
-(runs/release-1.1.rst).
+A release is made from a clean clone of its commit, in five steps on one
+build:
+
+1. `make signoff` builds and checks both levels. It writes only into
+   `build/`, so the ratio-crossing report names the commit as clean.
+2. `make publish` copies the pictures from `build/pictures/` into
+   doc/images/, the ratio-crossing report from `build/timing/final/` into
+   doc/ratio_crossings.rst, and sign-off's record of figures from
+   `build/signoff/signoff.csv` into runs/signoff.csv. These files are then
+   committed.
+3. `make release` applies sign-off's release bars at each level. Its record
+   check compares the figures with the committed runs/signoff.csv.
+4. `make handoff handoff-faults` writes the hand-off views and their manifest
+   into `build/handoff/`. The manifest names the commit of step 2, which
+   differs from the built one only in doc/ and runs/.
+5. `make publish-handoff RELEASE=N` copies the manifest to
+   runs/release-N-handoff.rst, which is committed with the release's run
+   record.
+
+Sign-off writes its record only to runs/signoff.csv. `make signoff` therefore
+keeps each level's recorded figures in `build/signoff/signoff.csv` and puts
+the committed file back before the project's own scripts run. `make publish`
+refuses a `make signoff` that failed or did not finish, and a report made
+from a checkout with uncommitted changes. Release 1.1 (runs/release-1.1.rst)
+was made before these steps, so its ratio-crossing report and hand-off
+manifest name commit `13ef397` with uncommitted changes. The manifest lists
+them as the two routed pictures and runs/signoff.csv, which that
+`make signoff` rewrote.
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 synthesis, place-and-route, simulation and equivalence programs named in
