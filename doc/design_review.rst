@@ -356,3 +356,75 @@ specification and listed here in the same form.
        spacings away (run record "The lane clock window at lanes 0 and 1").
      - ``make clock-tree-report``, which checks the window at each lane's
        pins in both directions at both corners
+
+Pin plan review
+---------------
+
+The pin plan of release 1.2 (specification, section "Pin plan") changes the
+block's interface to its neighbours, so it was read by a review that had no
+part in it, with the tables, the floorplan scripts and the first lane layout
+to the plan. The top's layout to the plan that is judged below came after its
+findings. The reading checked every pin
+against its layer's tracks and the power straps, the pass-through's route, the
+DAC group against ``dac_clk_out`` and the lane's routing, and found the cases
+below. It found the tables on their own consistent: every pin on its track at
+0.192 um, no group overlapping another, every top DAC pin 4 nm from its lane
+pin, and the power keep-outs covering both lane spans. The lane's first layout
+to the plan routed 1.6% shorter than release 1.1's with no router violation,
+and its DAC group's hold slack moved by about 1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The narrower die (568.3 um, from 569.8 um) loses the easternmost VDD
+       strap on M9 at x = 567.608 um, where 25 of sign-off's 375 VDD feed
+       points stood, so the east end would have had no VDD bump within
+       40 um while the top's drop had 0.08% of margin in release 1.1.
+     - serious
+     - The east VDD bump column stands on the last VDD strap at
+       557.608 um, 30 um from the one before it (``signoff/ttd_top.toml``,
+       ``[power]``).
+     - sign-off's ``ir`` check on the top (run record "Pin plan")
+   * - N2
+     - At a uniform pitch, 41 of the 257 pass-through pins lie on M6 tracks
+       that the top's M6 power straps take, on both edges, so those wires
+       cannot run straight across the die on their pins' tracks.
+     - moderate
+     - None in the pins: the plan keeps one pitch over the whole group, and
+       those wires leave their pin's track within the edge margin and cross
+       on a free M6 track beside the strap. The band holds 644 free M6
+       tracks for the bus, the write bus and other traffic. The
+       specification says so.
+     - the router's violation count and ``make pass-through`` on the
+       routed top (run record "Pin plan")
+   * - N3
+     - The integration notes still gave release 1.1's outline, pins and DAC
+       order, and did not say how the eastern block's beam bus reaches its
+       west pins, which an abutted western block covers.
+     - moderate
+     - doc/integration.rst gives the tables as the contract, what moved and
+       why, and the routing channel between blocks that carries the beam
+       bus to the M4 pins while the pass-through crosses it straight on M6.
+     - the hand-off's pin-table checks on the routed DEF and the LEF
+   * - N4
+     - 73 of the 130 beam pins on M4 ran into lane 0's delay-buffer SRAM,
+       which blocks M1 to M4 from y = 30.24 um, 28 um from the west edge.
+     - minor
+     - The beam group stands at y = 2.6 to 27.4 um, below the SRAMs, and
+       the floorplan stops if a beam pin reaches their south edge.
+     - the top's floorplan
+   * - N5
+     - A rounding in the outline's arithmetic added one site to the top's
+       width (568.350 um, an east margin of 10.854 um), and the trunk length
+       was quoted as 243 um for 3.5 pitches of 69.12 um (241.92 um).
+     - minor
+     - The width is computed with a small offset and is 568.296 um, with
+       margins of 10.8 um. The trunk is quoted as 242 um.
+     - the top's floorplan log
