@@ -64,3 +64,4 @@ lane-clock-window,ttd_top,final,scratch,run a (spacing rule on the trunks' nets)
 lane-clock-window,ttd_top,final,scratch,run b (as a with shift inputs also held against a lane's register),,,,,+153.0 (flow SS),,+11.1 (flow FF),0,0 (router),lane window at most 43.6 ps slow and 29.4 fast; flat hold +7.8 func fast and +6.0 shift fast; kept
 release-1.1,ttd_lane,signoff,committed,13ef397,29174,,4506.3,60.6,+35.0 (sign-off SS),0,+7.6 (sign-off FF),0,0 (router and deck),make signoff 19 of 19 passed (140.0 min); make release SIGNOFF PASS (27); hold buffers 203; power 18.34 mW
 release-1.1,ttd_top,signoff,committed,13ef397,40314,,6064.7,,+182.0 (sign-off SS),0,+6.4 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (29); make handoff 22 views and 5 checks passed; hold buffers 1779; power 212.52 mW with lanes; lane window 43.6 ps
+ci-parallel-steps,both,ci,committed,18bc475,,,,,,,,,,make ci 11 passed 0 failed from a clean clone with the steps side by side: 1001 s and 927 s in two trials (load 14.8 and 15.8 with about 7 cores of other layout jobs); before: 1584 s serial in the last CI of main and 1809 s serial on 96aaff2 in the same trial setting

@@ -200,7 +200,10 @@ The test command is `make ci` (CI runs `.ci/run`, which installs what it uses
 and calls it). It runs the function checks of sign-off at both levels
 (lock, design, bench, mutants, coverage), the lane through global placement
 with its equivalence proof, early sign-off at both levels and the floorplan
-check.
+check. The function checks run beside the layout, each on its own share of
+the 15 cores (`CI_LANE_CORES`, `CI_TOP_CORES`, `CI_LAYOUT_CORES`), and the
+verdicts are printed in a fixed order once every step has ended, each step's
+log in `build/ci/`.
 
 | Target | Does |
 | --- | --- |
