@@ -205,7 +205,10 @@ targets and to its committed pin table (`flow/ttd_lane/pin_table.csv`,
 `flow/ttd_top/pin_table.csv`, written by `tclsh flow/pin_plan.tcl`): every
 port on the edge and layer of its row, with the middle of its edge at the
 row's position to the 0.001 um manufacturing grid, and no other signal pin.
-A copy of the placed lane with one pin moved by one track must fail it.
+A copy of the placed lane with one pin moved by one track must fail it. The function checks run beside the layout, each on its own share of
+the 15 cores (`CI_LANE_CORES`, `CI_TOP_CORES`, `CI_LAYOUT_CORES`), and the
+verdicts are printed in a fixed order once every step has ended, each step's
+log in `build/ci/`.
 
 | Target | Does |
 | --- | --- |
