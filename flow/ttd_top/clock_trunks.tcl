@@ -135,6 +135,31 @@ foreach mux {u_mux_dac u_mux_half u_mux_qtr} {
 }
 lappend direct_nets [$test_net getName]
 
+# The pass-through's multiplexer stands at the west edge, about 260 um from test_clk's port.
+# Left to the repairs, its test input took a chain of small inverters and made the pass-through
+# the deepest domain in shift, by 140 ps, so that every other domain was padded to meet it.
+# A chain of trunk buffers along the south edge carries test_clk there instead: the first at the
+# port, as the divider's branch has, so that the chain's wire does not load the port's net,
+# then one every 90 um or less, and the last beside the multiplexer.
+set thru_mux [$block findInst u_clocks.u_mux_thru.u_mux]
+set thru_mux_box [$thru_mux getBBox]
+set thru_mux_x [expr {[$thru_mux_box xMin] / double($dbu)}]
+set thru_mux_y [expr {[$thru_mux_box yMin] / double($dbu)}]
+set test_x [expr {([$test_box xMin] + [$test_box xMax]) / 2.0 / $dbu}]
+set south_row_y [expr {[lindex [ord::get_core_area] 1] + 0.27}]
+set thru_steps [expr {int(ceil(($test_x - $thru_mux_x) / 90.0))}]
+set thru_branch $test_net
+for {set step 0} {$step < $thru_steps} {incr step} {
+  set x [expr {$test_x - $step * ($test_x - $thru_mux_x) / $thru_steps}]
+  set thru_branch [trunk_buffer test_clk_thru_branch_$step $x $south_row_y $thru_branch $trunk_buffer_master]
+  lappend direct_nets [$thru_branch getName]
+}
+set thru_branch [trunk_buffer test_clk_thru_branch_$thru_steps $thru_mux_x $thru_mux_y $thru_branch $trunk_buffer_master]
+lappend direct_nets [$thru_branch getName]
+move_iterm [$thru_mux findITerm A1] $thru_branch
+puts [format "clock trunks: test_clk to the pass-through's multiplexer through %d buffers over %.1f um" \
+  [expr {$thru_steps + 1}] [expr {$test_x - $thru_mux_x + $thru_mux_y - $south_row_y}]]
+
 # the pass-through's multiplexer stands at clk_thru's pin, which drives it directly
 lappend direct_nets [[[$block findBTerm clk_thru] getNet] getName]
 
