@@ -4,7 +4,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := build/signoff
 OWN_CHECKS := scan-shift-lane scan-shift-top reset-known divider-phase-netlist divider-phase divider-phase-timed \
-	flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs pass-through timing-faults \
+	flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs pass-through dac-group timing-faults \
 	lane-equivalence-final top-equivalence-final top-equivalence-fault
 
 # $(call signoff_step,NAME,COMMAND)
