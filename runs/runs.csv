@@ -65,3 +65,7 @@ lane-clock-window,ttd_top,final,scratch,run b (as a with shift inputs also held 
 release-1.1,ttd_lane,signoff,committed,13ef397,29174,,4506.3,60.6,+35.0 (sign-off SS),0,+7.6 (sign-off FF),0,0 (router and deck),make signoff 19 of 19 passed (140.0 min); make release SIGNOFF PASS (27); hold buffers 203; power 18.34 mW
 release-1.1,ttd_top,signoff,committed,13ef397,40314,,6064.7,,+182.0 (sign-off SS),0,+6.4 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (29); make handoff 22 views and 5 checks passed; hold buffers 1779; power 212.52 mW with lanes; lane window 43.6 ps
 ci-parallel-steps,both,ci,committed,18bc475,,,,,,,,,,make ci 11 passed 0 failed from a clean clone with the steps side by side: 1001 s and 927 s in two trials (load 14.8 and 15.8 with about 7 cores of other layout jobs); before: 1584 s serial in the last CI of main and 1809 s serial on 96aaff2 in the same trial setting
+pin-plan,ttd_lane,final,scratch,layout of 8e83a91 (lane pins from the table),29031,,,,+25.8 (sign-off SS),0,+8.1 (sign-off FF),0,0 (router),172 pins at the table in the placed and routed DEF and the abstract; hold buffers 257 (gearbox 138; ports in shift 113); routed wire 92212 um
+pin-plan,ttd_top,final,scratch,run 1 (layout of f3f30f9),,,,,+204.3 (flow SS),,+11.4 (flow FF),0,0 (router),hold buffers 2144 (pass-through 1023; update handshake in shift 371); shift stage 638; clk_thru at the stages 186.4 to 223.4 ps slow; the pass-through the deepest shift domain by 140 ps
+pin-plan,ttd_top,final,scratch,run 2 (test_clk to the pass-through's multiplexer on trunk buffers),,,,,+168.9 (flow SS),,+11.1 (flow FF),0,0 (router),hold buffers 2000; shift stage 456; the chain's first buffer 86 um from the port slowed the divider's branch by 33 ps
+pin-plan,ttd_top,final,scratch,run 3 (layout of 03e3495; the chain's first buffer at the port),40235,,,,+81.3 (flow SS),,+11.1 (flow FF),0,0 (router),hold buffers 1936; shift stage 365; flat setup +27.7 slow; lane window at most 40.1 ps slow; IR 2.01% (sign-off ir); kept
