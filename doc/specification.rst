@@ -1133,7 +1133,8 @@ without a spacing rule the ``clk_dac`` trunk's wires took 5 to 6 fF more
 coupling than the ``clk_half`` trunk's, the two clocks parted by 9.3 ps at
 lane 0 and the window reached 46.7 ps (run record "The lane clock window at
 lanes 0 and 1"). With the rule, release 1.1 reads the window at most
-43.6 ps at the slow corner and 29.4 ps at the fast one. The constraints carry
+43.6 ps at the slow corner and 29.4 ps at the fast one, and release 1.2
+40.1 ps and 24.4 ps. The constraints carry
 one window for both corners, so it is set by the slow corner and cannot be
 narrowed without moving the point where the two clocks part. The lane
 constraints add it to the uncertainty of the crossing paths in both
@@ -1287,8 +1288,8 @@ the design saves about 10 mW, so the target is 202.3 mW, 5% under release
 1.0. Gating the clocks of the
 lanes' registers that carry the delay word and coefficient down the pipeline
 (316 flops a lane, about 4 mW in all) would need an RTL change and tests of
-its own. Release 1.1 takes 212.52 mW, so the target is not met (run record
-"Power breakdown").
+its own. Release 1.1 takes 212.52 mW and release 1.2 210.87 mW, so the
+target is not met (run record "Power breakdown").
 
 Verification
 ------------
