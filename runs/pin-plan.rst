@@ -134,5 +134,11 @@ carries 1,936 hold buffers, within its target.
      - 304
      - 283
 
+The narrower die lost the top's easternmost VDD strap on M9, so the east VDD
+bump column moved onto the last VDD strap at 557.608 um (review table, N1).
+Sign-off's ``ir`` check run alone on run 3 read 2.01%, and the full sign-off
+of the same layout in release 1.2 reads 2.43% (release 1.1: 2.53%), within
+the top's 2.6%. Why the check alone reads less was not traced.
+
 What was not tried: a shorter tree for ``clk_thru``, and balancing the test
 clock at the fast corner or toward the domain that each crossing captures in.

@@ -68,4 +68,4 @@ ci-parallel-steps,both,ci,committed,18bc475,,,,,,,,,,make ci 11 passed 0 failed 
 pin-plan,ttd_lane,final,scratch,layout of 8e83a91 (lane pins from the table),29031,,,,+25.8 (sign-off SS),0,+8.1 (sign-off FF),0,0 (router),172 pins at the table in the placed and routed DEF and the abstract; hold buffers 257 (gearbox 138; ports in shift 113); routed wire 92212 um
 pin-plan,ttd_top,final,scratch,run 1 (layout of f3f30f9),,,,,+204.3 (flow SS),,+11.4 (flow FF),0,0 (router),hold buffers 2144 (pass-through 1023; update handshake in shift 371); shift stage 638; clk_thru at the stages 186.4 to 223.4 ps slow; the pass-through the deepest shift domain by 140 ps
 pin-plan,ttd_top,final,scratch,run 2 (test_clk to the pass-through's multiplexer on trunk buffers),,,,,+168.9 (flow SS),,+11.1 (flow FF),0,0 (router),hold buffers 2000; shift stage 456; the chain's first buffer 86 um from the port slowed the divider's branch by 33 ps
-pin-plan,ttd_top,final,scratch,run 3 (layout of 03e3495; the chain's first buffer at the port),40235,,,,+81.3 (flow SS),,+11.1 (flow FF),0,0 (router),hold buffers 1936; shift stage 365; flat setup +27.7 slow; lane window at most 40.1 ps slow; IR 2.01% (sign-off ir); kept
+pin-plan,ttd_top,final,scratch,run 3 (layout of 03e3495; the chain's first buffer at the port),40235,,,,+81.3 (flow SS),,+11.1 (flow FF),0,0 (router),hold buffers 1936; shift stage 365; flat setup +27.7 slow; lane window at most 40.1 ps slow; IR 2.01% by sign-off ir run alone (2.43% in the full sign-off of the same layout); kept
