@@ -17,12 +17,13 @@ LEF is the reference for every pin. The pins follow a committed pin table of
 each level, and the hand-off fails unless the routed DEF and the LEF place
 every port of the table on its edge and layer, with the middle of the pin's
 edge at the table's position to the 0.001 um manufacturing grid. The
-positions and figures below are those of release 1.1, made by ``make signoff``
-from a clean clone of commit ``13ef397``, which gave SIGNOFF PASS at both
-levels (run record "Release 1.1"). Timing figures credited to the project's
-timing scripts come from ``make clock-tree-report``, ``beam-inputs``,
-``pass-through`` and ``flat-timing`` on the layout of that release, with the
-final netlists and extracted parasitics of both levels.
+positions and figures below are those of release 1.2, made by ``make signoff``
+from a clean clone of commit ``80ed928``, which gave SIGNOFF PASS at both
+levels and passed all 19 of its steps. Timing figures credited to the
+project's timing scripts come from ``make clock-tree-report``,
+``beam-inputs``, ``pass-through``, ``dac-group`` and ``flat-timing`` on the
+layout of that release, with the final netlists and extracted parasitics of
+both levels.
 
 The SRAMs have typical Liberty views only, which the constraints
 (``constraints/ttd_top.sdc``) derate by 10% at every corner. A figure that
@@ -102,7 +103,7 @@ is 0.192 um.
        ``rst_thru_n``
      - south
      - M5
-     - x = 283.788 to 284.556
+     - x = 283.740 to 284.508
    * - ``ahb_hwdata``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``,
        ``ahb_hwrite``, ``ahb_hsel``, ``ahb_hready``, ``ahb_hresetn``,
        ``hclk``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, each
@@ -185,6 +186,42 @@ no figure for that pitch. The block therefore offers the lane pitch of
 69.120 um. A DAC row at another pitch needs its own routing between the row
 and the north edge.
 
+``make dac-group`` times each lane's group at the top's pins as the DAC sees
+it, against ``dac_clk_out[i]`` at its own pin. Arrivals count from the rising
+edge at ``clk_dac``'s pin and cover rise and fall of the lane's 48 data pins
+and its valid pin. The offset is a pin's arrival minus that of
+``dac_clk_out[i]``. The table gives late arrivals at the slow corner and early
+arrivals at the fast corner as ranges over the eight lanes, on the layout of
+release 1.2. The lanes differ by at most 2.8 ps in arrival and 0.2 ps in
+spread and offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, arrivals
+     - ``dac_clk_out[i]`` (ps)
+     - First data or valid pin (ps)
+     - Last data or valid pin (ps)
+     - Spread (ps)
+     - Offset (ps)
+   * - slow, late
+     - 483.7 to 486.4
+     - 606.2 to 609.0
+     - 692.5 to 695.2
+     - 86.2 to 86.4
+     - 122.5 to 208.9
+   * - fast, early
+     - 267.9 to 270.0
+     - 311.1 to 313.2
+     - 346.9 to 349.0
+     - 35.8 to 35.9
+     - 43.1 to 79.0
+
+On the layout of release 1.1 the same script gave a spread of 74.8 to 75.2 ps
+and offsets of 119.3 to 194.6 ps at the slow corner, and 28.3 to 28.4 ps and
+41.9 to 70.3 ps at the fast corner, so each group's spread is about 11 ps
+wider at the slow corner and 7.5 ps wider at the fast corner in release 1.2.
+
 Clocks
 ------
 
@@ -201,7 +238,7 @@ Clocks into the block
 The table gives the clocks that the chip supplies, with the two divided
 clocks for reference. Insertion is the arrival at the domain's registers after
 the rising edge at the clock's pin, from the project's timing scripts on the
-layout of release 1.1 (``make clock-tree-report``). The target is
+layout of release 1.2 (``make clock-tree-report``). The target is
 600 ps for every clock here and 710 ps for the divided ones.
 
 .. list-table::
@@ -215,46 +252,46 @@ layout of release 1.1 (``make clock-tree-report``). The target is
    * - ``clk_dac``
      - 0.941176 ns
      - converter clock, master of the divided clocks
-     - 356.7 to 427.2 at the lanes' registers
-     - 233.2 to 276.3
+     - 356.1 to 424.5 at the lanes' registers
+     - 233.3 to 278.1
    * - ``clk_half`` (inside)
      - 1.882353 ns
      - divided from ``clk_dac``
-     - 368.1 to 463.9
-     - 233.1 to 297.7
+     - 366.5 to 455.3
+     - 225.8 to 285.6
    * - ``clk_qtr`` (inside)
      - 3.764706 ns
      - divided from ``clk_dac``
-     - 386.0 to 453.9
-     - 247.7 to 285.9
+     - 377.8 to 438.6
+     - 240.6 to 279.1
    * - ``clk_obs``
      - 1.882353 ns
      - forwarded by the feedback ADC with ``obs_data``, asynchronous
-     - 140.2 to 170.2
-     - 85.0 to 102.6
+     - 134.4 to 163.2
+     - 78.0 to 94.9
    * - ``clk_thru``
      - 1.882353 ns
      - forwarded by the western neighbour with ``thru_in``, asynchronous,
        clocks only the pass-through
-     - 164.4 to 204.4
-     - 98.6 to 121.9
+     - 188.6 to 225.8
+     - 116.0 to 138.7
    * - ``hclk``
      - 4.000 ns
      - AHB fabric clock, asynchronous
-     - 156.8 to 195.9
-     - 95.4 to 120.0
+     - 160.8 to 198.5
+     - 99.1 to 125.8
    * - ``test_clk``
      - 10.0 ns
      - scan shift only, replaces every clock above
-     - 390.4 to 515.7 over every register
-     - 236.9 to 320.6
+     - 348.1 to 463.4 over every register
+     - 205.6 to 275.4
 
-The widest skew within a functional domain is 32.4 ps (``clk_half``, slow
-corner), and ``test_clk`` reaches all registers within 57.5 ps (slow) and
-43.2 ps (fast) in shift mode. ``clk_half`` reaches each lane's pins 2.6 to
-7.1 ps after ``clk_dac`` at both corners, by late arrivals. The late arrival
+The widest skew within a functional domain is 30.4 ps (``clk_half``, slow
+corner), and ``test_clk`` reaches all registers within 53.9 ps (slow) and
+36.3 ps (fast) in shift mode. ``clk_half`` reaches each lane's pins 1.1 to
+5.0 ps before ``clk_dac`` at both corners, by late arrivals. The late arrival
 of one of the two clocks against the early arrival of the other, beyond the
-path that they share, comes to at most 43.6 ps at the slow corner and 29.4 ps
+path that they share, comes to at most 40.1 ps at the slow corner and 24.4 ps
 at the fast corner, within the 45 ps window that the lanes' constraints
 assume. Both trunks that carry the two clocks along the lanes keep their
 neighbours three spacings away on M4 to M7, so that their wires see the same
@@ -269,7 +306,7 @@ Clocks that the block returns
 
 Arrivals at the output pin are counted from the rising edge at the source
 clock's pin and include the constraints' 5% derates. They come from the
-project's timing scripts on the layout of release 1.1. The
+project's timing scripts on the layout of release 1.2. The
 ``dac_clk_out`` figures are from ``make flat-timing``, with early arrivals
 taken from the setup checks and late ones from the hold checks. The
 ``beam_clk_qtr`` figure is the early arrival in ``make beam-inputs``, and
@@ -288,21 +325,21 @@ taken from the setup checks and late ones from the hold checks. The
      - north, M7, in lane i's group
      - 0.941176 ns
      - ``clk_dac``, from lane i's output-register tree
-     - 414.3 to 416.2 early, 484.7 to 486.6 late
-     - 267.8 to 269.3 early, 309.3 to 310.9 late
+     - 414.2 to 416.6 early, 483.7 to 486.4 late
+     - 267.9 to 270.0 early, 309.1 to 311.5 late
    * - ``beam_clk_qtr``
      - west, M4
      - 3.764706 ns
      - ``clk_qtr``, behind the delay chain that also delays the beam
        registers' clock
-     - 418.8 after ``clk_dac``
-     - 264.7 after ``clk_dac``
+     - 406.1 after ``clk_dac``
+     - 257.1 after ``clk_dac``
    * - ``thru_clk_out``
      - east, M6
      - 1.882353 ns
      - ``clk_thru``
-     - 312.0 after ``clk_thru``
-     - 200.5 after ``clk_thru``
+     - 313.6 after ``clk_thru``
+     - 194.8 after ``clk_thru``
 
 ``dac_clk_out`` runs whenever ``clk_dac`` runs, in reset too.
 ``beam_clk_qtr`` stops while ``rst_dac_n`` is asserted, because the divider
@@ -318,8 +355,8 @@ west pin, with its clock wire, its clock-to-output delay and the data wires
 counted in. Sign-off holds this budget against the mean arrival of ``clk_qtr``
 at the beam registers. ``make beam-inputs`` holds it against the
 ``beam_clk_qtr`` pin, which is what the source sees, and on the layout of
-release 1.1 it leaves 1337.4 ps of setup and 124.1 ps of hold slack at the
-slow corner, and 1505.3 ps and 59.3 ps at the fast corner. The
+release 1.2 it leaves 1377.1 ps of setup and 132.1 ps of hold slack at the
+slow corner, and 1521.2 ps and 60.4 ps at the fast corner. The
 specification, section "Beam input", explains why the source's clock follows
 the beam registers' clock.
 
@@ -339,7 +376,7 @@ the bus. ``thru_in`` must arrive between 0 and 940 ps after the rising edge of
 ``clk_thru`` at the west pin, and ``thru_out`` is timed as if its receiver
 needed 940 ps of setup and no hold against ``thru_clk_out`` at the east pin.
 The slacks come from the project's timing scripts on the layout of release
-1.1 (``make pass-through``).
+1.2 (``make pass-through``).
 
 .. list-table::
    :header-rows: 1
@@ -350,28 +387,28 @@ The slacks come from the project's timing scripts on the layout of release
      - Setup slack, fast (ps)
      - Hold slack, fast (ps)
    * - ``thru_in`` against ``clk_thru`` at its pin, 940 ps
-     - 497.3
-     - 89.4
-     - 734.1
-     - 20.8
+     - 492.9
+     - 114.8
+     - 738.4
+     - 24.2
    * - ``thru_out`` against ``thru_clk_out`` at its pin, 940 ps
-     - 291.5
-     - 185.6
-     - 548.2
-     - 114.9
+     - 285.3
+     - 218.7
+     - 548.5
+     - 130.6
 
-In the same runs ``clk_thru`` reaches the stages 164.4 to 204.4 ps after its
-pin at the slow corner (98.6 to 121.9 ps fast). ``thru_out`` reaches the east
-pins 603.8 to 884.1 ps after ``clk_thru``'s pin at the slow corner and 370.8
-to 523.0 ps at the fast corner, so its bits arrive up to 280.3 ps apart. The
-entry carries 866 hold buffers, on all 256 inputs.
+In the same runs ``clk_thru`` reaches the stages 188.6 to 225.8 ps after its
+pin at the slow corner (116.0 to 138.7 ps fast). ``thru_out`` reaches the east
+pins 640.8 to 893.9 ps after ``clk_thru``'s pin at the slow corner and 376.4
+to 518.9 ps at the fast corner, so its bits arrive up to 253.2 ps apart. The
+entry carries 1,023 hold buffers, on all 256 inputs.
 
 Each budget is about half the ``clk_thru`` period, so the exit budget of one
 block is the entry budget of the next, and two of these blocks meet each
 other when the wires between them delay the clock and the bus alike. A
 difference between those wires is taken from the exit slack, which allows
-about 291 ps more delay on the bus than on the clock at the slow corner and
-about 115 ps more on the clock than on the bus at the fast corner. This follows
+about 285 ps more delay on the bus than on the clock at the slow corner and
+about 131 ps more on the clock than on the bus at the fast corner. This follows
 from the budgets and was not timed on two blocks together.
 
 The east edge mirrors the west edge for the bus: ``thru_out[k]`` stands at
@@ -424,8 +461,8 @@ Resets
 
 The three asynchronous resets have no budget at their pins, only the bound
 inside the block, so their sources need not be timed. The bound on
-``rst_dac_n`` inside the block leaves 242.9 ps (slow) and 423.8 ps (fast),
-from the project's timing scripts on the layout of release 1.1 (``make
+``rst_dac_n`` inside the block leaves 316.8 ps (slow) and 460.4 ps (fast),
+from the project's timing scripts on the layout of release 1.2 (``make
 flat-timing``).
 
 The four resets may be asserted in any combination and order, and no port
@@ -511,19 +548,22 @@ its M5 straps join the SRAMs' M4 supply pins.
      -
      - a pair of 1.6 um every 10 um, the block's supply pins
 
-The supply pins are the 57 M9 straps of each rail, 1.6 um wide, running from
-y = 1.071 to 191.979 um. VDD straps are centred at x = 7.608 + 10k um and VSS
-straps at x = 2.608 + 10k um, for k = 0 to 56.
+The supply pins are the M9 straps, 56 of VDD and 57 of VSS, 1.6 um wide and
+running from y = 1.071 to 191.709 um. VDD straps are centred at
+x = 7.608 + 10k um for k = 0 to 55, and VSS straps at x = 2.608 + 10k um for
+k = 0 to 56.
 
 The IR drop below was computed with the bumps of the top's sign-off
 configuration. One bump of each rail stands every 40 um in x, in five rows
 40 um apart, centred at y = 20, 60, 100, 140 and 180 um. VDD bumps sit on the
-straps at x = 7.608 + 40k um (k = 0 to 14) and VSS bumps on the straps at
-x = 22.608 + 40k um (k = 0 to 13). Each is a pad 16 um long that feeds its
-strap at five points 4 um apart, 375 points for VDD and 350 for VSS. A bump
-map that feeds the straps less densely will give a larger drop.
+straps at x = 7.608 + 40k um (k = 0 to 13) and on the last VDD strap at
+x = 557.608 um, 30 um east of the column before it, because the die has no
+VDD strap at 567.608 um. VSS bumps sit on the straps at x = 22.608 + 40k um
+(k = 0 to 13). Each is a pad 16 um long that feeds its strap at five points
+4 um apart, 375 points for VDD and 350 for VSS. A bump map that feeds the
+straps less densely will give a larger drop.
 
-The figures come from ``make signoff`` in release 1.1. The power is
+The figures come from ``make signoff`` in release 1.2. The power is
 sign-off's ``power_mw`` figure, and the IR drop is from sign-off's ``ir``
 check in the same run. Sign-off computes both at the typical corner, 0.70 V.
 The current is derived here as power over 0.70 V. No power figure exists at
@@ -537,27 +577,27 @@ the slow corner's 0.63 V, so no current at 0.63 V is given.
      - ``ttd_top``
      - Levels together
    * - Power in the workload, typical corner
-     - 18.34 mW
-     - 212.52 mW with the eight lanes (estimate)
+     - 18.30 mW
+     - 210.87 mW with the eight lanes (estimate)
      -
    * - Current of each rail at 0.70 V
-     - 26.2 mA
-     - 304 mA with the eight lanes (estimate)
+     - 26.1 mA
+     - 301 mA with the eight lanes (estimate)
      -
    * - Static IR drop on VDD
-     - 0.179% (1.25 mV)
-     - 2.524% (17.7 mV, estimate)
-     - 2.703% (estimate)
+     - 0.243% (1.70 mV)
+     - 2.374% (16.6 mV, estimate)
+     - 2.617%, 18.3 mV (estimate)
    * - Static IR drop on VSS
-     - 0.204% (1.43 mV)
-     - 2.534% (17.7 mV, estimate)
-     - 2.737%, 19.2 mV (estimate)
+     - 0.220% (1.54 mV)
+     - 2.432% (17.0 mV, estimate)
+     - 2.652%, 18.6 mV (estimate)
    * - Limit per rail
      - 0.4%
      - 2.6%
      - 3%
 
-The top's figures count each lane at the 18.34 mW of its
+The top's figures count each lane at the 18.30 mW of its
 own run and each SRAM at what its typical-only Liberty view states plus the 2 mW
 (``fakeregfile_64x64``) or 3 mW (``fakeram_256x64``) that the specification
 assumes, so they are estimates. The levels' drops add because the top's drop
@@ -581,8 +621,8 @@ through 470 or 471 of the top's own flip-flops. The lengths below come from
 the scan shift run of the first routed pass (``make scan-shift-top``), which
 flushed every chain at 100 MHz on the routed netlists and failed on a copy
 with a broken chain (run record "First routed pass"). ``make signoff`` ran it
-again in release 1.1 and found the same lengths. The routed netlists of release 1.1 connect the chains as the table
-shows.
+again in release 1.2 and found the same lengths, and the routed netlists of
+release 1.2 connect the chains as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -620,11 +660,11 @@ Port budgets
 The budgets below stand in the top's sign-off configuration
 (``signoff/ttd_top.limits.toml``, with the scan ports' functional budgets in
 ``signoff/ttd_top.toml``) and in ``constraints/ttd_top.sdc``. Every minimum
-delay is 0 ps. Sign-off passed them at both levels in release 1.1. The slacks are from the project's timing scripts on the layout
-of the release (``make flat-timing``, and ``pass-through`` and
-``beam-inputs`` where named), in functional mode unless stated. Where a port
-group's slack is not reported apart, the worst slack of its clock domain is
-given as a bound.
+delay is 0 ps. Sign-off passed them at both levels in release 1.2. The slacks
+are from the project's timing scripts on the layout of the release (``make
+flat-timing``, and ``pass-through`` and ``beam-inputs`` where named), in
+functional mode unless stated. Where a port group's slack is not reported
+apart, the worst slack of its clock domain is given as a bound.
 
 .. list-table::
    :header-rows: 1
@@ -639,78 +679,78 @@ given as a bound.
      - ``dac_data[48i+47:48i]``, ``dac_valid[i]``
      - ``dac_clk_out[i]`` at its pin
      - output 330 ps
-     - 364.5 / 490.0
-     - 77.5 / 25.2
+     - 351.0 / 480.0
+     - 76.1 / 24.1
    * - Beam
      - ``beam_data``, ``beam_valid``
      - ``clk_qtr`` at the beam registers' mean arrival
      - input 2000 ps
-     - 1313.4 / 1490.3
-     - 42.2 / 11.5
+     - 1354.9 / 1507.6
+     - 50.9 / 13.0
    * - Beam, against the source's clock
      - ``beam_data``, ``beam_valid``
      - ``beam_clk_qtr`` at its pin (``make beam-inputs``)
      - input 2000 ps
-     - 1337.4 / 1505.3
-     - 124.1 / 59.3
+     - 1377.1 / 1521.2
+     - 132.1 / 60.4
    * - Pass-through entry
      - ``thru_in``
      - ``clk_thru`` at its pin (``make pass-through``)
      - input 940 ps
-     - 497.3 / 734.1
-     - 89.4 / 20.8
+     - 492.9 / 738.4
+     - 114.8 / 24.2
    * - Pass-through exit
      - ``thru_out``
      - ``thru_clk_out`` at its pin (``make pass-through``)
      - output 940 ps
-     - 291.5 / 548.2
-     - 185.6 / 114.9
+     - 285.3 / 548.5
+     - 218.7 / 130.6
    * - Feedback ADC
      - ``obs_data``, ``obs_valid``
      - ``clk_obs`` at its pin
      - input 850 ps
-     - 706.9 / 876.2
-     - not apart, at least 52.7 / 13.6
+     - 708.6 / 871.7
+     - not apart, at least 56.1 / 14.4
    * - AHB-Lite inputs
      - ``ahb_hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
        ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
      - ``hclk`` at the port registers' mean arrival
      - input 2000 ps
-     - not apart, at least 848.8 / 1401.4
-     - not apart, at least 49.7 / 15.3
+     - not apart, at least 893.8 / 1401.0
+     - not apart, at least 52.4 / 15.8
    * - AHB-Lite outputs
      - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - as the inputs
      - output 2000 ps
-     - 848.8 / 1401.4
-     - 157.4 / 73.5
+     - 893.8 / 1401.0
+     - 182.2 / 79.5
    * - Scan, functional mode
      - ``scan_in``, ``scan_out``
      - ``clk_half`` at the mean arrival
      - input 1129.411 ps, output 941.176 ps
-     - ``scan_out`` 604.2 / 745.7
-     - ``scan_out`` 100.6 / 39.9
+     - ``scan_out`` 613.8 / 756.4
+     - ``scan_out`` 112.0 / 37.7
    * - Every port, shift mode
      - all data ports
      - ``test_clk`` at the mean arrival
      - input and output 2000 ps
-     - outputs 6585.3 / 7188.3
-     - outputs 68.8 / 17.8
+     - outputs 6658.4 / 7203.9
+     - outputs 68.7 / 11.8
    * - Reset
      - ``rst_dac_n``
      - none, a bound inside the block
      - 641 ps
-     - 242.9 / 423.8
+     - 316.8 / 460.4
      -
    * - Resets
      - ``rst_obs_n``, ``rst_thru_n``
      - none, a bound inside the block
      - 1882.353 ps
-     - not apart, at least 242.9 / 423.8
+     - not apart, at least 316.8 / 460.4
      -
 
 Sign-off also holds the spread of clock arrival over each interface's port
-registers to 5% of the clock's period. In release 1.1 the widest distance
-of a port register's clock arrival from the mean was 22.2 ps
-(``clk_half``, slow corner, of 94.1 ps allowed) in functional mode and
-29.1 ps (``test_clk``, slow corner, of 500 ps allowed) in shift mode.
+registers to 5% of the clock's period. In release 1.2 the widest distance
+of a port register's clock arrival from the mean was 11.3 ps (``clk_half``,
+fast corner, of 94.1 ps allowed) in functional mode and 20.4 ps
+(``test_clk``, fast corner, of 500 ps allowed) in shift mode.
