@@ -1058,7 +1058,7 @@ registers of each group sit together at the lane's south edge.
    * - south
      - M5
      - ``rst_dac_n``, ``test_mode``, ``test_clk``, ``scan_en``, ``rst_thru_n``
-     - x = 283.788
+     - x = 283.740
    * - south
      - M5
      - ``ahb_hwdata``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``,
