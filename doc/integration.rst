@@ -366,8 +366,10 @@ Pass-through and the neighbouring beamformer
 The neighbour's 256-bit bus enters on the west edge with ``clk_thru`` and
 leaves on the east edge with ``thru_clk_out``, exactly two ``clk_thru``
 cycles later (specification, section "Pass-through"). Both register stages
-stand in a region 24 um wide along the west edge, and ``clk_thru``'s test
-multiplexer stands at its pin, so the entry is timed against a short tree.
+stand in a region 24 um wide along the west edge. ``clk_thru``'s test
+multiplexer is held at its pin before placement, and the legalizer leaves it
+just east of that region, about 26 um from the pin, so the entry is timed
+against a short tree.
 ``thru_out`` and ``thru_clk_out`` cross the die on the repairs' buffers and
 not as a matched bundle (run record "Pass-through bundle").
 
