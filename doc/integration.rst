@@ -13,13 +13,13 @@ whole die, which leaves no layer free for chip routing across the block.
 
 ``make handoff`` writes the views into ``build/handoff/ttd_top/``: GDS, LEF,
 netlist, one Liberty view and one SPEF per corner, and one SDC per mode. The
-LEF is the reference for every pin. The pins follow a committed pin table of
-each level, and the hand-off fails unless the routed DEF and the LEF place
+committed pin table of each level is the contract for every pin, and the
+hand-off fails unless the routed DEF and the LEF place
 every port of the table on its edge and layer, with the middle of the pin's
 edge at the table's position to the 0.001 um manufacturing grid. The
 positions and figures below are those of release 1.2, made by ``make signoff``
 from a clean clone of commit ``80ed928``, which gave SIGNOFF PASS at both
-levels and passed all 19 of its steps. Timing figures credited to the
+levels and passed all 20 of its steps (run record "Release 1.2"). Timing figures credited to the
 project's timing scripts come from ``make clock-tree-report``,
 ``beam-inputs``, ``pass-through``, ``dac-group`` and ``flat-timing`` on the
 layout of that release, with the final netlists and extracted parasitics of
