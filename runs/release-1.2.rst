@@ -25,10 +25,10 @@ layout, its constraints or the scripts.
      - 16.6 min
    * - sign-off, ``ttd_lane``
      - SIGNOFF PASS, 26 checks
-     - 31.2 min
+     - 31.2 min, beside a CI trial and timing runs in the working copy
    * - sign-off, ``ttd_top``
      - SIGNOFF PASS, 28 checks
-     - 61.2 min, with other jobs on the machine
+     - 61.2 min
    * - the project's 17 scripts
      - all passed (below)
      - 18.0 min
@@ -41,7 +41,7 @@ layout, its constraints or the scripts.
      - 21.5 min
    * - ``make release``, ``ttd_top``
      - SIGNOFF PASS, 29 checks (``record`` added)
-     - 80.6 min, with other jobs on the machine
+     - 80.6 min
    * - ``make handoff handoff-faults``
      - 22 views and 7 checks passed, each check failed on its bad input
      - 4.5 min
