@@ -71,3 +71,4 @@ pin-plan,ttd_top,final,scratch,run 2 (test_clk to the pass-through's multiplexer
 pin-plan,ttd_top,final,scratch,run 3 (layout of 03e3495; the chain's first buffer at the port),40235,,,,+81.3 (flow SS),,+11.1 (flow FF),0,0 (router),hold buffers 1936; shift stage 365; flat setup +27.7 slow; lane window at most 40.1 ps slow; IR 2.01% by sign-off ir run alone (2.43% in the full sign-off of the same layout); kept
 release-1.2,ttd_lane,signoff,committed,80ed928,29031,,4507.9,60.6,+25.8 (sign-off SS),0,+8.1 (sign-off FF),0,0 (router and deck),make signoff 20 of 20 passed (126.9 min); make release SIGNOFF PASS (27); hold buffers 257; power 18.30 mW; 172 pins at the table
 release-1.2,ttd_top,signoff,committed,80ed928,40235,,5989.8,,+114.9 (sign-off SS),0,+7.6 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (29); make handoff 22 views and 7 checks passed; hold buffers 1936; power 210.87 mW with lanes; IR 2.43%; lane window 40.1 ps; 1241 pins at the table
+ci-final-1.2,both,ci,committed,58e5983,,,,,,,,,,make ci 12 passed 0 failed from a clean clone with an empty home in 862 s on an otherwise idle machine (the trial of 4e8bc6b took 850 s beside the release's sign-off)
