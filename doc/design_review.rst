@@ -428,3 +428,123 @@ and its DAC group's hold slack moved by about 1 ps.
      - The width is computed with a small offset and is 568.296 um, with
        margins of 10.8 um. The trunk is quoted as 242 um.
      - the top's floorplan log
+
+Time-out ECO review
+-------------------
+
+The feedback time-out of release 1.3 and its ECO plan were read against the
+requirements before the RTL patch was settled, from the specification, the
+interface specification and the ECO's sign-off configuration alone. These
+cases failed on the first draft.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The start layout's rows are full of filler cells, so a legalizer with
+       every start cell locked finds no site for the new cells, and a refill
+       could show in the [frozen] comparison.
+     - serious
+     - The patch takes the filler cells out, legalizes the new cells among
+       the locked start cells and places the fillers again. [frozen]
+       placement and the cell figures leave the fillers out, as the ECO's
+       sign-off shows (0 placement changes, 96 cells added).
+     - the ECO's frozen and goals checks (run record "Functional ECO 1")
+   * - E2
+     - [frozen] kept placement and the clock tree with no exception named,
+       although the plan removed old gates and added a clock sink.
+     - moderate
+     - The delta leaves the old logic in place, so no start cell is
+       removed. The added register is the one exception, with its reason.
+     - the ECO's frozen check
+   * - E3
+     - The patched testbench and its case file stand outside the lock,
+       which holds only the base bench.
+     - moderate
+     - None in the project, since the lock is not the project's to extend.
+       The bench patch is written from the specification by an engineer who
+       did not write the RTL patch, its checks are shown to fail on the
+       unpatched RTL and on the one-cycle fault, and the base bench stays
+       equal to the lock.
+     - the ECO's bench, mutants and fault; ``signoff lock``
+   * - E4
+     - ``rst_obs_n`` held from before the window opened until after T was
+       a cut in W by "Capture" and a time-out in T by the time-out table.
+     - moderate
+     - A capture is cut only when the read side sees the write side stop in
+       an open-window cycle. A write side held in reset from before W leads
+       to the time-out. "Capture", "What each reset does alone" and the
+       table say so alike.
+     - bench run ``timeout``
+   * - E5
+     - How soon ``hclk`` sees the engine idle was not given, so a start
+       racing the end of a run had two outcomes.
+     - moderate
+     - The busy synchronizer is listed among the asynchronous crossings.
+       The interface gives the ``hclk`` edge at which the busy view falls
+       and the outcome of an ``OBS_CMD`` right after a status read.
+     - bench run ``timeout``
+   * - E6
+     - S and the cycle that a status read samples were not tied to a port
+       event, so the time-out's cycles could not be checked at the ports.
+     - moderate
+     - The interface ("Handshake timing") counts both in ``clk_half`` edges
+       after the request edge R. The verification table has rows for the
+       time-out.
+     - bench run ``timeout``
+   * - E7
+     - The plan named only [frozen], equiv and rtl for the ECO top, though
+       the added flop lengthens a scan chain and needs a known value after
+       reset.
+     - moderate
+     - Every project script runs on the ECO top in ``make signoff``, the
+       scan shift with its chains traced from the ECO netlist.
+     - ``make signoff``
+   * - E8
+     - "Ends at once" for a cut capture and "from T + 2" for the time-out
+       gave different cycles for the same end.
+     - moderate
+     - "Capture" gives the cut's cycles (``invalid`` from X + 1, ``done``
+       and ``busy`` low from X + 2), and the time-out ends the same way.
+     - bench runs ``observe`` and ``timeout``
+   * - E9
+     - The 256th word and an overflow both in cycle T had two outcomes.
+     - minor
+     - The word wins over the time-out and the overflow cuts the capture:
+       ``invalid`` and ``overflow`` set, ``timeout`` low.
+     - bench run ``timeout``
+   * - E10
+     - The wait counter's values were not given, and a counter that times
+       out at zero gives a window of 4097 cycles.
+     - minor
+     - The specification gives the counter's value in S + 1, W, W + 1 and
+       T.
+     - bench run ``timeout`` at ``OBS_OFFSET`` 0 and a larger offset
+   * - E11
+     - The goals' estimate of removed cells and rerouted nets had no
+       derivation, and cones share logic, so fewer old gates fall away than
+       are copied.
+     - minor
+     - Kept as set. The first ECO run copied whole cones and missed the nets'
+       goal (668 against 400). The delta that followed leaves the old logic
+       in place: 96 cells added, none removed, 189 nets rerouted.
+     - the ECO's goals check (run record "Functional ECO 1")
+   * - E12
+     - Register names carry a suffix that synthesis derives from the reset
+       and enable form, which a patch may change.
+     - minor
+     - Registers are matched without the suffix, and a name that matches
+       nothing stops the patch.
+     - the logic patch's log, then equiv
+   * - E13
+     - With "There is no time-out" deleted, nothing said how release 1.2's
+       top behaves.
+     - minor
+     - One sentence under "Feedback time-out".
+     - the base bench, unchanged

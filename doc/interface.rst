@@ -355,7 +355,7 @@ Register map
      - ``OBS_STATUS``
      - RO
      - ``clk_half``
-     - [0] ``busy``, [1] ``done``, [2] ``invalid``, [3] ``overflow``, [4] ``converged``, [5] ``written_back``
+     - [0] ``busy``, [1] ``done``, [2] ``invalid``, [3] ``overflow``, [4] ``converged``, [5] ``written_back``, [6] ``timeout``
    * - 0x0024
      - ``CORR_LAG``
      - RO
@@ -413,8 +413,13 @@ Reset values: ``LANE_DELAY`` 0, ``LANE_COEF`` 0x00004000 (gain 1), ``LANE_CTRL``
 
 ``OBS_STATUS``: ``busy`` is high from the start command until the run ends.
 ``done`` is high once a run has ended and stays high until the next start.
-``invalid`` marks a capture cut short by a reset or by a FIFO overflow in the
-feedback window, and ``overflow`` records the overflow itself. ``converged``
+``invalid`` marks a capture cut short by a reset, by a FIFO overflow in the
+feedback window or by a feedback time-out. ``overflow`` records the overflow
+itself and ``timeout`` the time-out: a feedback window that stayed open for
+4096 ``clk_half`` cycles without taking its 256th word (specification,
+"Feedback time-out"). A run therefore never stays busy for more than
+``OBS_OFFSET`` + 4098 ``clk_half`` cycles of capture, plus correlation and
+alignment. ``converged``
 and ``written_back`` report the aligner. Correlation results are valid when
 ``done`` is high and ``invalid`` low.
 
@@ -458,6 +463,12 @@ with ERROR do not. At the rated clocks the counts are:
      - 1 or 2
      - 0 or 1
      - 0
+
+The access itself is carried out on ``clk_half``. Counting the ``clk_half``
+edges after the request edge R, the request is seen at the second edge. A
+status read returns the status of the ``clk_half`` cycle that begins at that
+edge, and an ``OBS_CMD`` start is taken by the engine in the cycle that begins
+at the third (cycle S of the specification, section "Feedback time-out").
 
 The phase decides the count as follows, with edges counted in ``hclk``
 cycles. Let P be the ``hclk`` edge that ends the last wait state of the
@@ -539,6 +550,24 @@ Window access against a run
 
 Start command during a run
    Ends with ERROR, and the run goes on.
+
+Time-out against the 256th word, an overflow or ``rst_obs_n``
+   The specification's table under "Feedback time-out" gives the outcome
+   cycle by cycle. A 256th word taken in the time-out's own cycle wins over
+   the time-out. An overflow or write-side stop seen in that cycle without the
+   256th word sets ``invalid``, ``timeout`` and, for an overflow,
+   ``overflow`` together.
+
+Start command after a time-out
+   ``busy`` falls on ``clk_half`` at the start of cycle T + 2, and the
+   register file's view of it on ``hclk``, through a two-stage synchronizer,
+   falls at the second ``hclk`` edge after the ``clk_half`` edge that begins
+   cycle T + 3. ``OBS_CMD`` and window accesses whose ERROR decision comes
+   earlier end with ERROR. An access that follows another through the
+   handshake waits for that handshake to return to idle before the decision,
+   which takes longer, so an ``OBS_CMD`` that follows a status read that
+   sampled cycle T + 1 or later is accepted. It starts a new run, which clears
+   ``done``, ``invalid``, ``overflow`` and ``timeout``.
 
 Simultaneous resets
    Any combination of the four resets leaves each domain as the specification

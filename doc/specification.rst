@@ -228,7 +228,9 @@ Every other crossing goes through a synchronizer wrapper of two stages:
   acknowledge handshake for configuration updates, and another for window and
   status accesses;
 * ``clk_half`` status to ``hclk``: the reset state of the ``clk_half`` domain,
-  and a toggle of ``clk_half`` that shows whether the clock runs;
+  a toggle of ``clk_half`` that shows whether the clock runs, and the
+  observation engine's busy flag, which the register file reads before it
+  takes a window access or ``OBS_CMD``;
 * ``clk_obs`` to ``clk_half``: the observation FIFO, 16 entries, Gray
   pointers.
 
@@ -305,8 +307,9 @@ What each reset does alone
 ``rst_obs_n`` alone
    The write side of the observation FIFO is held in reset, and ``obs_data``
    is not accepted. Both FIFO pointers are cleared, and the read side reports
-   the FIFO empty until both sides are out of reset. A capture whose feedback
-   window is open is marked invalid. Nothing else is affected.
+   the FIFO empty until both sides are out of reset. A capture is marked
+   invalid if its feedback window is open in the cycle in which the read side
+   sees the write side stop. Nothing else is affected.
 
 ``rst_thru_n`` alone
    Both pass-through stages are cleared, and ``thru_out`` is zero until
@@ -662,12 +665,76 @@ are ``fakeram_256x64``; word j of a window holds samples 2j and 2j+1.
 Reference words whose ``ref_valid`` is low are captured as zeros. A word
 that the FIFO is delivering when the flush arrives is discarded. A capture is
 marked invalid if the FIFO has overflowed between the start and the end of
-the feedback window, or if ``rst_obs_n`` is asserted while the feedback window
-is open. The run then ends at once with ``done`` and ``invalid`` set, and
-correlation and alignment are skipped. There is no time-out: if no feedback
-arrives, the run stays busy until it is reset. Every result is cleared at the
+the feedback window, or if the read side sees the write side stop
+(``rst_obs_n``) in a cycle in which the feedback window is open. A write side
+held in reset from before the window opens therefore does not cut the capture.
+With the overflow or the stop first seen in open-window cycle X, the run ends
+at once: ``invalid`` (and ``overflow`` for an overflow) is set from cycle
+X + 1, and ``done`` is set and ``busy`` low from cycle X + 2. Correlation and
+alignment are skipped. Every result is cleared at the
 start, and ``ALIGN_POS`` and ``ALIGN_LOOP`` stay zero when alignment is off or
 skipped.
+
+Feedback time-out
+~~~~~~~~~~~~~~~~~
+
+A run whose feedback stops (the ADC off, ``obs_valid`` held low or
+``clk_obs`` stopped) ends by itself. Let S be the ``clk_half`` cycle in which
+the engine takes the start, so that the feedback window opens in cycle
+W = S + 1 + ``OBS_OFFSET``, and let T = W + 4095 be the window's 4096th cycle.
+If the window is still open in cycle T and does not take its 256th word in
+that cycle, the run times out in T: the window closes and takes no further
+word, ``invalid`` and ``timeout`` are set from cycle T + 1, and the run ends
+as a cut capture does, with ``done`` set and ``busy`` low from cycle T + 2. Correlation and alignment are skipped and their results stay zero. The
+feedback SRAM keeps the words taken in cycles W to T at addresses 0 up, and
+its other words keep their old contents. ``timeout`` clears at the next
+start, like every result.
+
+The time-out was added in release 1.3 as a functional ECO on the routed top
+of release 1.2 (section "Functional ECOs"). Release 1.2's top, which make
+still builds, has no time-out: it reads ``OBS_STATUS[6]`` as zero, and a run
+whose feedback never arrives stays busy until it is reset. The window's wait
+counter times the window. It is loaded with ``OBS_OFFSET`` at the start, so
+that it reads ``OBS_OFFSET`` in cycle S + 1, counts down to 0 in W, and then
+counts on through the open window from 4095 in W + 1 to 1 in T. The ECO
+therefore adds one register (``timeout``) and the logic around it.
+
+Where the time-out meets other events, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - 256th word taken in cycle T - 1 or earlier
+     - normal end, ``timeout`` low
+   * - 256th word taken in cycle T
+     - normal end, ``timeout`` low: the word is taken and the window has
+       closed before it could time out
+   * - FIFO overflow or write-side stop first seen by the read side in an
+       open-window cycle before T
+     - the run is cut in that cycle as described above, ``timeout`` low
+   * - the same, first seen in cycle T, with no 256th word in T
+     - cut and time-out in one cycle: ``invalid`` and ``timeout`` set from
+       T + 1, ``overflow`` set for an overflow, ``done`` set and ``busy`` low
+       from T + 2
+   * - the same, first seen in cycle T, with the 256th word taken in T
+     - cut alone: ``invalid`` set, ``overflow`` for an overflow, ``timeout``
+       low
+   * - write side held in reset, or ``clk_obs`` stopped, from before W, and
+       no word taken from W on
+     - time-out in T
+   * - ``rst_dac_n`` at any time during the run
+     - the ``clk_half`` domain is reset: the run ends with every status bit
+       and result cleared, ``timeout`` included, and no time-out follows
+   * - start command after a time-out
+     - taken by the engine from cycle T + 2. A new run clears ``done``,
+       ``invalid``, ``overflow`` and ``timeout`` and runs as any other
+
+A status read samples the status in one ``clk_half`` cycle. One that samples
+cycle T + 1 returns ``busy``, ``invalid`` and ``timeout`` high and ``done``
+low. From T + 2 it returns ``busy`` low and ``done``, ``invalid`` and
+``timeout`` high.
 
 Correlator
 ~~~~~~~~~~
@@ -1290,6 +1357,77 @@ lanes' registers that carry the delay word and coefficient down the pipeline
 (316 flops a lane, about 4 mW in all) would need an RTL change and tests of
 its own. Release 1.1 takes 212.52 mW and release 1.2 210.87 mW, so the
 target is not met (run record "Power breakdown").
+
+Functional ECOs
+---------------
+
+A functional change to a released top is made as an ECO on its routed
+database, the way the release 1.3 time-out was made. The frozen design stays
+as released: rtl/, tb/, tests/cases/, constraints/ and the flow, so that make
+still rebuilds the released databases. Each ECO has a folder under eco/ with
+its patches and the logic change, and its own sign-off configuration,
+signoff/ttd_top_eco1.toml for the first, which includes the same locked
+limits as the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - Patches
+     - eco/eco1/ holds the change as unified diffs against the frozen tree:
+       the RTL, the reference model, the testbench and its new case file.
+       make copies rtl/, tb/, tests/cases/ and model/ to build/eco1/src/ and
+       applies them there, without fuzz. A patch that does not apply stops
+       the build.
+   * - Patched synthesis
+     - The patched RTL is synthesized with the top's own settings. Its
+       netlist is the reference for the ECO's equivalence checks and names
+       the added register.
+   * - Delta
+     - eco/eco1/delta.sv gives each changed register's new input as a
+       function of its input in release 1.2 and of the registers around it,
+       so that release 1.2's logic stays in place. It is synthesized alone.
+       eco/eco1/delta_ports.txt ties each of its ports to the start layout by
+       register name: a register's output pin, a changed register's input as
+       it was, or the input that a new output drives.
+   * - Logic patch
+     - On release 1.2's routed top the delta's gates are added and joined to
+       those nets, and each changed register's input moves to the delta. The
+       registers are found by their RTL names, without the suffix that
+       synthesis appends, and a name that matches nothing stops the patch.
+       The added register is a scan flop of the type that the patched
+       synthesis gives it, keeps its RTL name, sits on the clock net and
+       scan enable of its neighbour ``u_obs_path.u_capture.invalid`` and is
+       stitched into that register's chain right after it, which makes the
+       chain one flop longer. Old gates that no longer drive anything are
+       removed.
+   * - Placement
+     - The start layout's filler cells are taken out. New cells are placed at
+       the centre of the cells that they join and legalized with every start
+       cell locked, and the fillers are placed again around them.
+   * - Routing
+     - The nets whose pins changed lose their wires and are routed again
+       incrementally, global then detailed. Extraction, views and pictures
+       follow as for the base top.
+   * - Sign-off
+     - The lanes are not touched: their release 1.2 databases and views
+       serve the ECO top. The [frozen] table compares the ECO layout with
+       release 1.2's routed top and keeps its ports, pins, pin order,
+       outline, placement and clock tree. Its one exception is the added
+       register, a new sink of its neighbour's clock net. equiv compares the
+       ECO netlist with the patched synthesis, and rtl with the patched RTL.
+       The project's own scripts run on the ECO top and its lanes as on the
+       base top, the scan shift with its chains traced from the ECO netlist.
+
+The ECO's goals bound the change. They were set before the first ECO run from
+the patch's estimate: the listed registers' cones in the patched synthesis
+held 206 gates, against an old logic of about the same size to be removed,
+and the goals allow 260 cells added, 260 removed, no start cell resized or
+moved, and 400 nets rerouted. The first run copied those cones whole and
+missed the nets' goal (668, run record "Functional ECO 1"), because the
+figure counts every new and removed net as well as those routed again. The
+delta, which leaves the old logic in place, needs 95 gates and the register.
 
 Verification
 ------------
