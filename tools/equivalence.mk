@@ -5,14 +5,15 @@
 TOP_EQ_DIR = $(TOP)/equivalence_final
 TOP_EQ_CLOCKS = 'clk_dac', 'clk_obs', 'clk_thru', 'hclk', 'test_clk'
 
-# $(call top_equivalence,FOLDER,NETLIST): the job in FOLDER on NETLIST, which must lie in FOLDER/in
+# $(call top_equivalence,FOLDER,NETLIST[,RTL,STAGES]): the job in FOLDER on NETLIST, which must lie in
+# FOLDER/in, against the top's RTL or the RTL given, with the hints of the synthesis stages given
 define top_equivalence
 	rm -rf $(1)/in/stages $(1)/job.yaml $(1)/report.json
 	mkdir -p $(1)/in
 	gatesyn ref --top ttd_top $(foreach lib,$(SYNTH_LIBS) $(SRAM_LIBS),--lib $(lib)) --blackbox ttd_lane --remove-port scan_out \
-	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(ttd_top_RTL) > $(1)/ref.log 2>&1
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(or $(3),$(ttd_top_RTL)) > $(1)/ref.log 2>&1
 	perl -0pi -e 's/,\s*scan_out\s*\);/);/; s/\bscan_out,\s*(?=[^;]*\);)//; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(2)
-	cp -r $(TOP)/synth/stages $(1)/in/stages
+	cp -r $(or $(4),$(TOP)/synth/stages) $(1)/in/stages
 	for stage in $(1)/in/stages/*.v; do grep -q '^module ttd_lane' $$stage || cat $(1)/in/ref.v.boxes >> $$stage; done
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -62,3 +63,21 @@ top-equivalence-fault: $(TOP)/final/ttd_top.v $(TOP)/synth/ttd_top.v
 	  test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' eqcheck.log \
 	    || { echo "eqcheck exit $$status without a difference found"; exit 1; }
 	@echo 'the proof failed as expected on the inverted input of $(TOP_EQ_FAULT_PIN)'
+
+# the ECO top against the patched RTL, with the hints of the base top's synthesis, whose logic
+# the ECO keeps
+ECO1_EQ_DIR = $(ECO1)/equivalence_final
+$(ECO1_EQ_DIR)/inputs.sha: $(ECO1)/final/ttd_top.v $(ECO1_SRC)/applied FORCE
+	@$(call stamp,$(ECO1)/final/ttd_top.v $(ttd_top_eco1_RTL) tools/equivalence.mk,$(EQ_BUDGET_S))
+$(ECO1_EQ_DIR)/passed: $(ECO1_EQ_DIR)/inputs.sha $(ECO1)/synth/ttd_top.v
+	rm -rf $(@D)/passed $(@D)/in
+	mkdir -p $(@D)/in
+	cp $(ECO1)/final/ttd_top.v $(@D)/in/net.v
+	$(call top_equivalence,$(@D),$(@D)/in/net.v,$(ttd_top_eco1_RTL),$(ECO1)/synth/stages)
+	cd $$(realpath $(@D)) && if eqcheck --config job.yaml > eqcheck.log 2>&1; then status=0; else status=$$?; fi; \
+	  tail -1 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence not proved: eqcheck exit $$status"; exit 1; fi
+	touch $@
+
+.PHONY: eco1-equivalence-final
+eco1-equivalence-final: $(ECO1_EQ_DIR)/passed

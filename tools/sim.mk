@@ -64,9 +64,11 @@ endef
 scan-shift-lane: | build
 	$(call scan_shift,scan_lane,$(SCAN_LANE_NETLIST),,ttd_lane,--log $(LANE)/gpl/gpl.log,)
 
+# a functional ECO that adds scan flops gives its own table of the top's chains
+SCAN_TOP_LOG ?= $(TOP)/gpl/gpl.log
 scan-shift-top: | build
 	@$(call need_file,$(SCAN_LANE_NETLIST),SCAN)
-	$(call scan_shift,scan_top,$(SCAN_TOP_NETLIST),$(SCAN_LANE_NETLIST),ttd_top,--log $(TOP)/gpl/gpl.log --block-log ttd_lane=$(LANE)/gpl/gpl.log,-DSCAN_TOP)
+	$(call scan_shift,scan_top,$(SCAN_TOP_NETLIST),$(SCAN_LANE_NETLIST),ttd_top,--log $(SCAN_TOP_LOG) --block-log ttd_lane=$(LANE)/gpl/gpl.log,-DSCAN_TOP)
 
 # $(call reset_run,NAME,FILES): known outputs in reset and after release, from X
 define reset_run

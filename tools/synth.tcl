@@ -43,7 +43,14 @@ foreach pattern $::env(SYNTH_KEEP_CELLS) {
   }
 }
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# a functional ECO builds the patched RTL as the released synthesis built its operators, so that
+# the two netlists prove equal where the RTL is
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  lappend like_options -like $::env(SYNTH_LIKE)
+}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages {*}$like_options
+report_choices > $out_dir/choices.txt
 
 write_netlist $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
