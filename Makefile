@@ -16,6 +16,7 @@ PICTURE_DIR := build/pictures
 include flow/platform.mk
 include flow/ttd_lane/config.mk
 include flow/ttd_top/config.mk
+include eco.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/equivalence.mk
@@ -60,12 +61,12 @@ build/platform/%_fast.lib: $(LIB_DIR)/%.lib | build
 stamp = mkdir -p $(@D); sum=$$( { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
 
-# $(call synthesize,LEVEL)
+# $(call synthesize,LEVEL[,TOP]): TOP names the module where a variant of a level has a name of its own
 synthesize = mkdir -p $(@D); find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +; \
-	DESIGN=$(1) OUT_DIR=$(@D) RTL_FILES='$($(1)_RTL)' SDC_FILE='$($(1)_SDC)' \
+	DESIGN=$(firstword $(2) $(1)) OUT_DIR=$(@D) RTL_FILES='$($(1)_RTL)' SDC_FILE='$($(1)_SDC)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_BLOCK_LIBS='$($(1)_BLOCK_SLOW_LIBS)' \
 	SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' SYNTH_KEEP_CELLS='$($(1)_KEEP_CELLS)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIKE='$($(1)_LIKE)' \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
 # $(call layout,LEVEL,STAGE,NETLIST,DATABASE)
@@ -73,7 +74,7 @@ layout = mkdir -p $(@D); find $(@D) -mindepth 1 -maxdepth 1 ! -name inputs.sha -
 	$(call layout_session,$(1),$(2),$(3),$(4),$(2))
 
 # $(call layout_session,LEVEL,STAGE,NETLIST,DATABASE,LOG)
-layout_session = LEVEL=$(1) OUT_DIR=$(@D) CLOCK_TREE_BUILT=$(if $(filter shift_hold route eco final abstract,$(2)),1,0) NETLIST='$(3)' IN_DB='$(4)' SDC_FILE="$${SDC_FILE:-$($(1)_SDC)}" \
+layout_session = LEVEL=$(1) OUT_DIR=$(@D) CLOCK_TREE_BUILT=$(if $(filter shift_hold route eco functional_eco final abstract,$(2)),1,0) NETLIST='$(3)' IN_DB='$(4)' SDC_FILE="$${SDC_FILE:-$($(1)_SDC)}" \
 	EXTRA_LEFS='$($(1)_BLOCK_LEFS)' EXTRA_SLOW_LIBS='$($(1)_BLOCK_SLOW_LIBS)' \
 	EXTRA_FAST_LIBS='$($(1)_BLOCK_FAST_LIBS)' EXTRA_TYPICAL_LIBS='$($(1)_BLOCK_TYPICAL_LIBS)' \
 	$(PNR_RUN) flow/scripts/$(2).tcl > $(@D)/$(5).log 2>&1 || { tail -40 $(@D)/$(5).log; exit 1; }

@@ -4,13 +4,14 @@ SIGNOFF ?= signoff
 PYTHON3 ?= /usr/bin/python3
 ci_comma := ,
 
-CI_STEPS := divider_phase bench_four_state lane_function top_function lane_gpl lane_equivalence lane_early \
-	top_place top_early floorplan floorplan_fault pin_table_fault
+CI_STEPS := divider_phase bench_four_state lane_function top_function eco1_function lane_gpl lane_equivalence \
+	lane_early top_place top_early floorplan floorplan_fault pin_table_fault
 
 # cores of each branch: the function checks of each level, and the layout with its early runs
 CI_LANE_CORES ?= 5
 CI_TOP_CORES ?= 8
 CI_LAYOUT_CORES ?= 4
+CI_ECO_CORES ?= 2
 
 # $(call ci_step,NAME,COMMAND): the step passes when COMMAND exits 0, and shows as open when its last line
 # says so; its output goes to $(CI_DIR)/NAME.log and its verdict to $(CI_DIR)/NAME.result
@@ -62,6 +63,12 @@ $(CI_DIR)/lane_function.result:
 
 $(CI_DIR)/top_function.result:
 	@$(call ci_signoff,top_function,signoff/ttd_top.toml -j $(CI_TOP_CORES) --only $(CI_CHECKS))
+
+# the ECO's patches applied to a copy, and its configuration's own checks on the patched design
+$(CI_DIR)/eco1_function.result:
+	@$(call ci_step,eco1_function,$(MAKE) --no-print-directory eco1-src \
+	  && $(SIGNOFF) run signoff/ttd_top_eco1.toml -j $(CI_ECO_CORES) --only lock$(ci_comma)design$(ci_comma)bench \
+	  --out $(CI_DIR)/eco1_function && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' <<< "$$(tail -n 1 $(CI_DIR)/eco1_function.log)")
 
 # lane through global placement
 $(CI_DIR)/lane_gpl.result:

@@ -1,5 +1,5 @@
-# make signoff: every level from its sources to GDS, sign-off at each level, then the project's
-# own scripts on the routed design. Each step runs even when an earlier one fails; the summary
+# make signoff: every level from its sources to GDS, the ECO top on the base top, sign-off at each
+# level, then the project's own scripts on the routed design and on the ECO top. Each step runs even when an earlier one fails; the summary
 # names every step, and make fails if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR := build/signoff
@@ -28,8 +28,11 @@ signoff: | build
 	  && grep -Eq '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_DIR)/steps/ttd_lane.log)
 	@$(call signoff_step,ttd_top,$(SIGNOFF) run signoff/ttd_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/ttd_top \
 	  && grep -Eq '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_DIR)/steps/ttd_top.log)
+	@$(call signoff_step,eco1_layout,$(MAKE) --no-print-directory eco1-final eco1-pictures)
+	@$(call signoff_step,ttd_top_eco1,$(SIGNOFF) run signoff/ttd_top_eco1.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/ttd_top_eco1 \
+	  && grep -Eq '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_DIR)/steps/ttd_top_eco1.log)
 	@cp runs/signoff.csv $(SIGNOFF_DIR)/signoff.csv; cp $(SIGNOFF_DIR)/steps/committed.csv runs/signoff.csv
-	@for check in $(OWN_CHECKS); do \
+	@for check in $(OWN_CHECKS) $(ECO1_CHECKS); do \
 	  $(call signoff_step,$$check,$(MAKE) --no-print-directory $$check); \
 	done
 	@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_DIR)/steps/summary) passed, $$(grep -c '^FAIL' $(SIGNOFF_DIR)/steps/summary) failed" \
@@ -57,11 +60,12 @@ publish:
 # make publish copied is committed, because their record check reads runs/signoff.csv. Each level
 # writes its own folder, so the sign-off runs of make signoff stay readable.
 RELEASE_DIR := build/release
+RELEASE_LEVELS ?= ttd_lane ttd_top_eco1
 .PHONY: release
 release: | build
 	@rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR)
-	@for level in ttd_lane ttd_top; do \
+	@for level in $(RELEASE_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$$level > $(RELEASE_DIR)/$$level.log 2>&1; \
 	  echo "$$level: $$(tail -n 1 $(RELEASE_DIR)/$$level.log)" | tee -a $(RELEASE_DIR)/summary; \
 	done
-	@test $$(grep -c ': SIGNOFF PASS ' $(RELEASE_DIR)/summary) -eq 2
+	@test $$(grep -c ': SIGNOFF PASS ' $(RELEASE_DIR)/summary) -eq $(words $(RELEASE_LEVELS))

@@ -1,0 +1,1 @@
+# the delta is combinational and is timed in the layout it joins
