@@ -64,8 +64,7 @@ top-equivalence-fault: $(TOP)/final/ttd_top.v $(TOP)/synth/ttd_top.v
 	    || { echo "eqcheck exit $$status without a difference found"; exit 1; }
 	@echo 'the proof failed as expected on the inverted input of $(TOP_EQ_FAULT_PIN)'
 
-# the ECO top against the patched RTL, with the hints of the base top's synthesis, whose logic
-# the ECO keeps
+# the ECO top against the patched RTL, with the hints of the patched synthesis
 ECO1_EQ_DIR = $(ECO1)/equivalence_final
 $(ECO1_EQ_DIR)/inputs.sha: $(ECO1)/final/ttd_top.v $(ECO1_SRC)/applied FORCE
 	@$(call stamp,$(ECO1)/final/ttd_top.v $(ttd_top_eco1_RTL) tools/equivalence.mk,$(EQ_BUDGET_S))
