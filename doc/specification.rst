@@ -1381,9 +1381,13 @@ limits as the top.
        applies them there, without fuzz. A patch that does not apply stops
        the build.
    * - Patched synthesis
-     - The patched RTL is synthesized with the top's own settings. Its
-       netlist is the reference for the ECO's equivalence checks and names
-       the added register.
+     - The patched RTL is synthesized with the top's own settings, and its
+       operators are built as the released synthesis built them, from the
+       record of choices that every synthesis of the top writes. Its netlist
+       is the reference for the ECO's equivalence checks and names the added
+       register. Without the record, synthesis built the aligner's arithmetic
+       anew, and 39 of its registers stayed undecided in equiv against the
+       ECO netlist, which keeps the released arithmetic.
    * - Delta
      - eco/eco1/delta.sv gives each changed register's new input as a
        function of its input in release 1.2 and of the registers around it,
