@@ -31,6 +31,31 @@ rests on them is marked as an estimate. No port path passes through an SRAM,
 so the port figures below are not estimates, but the top's power, current and
 IR drop are.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the feedback time-out as a functional ECO on release 1.2's
+routed top (specification, "Feedback time-out" and "Functional ECOs"). A
+capture whose feedback stops now ends by itself with ``OBS_STATUS.timeout``
+(bit 6), ``invalid`` and ``done`` set, at most ``OBS_OFFSET`` + 4098
+``clk_half`` cycles after its start, and firmware no longer needs a reset to
+leave it. Nothing else changes at the ports, in the register map or in the
+transmit path.
+
+For integration the block stays as released:
+
+* The outline, every pin (the pin tables are unchanged), the power grid and
+  the lanes with their views are those of release 1.2.
+* The top's netlist, GDS, SPEF and timing views come from the ECO database.
+  It holds 95 more gates and one more register,
+  ``u_obs_path.u_capture.timeout``, all in the observation engine and its
+  status read. No cell of release 1.2 was moved, resized or removed.
+* Scan chain 8 is one flop longer: 3,029 flip-flops, so that
+  ``scan_out[8]`` now returns the complement of what was shifted in (table
+  under "Scan"). Test patterns for that chain must be generated anew.
+* Timing at the ports is unchanged to within 0.5 ps at both corners (flat
+  timing of the ECO top, run record "Functional ECO 1").
+
 Outline and pins
 ----------------
 
@@ -619,7 +644,8 @@ In functional mode ``test_mode`` and ``scan_en`` must be held low.
 
 The top has 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs
 through two of the four chains of lane k/2 (integer division) and then
-through 470 or 471 of the top's own flip-flops. The lengths below come from
+through 470 or 471 of the top's own flip-flops (471 in chain 8 from release
+1.3 on). The lengths below come from
 the scan shift run of the first routed pass (``make scan-shift-top``), which
 flushed every chain at 100 MHz on the routed netlists and failed on a copy
 with a broken chain (run record "First routed pass"). ``make signoff`` ran it
@@ -633,10 +659,14 @@ release 1.2 connect the chains as the table shows.
      - Lane chains in it
      - Flip-flops
      - ``scan_out[k]``
-   * - 0, 4, 8, 12
+   * - 0, 4, 12
      - 0 and 1 (1,279 each)
      - 3,028
      - as shifted in
+   * - 8 (release 1.3; 3,028 and as shifted in before)
+     - 0 and 1 (1,279 each)
+     - 3,029
+     - inverted
    * - 2, 6, 10, 14
      - 0 and 1 (1,279 each)
      - 3,029

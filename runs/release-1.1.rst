@@ -305,6 +305,29 @@ of fewer than 20 buffers are summed in the last row.
 
 The top's total is 1,779 and each lane's 203.
 
+What 1.1 changes
+----------------
+
+Release 1.1 removes hold buffers at their causes and breaks the power down
+(run records "Hold buffers at their causes" and "Power breakdown"). No RTL and
+no port changed, but the top's pins stand in new places, and the hand-off's
+LEF governs (integration notes). The flow changed as follows:
+
+* Hold repair pads only the endpoints under its margin, with the kit's slower
+  hold buffers.
+* The routed database is mended in three sessions, so that no repair
+  lengthens paths of a mode that its session cannot see.
+* The top's shift repairs hold its ports against the reference registers
+  that sign-off and the whole hierarchy use.
+* The router no longer buffers nets over the lanes against coupling.
+* The lane's clock window is counted with on-chip variation and widened from
+  40 to 45 ps (design review, finding P4).
+* The two clock trunks to the lanes keep their neighbours three spacings
+  away, so that they stay matched as routed (run record "The lane clock
+  window at lanes 0 and 1").
+* The lane keeps the outline of RTL freeze and builds its trees with clusters
+  of 32.
+
 Against release 1.0
 -------------------
 
@@ -314,12 +337,12 @@ Against release 1.0
    * - Figure
      - Release 1.0
      - Release 1.1
-   * - placed logic cells, lane / top
-     - 29,075 / 44,296
-     - 29,174 / 40,314
-   * - hold buffers, lane / top
-     - 357 / 4,141
-     - 203 / 1,779
+   * - placed logic cells, lane / top / hierarchy
+     - 29,075 / 44,296 / 276,896
+     - 29,174 / 40,314 / 273,706
+   * - hold buffers, lane / top / hierarchy
+     - 357 / 4,141 / 6,997
+     - 203 / 1,779 / 3,403
    * - power, lane / top with lanes (mW)
      - 18.43 / 212.99
      - 18.34 / 212.52
@@ -332,6 +355,9 @@ Against release 1.0
    * - worst hold, fast: lane / top / flat functional / flat shift (ps)
      - +9.7 / +1.9 / +10.3 / +10.3
      - +7.6 / +6.4 / +7.8 / +6.0
+   * - SLVT share of logic cells
+     - 6.9%
+     - 6.5%
 
 What the run did not cover
 --------------------------
