@@ -1,6 +1,7 @@
 # hand-off views of both levels, from their routed databases
 HANDOFF_LANE_DIR ?= $(LANE)
-HANDOFF_TOP_DIR ?= $(TOP)
+# the top of the current release: the ECO top since release 1.3
+HANDOFF_TOP_DIR ?= $(ECO1)
 HANDOFF_OUT ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow fast typical
