@@ -103,7 +103,7 @@ eco1-pin-table: $(ECO1)/final/ttd_top.def
 	$(PYTHON3) scripts/check_pin_table.py --table flow/ttd_top/pin_table.csv --tech-lef $(TECH_LEF) \
 	  --def $(ECO1)/final/ttd_top.def --report $(ECO1)/final/pin_table.rpt
 
-# the routed ECO top, and its changed cells highlighted in the area that they take
+# the routed ECO top, and its new cells marked in the area that they take
 .PHONY: eco1-pictures
 eco1-pictures: $(PICTURE_DIR)/ttd_top_eco1_routed.png $(PICTURE_DIR)/ttd_top_eco1_cells.png
 $(PICTURE_DIR)/ttd_top_eco1_routed.png: $(ECO1)/final/ttd_top.def flow/scripts/picture.tcl
@@ -116,9 +116,9 @@ $(PICTURE_DIR)/ttd_top_eco1_routed.png: $(ECO1)/final/ttd_top.def flow/scripts/p
 	  -define png:exclude-chunks=date,time $@
 $(PICTURE_DIR)/ttd_top_eco1_cells.png: $(ECO1)/final/ttd_top.def flow/scripts/picture_eco.tcl
 	mkdir -p $(@D)
-	LEVEL=ttd_top DEF_FILE=$< IMAGE=$(ECO1)/final/cells.png ECO_CELLS='eco1_*' \
-	  EXTRA_LEFS='$(ttd_top_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
+	LEVEL=ttd_top DEF_FILE=$< IMAGE=$(ECO1)/final/cells.png OVERLAY=$(ECO1)/final/cells.mvg \
+	  ECO_CELLS='eco1_* u_obs_path.u_capture.timeout*' EXTRA_LEFS='$(ttd_top_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/scripts/picture_eco.tcl > $(ECO1)/final/cells_picture.log 2>&1
-	convert $(ECO1)/final/cells.png -colors 32 \
-	  -set comment 'the cells of ECO 1 highlighted on the routed top, drawn by make eco1-pictures from $<' \
+	convert $(ECO1)/final/cells.png -draw "$$(< $(ECO1)/final/cells.mvg)" -colors 32 \
+	  -set comment 'the cells of ECO 1 marked red among the cells of the routed top, drawn by make eco1-pictures from $<' \
 	  -define png:exclude-chunks=date,time $@

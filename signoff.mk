@@ -52,6 +52,8 @@ publish:
 	cp $(PICTURE_DIR)/ttd_lane_routed.png doc/images/ttd_lane_routed.png
 	cp $(PICTURE_DIR)/ttd_top_routed.png doc/images/ttd_top_routed.png
 	cp $(PICTURE_DIR)/ttd_top_placed.png doc/images/ttd_top_placed.png
+	cp $(PICTURE_DIR)/ttd_top_eco1_routed.png doc/images/ttd_top_eco1_routed.png
+	cp $(PICTURE_DIR)/ttd_top_eco1_cells.png doc/images/ttd_top_eco1_cells.png
 	cp $(PUBLISH_CROSSINGS) doc/ratio_crossings.rst
 	cp $(SIGNOFF_DIR)/signoff.csv runs/signoff.csv
 	@git status --short -- doc runs
