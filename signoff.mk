@@ -39,10 +39,11 @@ signoff: | build
 	  | tee -a $(SIGNOFF_DIR)/steps/summary
 	@! grep -q '^FAIL' $(SIGNOFF_DIR)/steps/summary
 
-# make publish: the pictures, the ratio-crossing report and the sign-off record of the last make
-# signoff, copied into doc/ and runs/ to be committed. It refuses a make signoff that failed, did
-# not finish or ran on a checkout with uncommitted changes.
-PUBLISH_CROSSINGS = $(TIMING_DIR)/final/ratio_crossings.rst
+# make publish: the pictures, the ratio-crossing report of the released top (the ECO top since
+# release 1.3) and the sign-off record of the last make signoff, copied into doc/ and runs/ to be
+# committed. It refuses a make signoff that failed, did not finish or ran on a checkout with
+# uncommitted changes.
+PUBLISH_CROSSINGS = $(ECO1)/timing/final/ratio_crossings.rst
 .PHONY: publish
 publish:
 	@grep -Eq '^make signoff: [0-9]+ passed, 0 failed$$' <<< "$$(tail -n 1 $(SIGNOFF_DIR)/steps/summary 2>/dev/null)" \
