@@ -112,7 +112,8 @@
       "+test=resets_other",
       "+test=clock_stop",
       "+test=observe",
-      "+test=timeout"
+      "+test=timeout +cases=build/eco1/src/tests/cases",
+      "+test=timeout_edges +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
