@@ -1479,6 +1479,84 @@ specification and of the interface specification exactly, in the runs named.
        high-half writes, and each of 5 to 8 for status reads and
        ``OBS_CMD`` writes
 
+Time-out checks
+~~~~~~~~~~~~~~~
+
+The testbench of release 1.3 adds two runs for the feedback time-out. They
+place each event on one ``clk_half`` cycle, counted in window cycles from W. The first capture of a run measures the cycles from
+``obs_data`` to the window cycle that takes a word, and every later window
+must open where that count gives, so the checks rest neither on the FIFO's
+latency nor on the handshake's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+     - Runs
+   * - The feedback window opens in W = S + 1 + ``OBS_OFFSET`` (section
+       "Capture")
+     - Every capture of the two runs must open its window in the cycle that
+       the first capture gives, with ``OBS_OFFSET`` 60, 77, 83, 93 and the
+       loop offset.
+     - ``timeout``, ``timeout_edges``
+   * - A window that has not taken its 256th word by T = W + 4095 times out
+       in T, and a 256th word in T wins (section "Feedback time-out")
+     - The window takes 255 words from W on and its 256th in T - 1, in T or
+       in T + 1. The first two runs must end with ``done`` alone and the
+       correlation of the testbench's correlator. The third must end with
+       ``done``, ``invalid`` and ``timeout``, zero results, and window word
+       255 unchanged.
+     - ``timeout_edges``
+   * - A run whose feedback stops ends by itself, and the window keeps the
+       words it took (section "Feedback time-out")
+     - The feedback stops after 100 words of the window, once with
+       ``obs_valid`` held low and once with ``clk_obs`` stopped. The run must
+       end with ``OBS_STATUS`` 0x46 and zero correlation and alignment
+       results. The window must hold the words sent before the stop and keep
+       its other words. A word in T + 1 must not be taken, and an
+       ``OBS_CMD`` during the wait must end with ERROR and leave T where it
+       was.
+     - ``timeout``
+   * - Status in T + 1 and from T + 2 (section "Feedback time-out")
+     - Status reads placed on single ``clk_half`` cycles must show ``busy``
+       alone up to T, ``busy``, ``invalid`` and ``timeout`` in T + 1, and
+       ``done``, ``invalid`` and ``timeout`` with ``busy`` low from T + 2.
+       The testbench takes the cycle that a status read samples from the
+       first reads of a run and holds every later read to it. It does not
+       hold that cycle to the count that the interface specification gives
+       under "Handshake timing".
+     - ``timeout``, ``timeout_edges``
+   * - Overflow against the time-out (section "Feedback time-out")
+     - Overflows one cycle apart around T. Seen in T - 1, the run must end
+       with ``invalid`` and ``overflow`` and its last word from T - 1. Seen
+       in T, it must end with ``invalid``, ``overflow`` and ``timeout`` and
+       its last word from T. Seen in T + 1, it must end as a time-out alone.
+       An overflow early in the window must cut the run alone.
+     - ``timeout``
+   * - ``rst_obs_n`` against the time-out (section "Feedback time-out")
+     - ``rst_obs_n`` one cycle apart around T. Seen in T - 2 or T - 1, the
+       run must end with ``invalid`` and ``timeout`` low. Seen in T, it must
+       end with ``invalid`` and ``timeout`` and its last word from T. The
+       cycle in which the read side sees the reset is taken from the
+       window's last word, as the window takes the word of the cut's own
+       cycle.
+     - ``timeout_edges``
+   * - Start command after a time-out (interface specification, "Where
+       requests meet")
+     - After an overflow in T, a status read in T + 2 must return ``busy``
+       low, and an ``OBS_CMD`` in the next ``hclk`` cycle must start a run
+       with ``done``, ``invalid``, ``overflow`` and ``timeout`` clear. That
+       run, a loop capture with alignment, must give the correlation,
+       position, convergence and window words of the testbench's correlator
+       and aligner.
+     - ``timeout``
+   * - ``rst_dac_n`` during the time-out count (section "Feedback time-out")
+     - ``rst_dac_n`` 800 cycles before T must clear ``OBS_STATUS`` and the
+       results, and ``OBS_STATUS`` must still read zero 200 cycles after the
+       old T.
+     - ``timeout``
+
 Handshake wait states
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -72,3 +72,6 @@ pin-plan,ttd_top,final,scratch,run 3 (layout of 03e3495; the chain's first buffe
 release-1.2,ttd_lane,signoff,committed,80ed928,29031,,4507.9,60.6,+25.8 (sign-off SS),0,+8.1 (sign-off FF),0,0 (router and deck),make signoff 20 of 20 passed (126.9 min); make release SIGNOFF PASS (27); hold buffers 257; power 18.30 mW; 172 pins at the table
 release-1.2,ttd_top,signoff,committed,80ed928,40235,,5989.8,,+114.9 (sign-off SS),0,+7.6 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (29); make handoff 22 views and 7 checks passed; hold buffers 1936; power 210.87 mW with lanes; IR 2.43%; lane window 40.1 ps; 1241 pins at the table
 ci-final-1.2,both,ci,committed,58e5983,,,,,,,,,,make ci 12 passed 0 failed from a clean clone with an empty home in 862 s on an otherwise idle machine (the trial of 4e8bc6b took 850 s beside the release's sign-off)
+functional-eco-1,ttd_top,eco,committed,run 1 (cones of the 38 changed registers copied from the patched synthesis),40319,,,,+81.1 (flow SS),0,+11.1 (flow FF),0,0 (router),cells added 207 removed 123 nets rerouted 668 against the goal of 400; dropped
+functional-eco-1,ttd_top,eco,committed,run 2 (the same with start gates reused where they compute the same),40277,,,,,,,,0 (router),cells added 152 removed 110 nets rerouted 578 against 400; dropped
+functional-eco-1,ttd_top,signoff,committed,run 3 (synthesized delta on the old inputs; 65cb9ef and 049faa5),40331,,5998.6,,+114.9 (sign-off SS),0,+7.7 (sign-off FF),0,0 (router and deck),cells added 96 removed 0 resized 0 moved 0 nets rerouted 189; sign-off logic timing layout decks 22 passed; equiv passed once synthesized like release 1.2; flat setup +27.7 hold +10.4 func +8.0 shift; hold buffers 1936; kept

@@ -13,14 +13,25 @@ through. One lane partition, `ttd_lane`, is placed eight times in a top,
 
 ![Placed top: the lanes along the north edge, the delay-buffer SRAMs under them, the window SRAMs at the south centre](doc/images/ttd_top_placed.png)
 
-**Status: release 1.2, signed off, with two of its recovery targets missed.**
-Release 1.2 is commit `80ed928` (tag `release-1.2`). From a clean clone of it,
-`make signoff` gave SIGNOFF PASS at `ttd_lane` (26 checks) and `ttd_top` (28) in both
-modes at every corner and passed all 17 of the project's scripts. `make
-release` and the hand-off with its seven checks passed on the same build. The
-figures below come from that run unless a row names another, and
-runs/release-1.2.rst traces them and says what 1.2 changes against 1.1.
-Releases 1.0 and 1.1 stay buildable from their tags.
+**Status: release 1.2, signed off, with two of its recovery targets missed;
+release 1.3 in preparation.** Release 1.2 is commit `80ed928` (tag
+`release-1.2`). From a clean clone of it, `make signoff` gave SIGNOFF PASS at
+`ttd_lane` (26 checks) and `ttd_top` (28) in both modes at every corner and
+passed all 17 of the project's scripts. `make release` and the hand-off with
+its seven checks passed on the same build. The table below gives that run's
+figures unless a row names another, and runs/release-1.2.rst traces them and
+says what 1.2 changes against 1.1. Releases 1.0 and 1.1 stay buildable from
+their tags.
+
+Release 1.3 adds a feedback time-out (`OBS_STATUS[6]`) as a functional ECO on
+release 1.2's routed top (specification, "Feedback time-out" and "Functional
+ECOs"; run record runs/functional-eco-1.rst). The frozen RTL, bench and flow
+stay as released; eco/eco1/ holds the patches and the delta that make applies.
+On the working build of release 1.2's layout the ECO added 95 gates and one
+register, moved or removed no cell and rerouted 189 nets, and sign-off of the
+ECO top (`signoff/ttd_top_eco1.toml`) and the project's scripts on it passed
+(figures in the run record). Release 1.3 itself, `make signoff`, `make
+release` and the hand-off from a clean clone, is not made yet.
 
 ## Targets and results
 
@@ -111,11 +122,12 @@ its pin table. Logs go to `build/ci/`.
 | Target | Does |
 | --- | --- |
 | `lane-final`, `top-final`, `lane-abstract` | a level to GDS, rebuilding changed stages, and the lane's LEF and Liberty |
-| `signoff` | both levels, sign-off and the project's scripts, into `build/` |
+| `signoff` | both levels and the ECO top, sign-off and the project's scripts, into `build/` |
 | `lane-equivalence[-final]`, `top-equivalence-final`, `top-equivalence-fault` | netlists proved against the RTL |
 | `scan-shift-lane`, `scan-shift-top`, `reset-known`, `divider-phase-netlist`, `divider-phase-timed` | scan, reset and divider simulations |
 | `flat-timing`, `clock-tree-report`, `ratio-crossings`, `beam-inputs`, `pass-through`, `dac-group`, `slvt-share`, `timing-faults` | timing checks and their fault cases |
 | `hold-buffers`, `power-breakdown[-fault]`, `pictures` | hold buffers and power by group, pictures |
+| `eco1-src`, `eco1-final`, `eco1-pictures`, `eco1-equivalence-final`, `eco1-scan-shift` and the other `eco1-` checks | functional ECO 1: patched sources, the ECO top to GDS, its pictures, its proof against the patched RTL, and the project's checks on it |
 
 `tclsh flow/pin_plan.tcl` writes the pin tables and
 `python3 tests/cases/gen_vectors.py` the testbench vectors.
