@@ -75,3 +75,4 @@ ci-final-1.2,both,ci,committed,58e5983,,,,,,,,,,make ci 12 passed 0 failed from 
 functional-eco-1,ttd_top,eco,committed,run 1 (cones of the 38 changed registers copied from the patched synthesis),40319,,,,+81.1 (flow SS),0,+11.1 (flow FF),0,0 (router),cells added 207 removed 123 nets rerouted 668 against the goal of 400; dropped
 functional-eco-1,ttd_top,eco,committed,run 2 (the same with start gates reused where they compute the same),40277,,,,,,,,0 (router),cells added 152 removed 110 nets rerouted 578 against 400; dropped
 functional-eco-1,ttd_top,signoff,committed,run 3 (synthesized delta on the old inputs; 65cb9ef and 049faa5),40331,,5998.6,,+114.9 (sign-off SS),0,+7.7 (sign-off FF),0,0 (router and deck),cells added 96 removed 0 resized 0 moved 0 nets rerouted 189; sign-off logic timing layout decks 22 passed; equiv passed once synthesized like release 1.2; flat setup +27.7 hold +10.4 func +8.0 shift; hold buffers 1936; kept
+ci-eco1,both,ci,committed,3faf494,,,,,,,,,,make ci 13 passed 0 failed from a clean clone with an empty home in 740 s; eco1_function (patches applied; ECO lock design and bench) 300 s beside the others
