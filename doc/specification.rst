@@ -670,7 +670,8 @@ the feedback window, or if the read side sees the write side stop
 held in reset from before the window opens therefore does not cut the capture.
 With the overflow or the stop first seen in open-window cycle X, the run ends
 at once: ``invalid`` (and ``overflow`` for an overflow) is set from cycle
-X + 1, and ``done`` is set and ``busy`` low from cycle X + 2. Correlation and
+X + 1, and ``done`` is set and ``busy`` low from cycle X + 2. A word that the
+FIFO delivers in cycle X is still taken. Correlation and
 alignment are skipped. Every result is cleared at the
 start, and ``ALIGN_POS`` and ``ALIGN_LOOP`` stay zero when alignment is off or
 skipped.

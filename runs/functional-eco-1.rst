@@ -170,6 +170,18 @@ inverted in the logic of ``reference_full``, which sets the flag early. No
 run can show it, because the feedback window cannot take its 256th word
 before the reference window is full, so ``finish`` never waits on that flag.
 
+The bench's own limits: it takes the cycle that a status read samples from
+the first reads of each run rather than from the interface's count, so a
+change that moved only the status bits by one cycle would not be seen. It
+places each cut from a delay measured by an earlier cut of the same run, and
+finds the edge around T by trying neighbouring cycles. It reads the feedback
+window at spot words and by search, not all 256 words, and runs ``clk_obs`` at
+exactly the ``clk_half`` period. Neither the sign-off draw of mutants nor a
+second draw (seed 2, 25 of 30, below the bar that holds for the sign-off draw)
+placed a mutant on the ``timeout`` register, the time-out term or status bit
+6, so those rest on the fault runs: the time-out one cycle late and one cycle
+early each failed both new runs, and the unpatched RTL failed both.
+
 What failed or went unchecked: the first two logic patches missed the nets'
 goal and were dropped, and the first equivalence run was undecided, as
 described above. ``make signoff``, ``make release`` and the hand-off from a
