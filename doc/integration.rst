@@ -512,10 +512,12 @@ interface specification, section "Where requests meet".
        with ERROR, and lane configuration writes complete into the shadow
        registers.
      - ``clk_half`` and ``clk_qtr`` rise on the first ``clk_dac`` edge after
-       the divider's synchronizer releases. The beam input sees at least two
-       ``beam_clk_qtr`` edges in reset before it takes a word. Every lane's
-       shadow configuration is applied once, as if an update of all lanes had
-       been written.
+       the divider's synchronizer releases. The beam input sees exactly two
+       ``beam_clk_qtr`` edges in reset and takes its first word on the third.
+       Every lane's shadow configuration is applied once, as if an update of
+       all lanes had been written, unless ``ahb_hresetn`` is still asserted
+       then (interface specification, "Update during clk_half reset or with
+       clk_dac stopped").
    * - ``rst_obs_n``
      - ``obs_data`` is not accepted and the observation FIFO is cleared. A
        capture whose feedback window is open is marked invalid.
@@ -535,11 +537,13 @@ starts (specification, section "Reset phase with the layout's delays"), and
 until the ``clk_half`` domain is out of reset every AHB access that needs
 ``clk_half`` ends with ERROR.
 
-No order is required. A start from power-up can hold all four resets, start
-the clocks, release ``ahb_hresetn`` and write each lane's configuration, which
-waits in the shadow registers, and then release ``rst_dac_n``, ``rst_obs_n``
-and ``rst_thru_n`` in any order. The configuration then reaches the lanes
-without an ``UPDATE`` write.
+The resets may be released in any order. A start from power-up can hold all
+four resets, start the clocks, release ``ahb_hresetn`` and write each lane's
+configuration, which waits in the shadow registers, and then release
+``rst_dac_n``, ``rst_obs_n`` and ``rst_thru_n`` in any order. The
+configuration then reaches the lanes without an ``UPDATE`` write, which needs
+``ahb_hresetn`` released first (interface specification, "Update during
+clk_half reset or with clk_dac stopped").
 
 Power
 -----

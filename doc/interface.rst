@@ -293,7 +293,9 @@ addresses. A transfer starts in a cycle with ``ahb_hsel``, ``ahb_htrans[1]``
 and ``ahb_hready`` high. Every other size, and every address outside the map,
 ends with an ERROR response. An ERROR response takes two cycles, as AMBA
 specifies: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
-A transfer that ends with ERROR has no effect. Writes to read-only registers
+A transfer that ends with ERROR has no effect, except an access cut by a
+stopped ``clk_half``, which can still be carried out once when the clock
+resumes (see "Handshake timing"). Writes to read-only registers
 are ignored with an OKAY response, and reads of write-only registers return
 zero.
 
@@ -410,6 +412,9 @@ Register map
 Reset values: ``LANE_DELAY`` 0, ``LANE_COEF`` 0x00004000 (gain 1), ``LANE_CTRL``
 0, ``OBS_CTRL`` 0x0A010000 (lane 0, alignment off, one pass, step shift 10),
 ``OBS_OFFSET`` 0, ``OBS_TOL`` 0. ``OBS_CTRL.passes`` = 0 is taken as 1.
+Bits outside the fields read as zero, and writes to them are ignored.
+``OBS_CTRL``, ``OBS_OFFSET`` and ``OBS_TOL`` are taken with the start
+command, so writes during a run act at the next start.
 
 ``OBS_STATUS``: ``busy`` is high from the start command until the run ends.
 ``done`` is high once a run has ended and stays high until the next start.
@@ -423,9 +428,11 @@ alignment. ``converged``
 and ``written_back`` report the aligner. Correlation results are valid when
 ``done`` is high and ``invalid`` low.
 
-A window write of a low half is held on ``hclk``. The write of the high half
-of the same word writes the whole 64-bit word into the SRAM, with the held low
-half. A window read returns one half of the word. ``ALIGN_LOOP`` and the
+A window write of a low half is held on ``hclk``. A high-half write writes
+the whole 64-bit word into the SRAM at its own word address, with the held low
+half. The held low half stays until the next low-half write, and every
+high-half write until then takes it. ``ahb_hresetn`` clears the held low half
+to zero. A window read returns one half of the word. ``ALIGN_LOOP`` and the
 correlation and alignment results keep their values until the next start.
 
 Handshake timing
@@ -511,11 +518,11 @@ so the first access that needs ``clk_half`` after an AHB reset is served after
 about 25 wait states.
 
 A low-half window write needs no handshake, and follows the same ERROR rules
-as other window accesses. The held low half is taken by
-the next high-half write, whatever its word address. Writes to the read-only
+as other window accesses. Writes to the read-only
 registers on ``clk_half`` and reads of ``OBS_CMD`` are answered on ``hclk``
-with OKAY, even while ``clk_half`` is down. An ``OBS_CMD`` write with bit 0
-clear and an ``UPDATE`` write with a zero mask do nothing.
+with OKAY, even while ``clk_half`` is down. An ``UPDATE`` write with a zero
+mask does nothing. An ``OBS_CMD`` write with bit 0 clear is carried and
+answered as any ``OBS_CMD`` write, and starts nothing.
 
 Where requests meet
 -------------------
@@ -523,26 +530,38 @@ Where requests meet
 Shadow write against update
    A lane register written after an ``UPDATE`` write does not reach the lanes
    with that update, even if the handshake is still in flight. It reaches
-   them with the next update.
+   them with the next update, or with a held update that a later ``UPDATE``
+   merges into.
 
 Two updates
    An ``UPDATE`` written while one is in flight is held and issued when the
    first is acknowledged, with the shadow values of its own write. A third
-   merges its lane mask into the held one and takes the shadow values at its
-   own write. ``STATUS.update_pending`` is high while any update is in flight
-   or held.
+   merges its lane mask into the held one, and the held update then carries
+   every lane's shadow values at the third write. An ``UPDATE`` written in
+   the ``hclk`` cycle right after another merges into it, and both take
+   effect on one word. Each lane still gets the shadow values of its own
+   write, since no lane write can fall between two consecutive transfers.
+   ``STATUS.update_pending`` is high while any update is in flight or held.
 
 Update against delay-buffer reads
    An applied configuration takes effect on the next word read for that lane,
    which is marked ``rd_update``. All lanes of one update take their new
    configuration on the same word. The words before it are read with the old
-   configuration. There is no word read with a mixture of the two.
+   configuration. There is no word read with a mixture of the two. With
+   ``clk_dac`` at its rated frequency, the first word of an update is read at
+   most 100 ns after its ``UPDATE`` write, or, when the update is held, at
+   most 100 ns after the update ahead of it took effect.
 
 Update during ``clk_half`` reset or with ``clk_dac`` stopped
    The ``UPDATE`` write completes with OKAY and stays pending. After the
    ``clk_half`` domain leaves reset, every lane's shadow configuration is
    applied once, and a pending update is then dropped, since its values are
-   included.
+   included. The apply follows at most 150 ns after ``rst_dac_n`` is released
+   with ``clk_dac`` running. If ``ahb_hresetn`` is still asserted when the
+   register file sees the ``clk_half`` domain leave reset, which is within
+   60 ns of the release at the rated clocks, no apply follows, and the lanes
+   keep the zero configuration of the specification's "Element lane" until
+   the next update.
 
 Window access against a run
    While ``OBS_STATUS.busy`` is high, window accesses and ``OBS_CMD`` end with

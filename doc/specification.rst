@@ -302,7 +302,8 @@ What each reset does alone
    ``clk_half`` end with ERROR. Lane configuration writes complete into the
    shadow registers. After release the register file applies every lane's
    shadow configuration once, as if software had requested an update of all
-   lanes.
+   lanes, unless ``ahb_hresetn`` is still asserted then (interface
+   specification, "Update during clk_half reset or with clk_dac stopped").
 
 ``rst_obs_n`` alone
    The write side of the observation FIFO is held in reset, and ``obs_data``
@@ -317,7 +318,8 @@ What each reset does alone
 
 ``ahb_hresetn`` alone
    The register file, its shadow registers and its handshake state return
-   to their reset values. The holding registers and the data fields of the
+   to their reset values, and the held low half of a window write is cleared
+   to zero. The holding registers and the data fields of the
    handshakes keep their contents, because the ``clk_half`` side may be
    sampling them at that moment. They are not visible until they are loaded
    again. The first transfer after release is
@@ -621,6 +623,9 @@ requirement is at most 24.
    * - sum
      - 18.0
 
+The Farrow row is (N/2 - 1)/2 cycles, and no other row depends on
+``FARROW_TAPS``, so the sum is 17.0 + (N/2 - 1)/2 cycles (18.5 at N = 8).
+
 The testbench measures 18.0 ``clk_half`` cycles in every run, which leaves
 6 cycles of the requirement. It finds the offset in ``clk_dac`` cycles
 between each lane's output and the reference model's, and adds the model's
@@ -650,31 +655,36 @@ end, and the read side reports the FIFO empty until then.
 Capture
 ~~~~~~~
 
-A start command from the register file runs capture, correlation and
-alignment in turn. At the start the capture unit flushes the observation
-FIFO, so that drift between ``clk_obs`` and ``clk_half`` cannot accumulate
-between captures. It then writes the reference window, 256 consecutive words
-(512 samples) of the delay-buffer read data of the lane selected in
-``OBS_CTRL``, from the cycle after the start, into the reference SRAM. The
-feedback window opens ``OBS_OFFSET`` (0 to 4095) ``clk_half`` cycles after the
-reference window, and takes the first 256 words that the FIFO delivers in or
-after cycle ``start + 1 + OBS_OFFSET`` into the feedback SRAM. The offset takes the loop's own latency through lane, DAC,
-radio and ADC out, so that the 32 lags straddle only the residual. Both SRAMs
-are ``fakeram_256x64``; word j of a window holds samples 2j and 2j+1.
+A start command from the register file runs capture, correlation and alignment
+in turn. At the start the capture unit flushes the observation FIFO, so that
+drift between ``clk_obs`` and ``clk_half`` cannot accumulate between captures.
+It then writes the reference window, 256 consecutive words (512 samples) of
+the delay-buffer read data of the lane selected in ``OBS_CTRL``, from the
+cycle after the start, into the reference SRAM. The feedback window opens
+``OBS_OFFSET`` (0 to 4095) ``clk_half`` cycles after the reference window, and
+takes the first 256 words that the FIFO delivers in or after cycle S + 1 +
+``OBS_OFFSET`` (W) into the feedback SRAM. The offset takes the loop's own
+latency through lane, DAC, radio and ADC out, so that the 32 lags straddle
+only the residual. Both SRAMs are ``fakeram_256x64``. Word j of the feedback
+window holds the j-th word that the window takes. Word j of the reference
+window holds beam samples 2k and 2k + 1, with k = S - 2 + j - floor(D/2) and D
+the selected lane's integer delay, where the beam word registered on the
+``clk_qtr`` edge that begins ``clk_half`` cycle c holds samples 2c to 2c + 3.
+S and W are the cycles of the section "Feedback time-out".
 
-Reference words whose ``ref_valid`` is low are captured as zeros. A word
-that the FIFO is delivering when the flush arrives is discarded. A capture is
-marked invalid if the FIFO has overflowed between the start and the end of
-the feedback window, or if the read side sees the write side stop
-(``rst_obs_n``) in a cycle in which the feedback window is open. A write side
-held in reset from before the window opens therefore does not cut the capture.
-With the overflow or the stop first seen in open-window cycle X, the run ends
-at once: ``invalid`` (and ``overflow`` for an overflow) is set from cycle
-X + 1, and ``done`` is set and ``busy`` low from cycle X + 2. A word that the
-FIFO delivers in cycle X is still taken. Correlation and
-alignment are skipped. Every result is cleared at the
-start, and ``ALIGN_POS`` and ``ALIGN_LOOP`` stay zero when alignment is off or
-skipped.
+Reference words whose ``ref_valid`` is low are captured as zeros. A word that
+the FIFO is delivering when the flush arrives is discarded. A capture is
+marked invalid if the FIFO has overflowed between the start and the end of the
+feedback window, or if the read side sees the write side stop (``rst_obs_n``)
+in a cycle in which the feedback window is open. A write side held in reset
+from before the window opens therefore does not cut the capture. With the
+overflow or the stop first seen in open-window cycle X, the run ends at once:
+``invalid`` (and ``overflow`` for an overflow) is set from cycle X + 1, and
+``done`` is set and ``busy`` low from cycle X + 2. A word that the FIFO
+delivers in cycle X is still taken. An overflow seen before the window opens
+cuts the run in cycle W. Correlation and alignment are skipped. Every result
+is cleared at the start, and ``ALIGN_POS`` and ``ALIGN_LOOP`` stay zero when
+alignment is off or skipped.
 
 Feedback time-out
 ~~~~~~~~~~~~~~~~~
@@ -725,6 +735,9 @@ Where the time-out meets other events, the outcome is:
    * - write side held in reset, or ``clk_obs`` stopped, from before W, and
        no word taken from W on
      - time-out in T
+   * - FIFO overflow or write-side stop first seen after T
+     - time-out alone: ``invalid`` and ``timeout`` set, ``overflow`` not
+       recorded
    * - ``rst_dac_n`` at any time during the run
      - the ``clk_half`` domain is reset: the run ends with every status bit
        and result cleared, ``timeout`` included, and no time-out follows
@@ -860,11 +873,13 @@ in ``clk_half``.
 
 Update request
    At the request the shadow registers of the selected lanes are copied into
-   holding registers on ``hclk``, which stay frozen until the acknowledge
-   returns. Shadow writes after the request therefore never reach the lanes
-   with this update. A further request while one is in flight is kept pending
-   and issued after the acknowledge, with the shadow values of its own
-   request time.
+   holding registers on ``hclk``, which stay frozen from the next cycle,
+   when the request leaves, until the acknowledge returns. Shadow writes
+   after the request therefore never reach the lanes with this update. A
+   request in the ``hclk`` cycle right after another reloads the holding
+   registers with both masks and merges into it, and a further request while
+   one is in flight is held and issued after the acknowledge (interface
+   specification, "Two updates").
 
 Accesses that need ``clk_half``
    Window accesses, observation status and the start command are carried to
