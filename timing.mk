@@ -79,7 +79,7 @@ timing_session = mkdir -p $(4); lane_spef='$(TIMING_LANE_SPEF)'; top_spef='$(TIM
 	$(FLAT_TIMING_RUN) scripts/timing/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1
 
 .PHONY: timing-parasitics flat-timing clock-tree-report slvt-share ratio-crossings beam-inputs pass-through
-.PHONY: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault ratio-crossings-fault timing-faults
+.PHONY: clock-tree-fault clock-tree-sram-fault slvt-share-fault beam-inputs-fault pass-through-fault ratio-crossings-fault timing-faults
 timing-parasitics: $(timing_spefs)
 
 flat-timing: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
@@ -92,7 +92,7 @@ flat-timing: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 # Insertion and skew are measured on propagated clocks, on a placed design too, where they
 # show only the unbuffered nets. Every session runs, and the rule fails after the last if any
 # item failed or a session could not run.
-clock-tree-report clock-tree-fault: TIMING_CLOCKS = propagated
+clock-tree-report clock-tree-fault clock-tree-sram-fault: TIMING_CLOCKS = propagated
 clock-tree-report: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
 	  rm -f $(TIMING_OUT)/clock_tree_$${mode}_$$corner.rpt; \
@@ -154,9 +154,9 @@ dac-group: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	@cat $(TIMING_OUT)/dac_group_slow.rpt $(TIMING_OUT)/dac_group_fast.rpt
 
 # The checks must fail on bad inputs: every clock target tightened to 1 ps (the window to 0),
-# a layout in which half the logic cells are SLVT, the pass-through's output budget widened
+# one SRAM clock pin made 400 ps late, a layout in which half the logic cells are SLVT, the pass-through's output budget widened
 # to the whole clk_thru period, and a crossing report that lacks one lane's hold path.
-timing-faults: clock-tree-fault slvt-share-fault beam-inputs-fault pass-through-fault ratio-crossings-fault
+timing-faults: clock-tree-fault clock-tree-sram-fault slvt-share-fault beam-inputs-fault pass-through-fault ratio-crossings-fault
 
 clock-tree-fault: INSERTION_UNDIVIDED_PS = 1
 clock-tree-fault: INSERTION_DIVIDED_PS = 1
@@ -177,6 +177,28 @@ clock-tree-fault: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs)
 	    'u_lane0 +clk_half to clk_dac_gated' 'top +clk_qtr to clk_half'; do \
 	  grep -Eq "^FAIL  $$pattern" $$report || { echo "no failing line '$$pattern' in $$report"; exit 1; }; \
 	done; \
+	echo "the clock tree check failed as expected, $$(tail -n 1 $$report), see $$report"
+
+# lane 3's delay-buffer write clock 400 ps late, by a delay annotated on the last wire of its
+# clock net, must fail clk_half's insertion in its name, and the skew
+SRAM_FAULT_PIN := u_delay_buffer.g_lane?3?.u_read.u_sram.u_mem/wclk
+$(TIMING_DIR)/faults/sram_clock_late.sdc: $(ttd_top_SDC)
+	mkdir -p $(@D)
+	{ cat $<; echo; echo 'set sram_clock_pin [get_pins $(SRAM_FAULT_PIN)]'; \
+	  echo 'set sram_clock_driver [get_pins -of_objects [get_nets -of_objects $$sram_clock_pin] -filter "direction == output"]'; \
+	  echo 'set_assigned_delay -net -from $$sram_clock_driver -to $$sram_clock_pin 400'; } > $@
+clock-tree-sram-fault: TIMING_SDC = $(TIMING_DIR)/faults/sram_clock_late.sdc
+clock-tree-sram-fault: $(TIMING_INPUTS)/inputs.sha256 $(timing_spefs) $(TIMING_DIR)/faults/sram_clock_late.sdc
+	@rm -rf $(TIMING_DIR)/faults/sram_clock
+	@if $(call timing_session,clock_tree,func,slow,$(TIMING_DIR)/faults/sram_clock); then \
+	  echo "the clock tree check passed with $(SRAM_FAULT_PIN) 400 ps late"; exit 1; fi; \
+	report=$(TIMING_DIR)/faults/sram_clock/clock_tree_func_slow.rpt; \
+	grep -Eq '^[1-9][0-9]* failed$$' $$report \
+	  || { echo "the clock tree check did not run"; tail -20 $(TIMING_DIR)/faults/sram_clock/clock_tree_func_slow.log; exit 1; }; \
+	grep -Eq '^FAIL  clk_half +insertion latest .*\($(subst ?,.,$(SRAM_FAULT_PIN))\)' $$report \
+	  || { echo "no failing clk_half insertion at $(SRAM_FAULT_PIN) in $$report"; exit 1; }; \
+	grep -Eq '^FAIL  clk_half +skew' $$report || { echo "no failing clk_half skew in $$report"; exit 1; }; \
+	grep -E '^FAIL' $$report; \
 	echo "the clock tree check failed as expected, $$(tail -n 1 $$report), see $$report"
 
 slvt-share-fault:

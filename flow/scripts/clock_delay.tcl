@@ -59,8 +59,8 @@ proc clock_sinks {pin {stop_pins {}}} {
   return $sinks
 }
 
-# earliest and latest late arrival over sinks, a block's pin widened by its own insertion
-# the SRAMs' clock pins stand outside the registers' skew and are left out
+# earliest and latest late arrival over the register sinks, a block's pin widened by its own
+# insertion; the SRAMs' clock pins take no part in the balance
 proc arrival_range {sinks block_insertion} {
   set low {}
   set high {}

@@ -48,36 +48,57 @@ if {$mode eq "func"} {
   set lane_clocks {clk_dac test_clk clk_half test_clk}
 }
 
-# register clock pins of each clock; macros have no place in the tree's skew and are listed apart
+# register and SRAM clock pins of each clock, the SRAMs' also listed apart
 set sinks {}
-set macro_pins {}
+set sram_pins {}
 set unclocked {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
+set clock_pins [all_registers -clock_pins -edge_triggered]
+
+# an SRAM's write clock has timing checks but no clock-to-output arc, so the timer counts it
+# among no register's clock pins: every clock pin of the SRAMs is added
+set listed {}
+foreach pin $clock_pins {
+  dict set listed [get_full_name $pin] 1
+}
+set sram_cells [get_cells -quiet -hierarchical -filter "ref_name =~ fake*" *]
+if {![llength $sram_cells]} {
+  error "no SRAM found"
+}
+foreach pin [get_pins -of_objects $sram_cells -filter "is_clock == 1"] {
+  if {![dict exists $listed [get_full_name $pin]]} {
+    lappend clock_pins $pin
+  }
+}
+
+foreach pin $clock_pins {
   set found [pin_arrivals $pin]
   if {![dict size $found]} {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  set macro [expr {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]}]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set sram [string match fake* $master]
+  if {!$sram && ![string match *_ASAP7_75t_* $master]} {
+    error "[get_full_name $pin] is a clock pin of $master, neither a standard cell nor an SRAM"
+  }
   dict for {clock times} $found {
     if {![dict exists $domains $clock]} {
       error "[get_full_name $pin] is clocked by $clock, which is none of [dict keys $domains]"
     }
-    if {$macro} {
-      dict lappend macro_pins $clock [list [get_full_name $pin] {*}$times]
-    } else {
-      dict lappend sinks $clock [list [get_full_name $pin] {*}$times]
+    dict lappend sinks $clock [list [get_full_name $pin] {*}$times]
+    if {$sram} {
+      dict lappend sram_pins $clock [list [get_full_name $pin] {*}$times]
     }
   }
 }
 
 if {[llength $unclocked]} {
-  item FAIL "registers that no clock of the mode reaches: [llength $unclocked], e.g. [lrange $unclocked 0 4]"
+  item FAIL "clock pins that no clock of the mode reaches: [llength $unclocked], e.g. [lrange $unclocked 0 4]"
 } else {
-  item PASS "registers that no clock of the mode reaches: 0"
+  item PASS "clock pins that no clock of the mode reaches: 0"
 }
 
-# insertion delay and skew in each domain
+# insertion delay and skew in each domain, over every clock pin that it reaches
 puts $report "\ninsertion delay and skew"
 dict for {clock target} $domains {
   if {![dict exists $sinks $clock]} {
@@ -85,12 +106,13 @@ dict for {clock target} $domains {
     continue
   }
   set pins [dict get $sinks $clock]
+  set sram_count [expr {[dict exists $sram_pins $clock] ? [llength [dict get $sram_pins $clock]] : 0}]
   set by_early [lsort -real -index 1 $pins]
   set by_late [lsort -real -index 2 $pins]
   lassign [lindex $by_late end] latest_pin - latest
   lassign [lindex $by_early 0] earliest_pin earliest
-  item [judge $latest $target] [format "%-14s insertion latest %7.1f (%s), earliest %7.1f (%s), %d registers, target %s" \
-    $clock $latest $latest_pin $earliest $earliest_pin [llength $pins] $target]
+  item [judge $latest $target] [format "%-14s insertion latest %7.1f (%s), earliest %7.1f (%s), %d sinks (%d SRAM clock pins), target %s" \
+    $clock $latest $latest_pin $earliest $earliest_pin [llength $pins] $sram_count $target]
   set late_spread [expr {$latest - [lindex $by_late 0 2]}]
   set early_spread [expr {[lindex $by_early end 1] - $earliest}]
   set skew [expr {max($late_spread, $early_spread)}]
@@ -98,10 +120,11 @@ dict for {clock target} $domains {
     $clock $skew $late_spread $early_spread $skew_target]
 }
 
-if {[dict size $macro_pins]} {
-  puts $report "\nmacro clock pins, outside the skew figures"
-  dict for {clock pins} $macro_pins {
-    foreach sink $pins {
+# the SRAMs' clock pins, each within its domain's figures above
+if {[dict size $sram_pins]} {
+  puts $report "\nSRAM clock pins, early and late arrival"
+  dict for {clock pins} $sram_pins {
+    foreach sink [lsort -real -index 2 $pins] {
       lassign $sink pin early late
       puts $report [format "info  %-14s %s early %.1f late %.1f" $clock $pin $early $late]
     }
