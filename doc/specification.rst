@@ -1299,6 +1299,15 @@ that each lane's abstract gives behind its clock pins. Paths between domains
 that are unrelated in functional mode, and the scan links between them, are
 repaired for hold in shift mode too.
 
+The insertion delay and skew targets hold for every clock pin of a domain, the
+SRAMs' among the registers': the write and read clocks of the eight
+``fakeregfile_64x64`` and the clocks of the two ``fakeram_256x64``, on
+``clk_half`` in functional mode and on ``test_clk`` in shift, at both corners.
+An SRAM's arrival is taken at its clock pin and nothing is added to it,
+because its timing view has no clock path inside the macro: the macro's own
+clock delay lies within the view's clock-to-output, setup and hold figures.
+The branch delays above are sized from the registers' arrivals alone.
+
 The pass-through's two stages stand in a region 24 um wide along the west
 edge, beside ``thru_in`` and ``clk_thru``, whose multiplexer stands at the pin.
 ``thru_out`` and ``thru_clk_out`` then cross the die to the east pins behind

@@ -76,3 +76,4 @@ functional-eco-1,ttd_top,eco,committed,run 1 (cones of the 38 changed registers 
 functional-eco-1,ttd_top,eco,committed,run 2 (the same with start gates reused where they compute the same),40277,,,,,,,,0 (router),cells added 152 removed 110 nets rerouted 578 against 400; dropped
 functional-eco-1,ttd_top,signoff,committed,run 3 (synthesized delta on the old inputs; 65cb9ef and 049faa5),40331,,5998.6,,+114.9 (sign-off SS),0,+7.7 (sign-off FF),0,0 (router and deck),cells added 96 removed 0 resized 0 moved 0 nets rerouted 189; sign-off logic timing layout decks 22 passed; equiv passed once synthesized like release 1.2; flat setup +27.7 hold +10.4 func +8.0 shift; hold buffers 1936; kept
 ci-eco1,both,ci,committed,3faf494,,,,,,,,,,make ci 13 passed 0 failed from a clean clone with an empty home in 740 s; eco1_function (patches applied; ECO lock design and bench) 300 s beside the others
+sram-clock-pins,ttd_top,final,committed,layout of ebaf17e (working build; base and ECO top),,,,,,,,,,"clock-tree-report with every SRAM clock pin (18) among the sinks: clk_half skew 56.6 / 38.3 ps (30.4 before), test_clk 76.0 / 39.9 ps (53.9 / 36.3 before), insertion unchanged; SRAM pins 346.0 to 441.5 ps at the slow corner; the fault with lane 3 wclk 400 ps late fails insertion and skew, and the check of ebaf17e passed it"

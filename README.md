@@ -47,10 +47,10 @@ IR drop are estimates. Runs are make targets or sign-off checks.
 | Feedback ADC | 850 ps | setup +708.6 / +871.7 ps | `flat-timing` |
 | Pass-through | 940 ps each way | setup in +492.9, out +285.3 ps (slow), hold in +24.2, out +130.6 ps (fast) | `pass-through` |
 | AHB-Lite | 2.0 ns | setup +893.8 / +1401.0, output hold +182.2 / +79.5 ps | `flat-timing` |
-| Insertion delay | 600 ps, divided 710 ps | clk_dac 425, clk_half 455, clk_qtr 439, test_clk 463 ps | `clock-tree-report` |
-| Insertion split | top 330, lane 240 ps | top 276 to 284, lane 141 and 157 ps | same |
+| Insertion delay | 600 ps, divided 710 ps | clk_dac 425, clk_half 455, clk_qtr 439, test_clk 463 ps at every register and SRAM clock pin; SRAM pins 346 to 442 ps | `clock-tree-report` at `10424ee` on the layout of `ebaf17e` (runs/sram-clock-pins.rst) |
+| Insertion split | top 330, lane 240 ps | top 276 to 284, lane 141 and 157 ps | `clock-tree-report` |
 | Lane clock window | 45 ps | 40.1 / 24.4 ps | same |
-| Skew in a domain | 100 ps | 30.4 ps, test_clk 53.9 / 36.3 ps | same |
+| Skew in a domain | 100 ps | clk_half 56.6 / 38.3 ps, test_clk 76.0 / 39.9 ps, the 18 SRAM clock pins included | same run |
 | Skew at crossings | 100 ps | half-to-dac 14.4 to 17.0, qtr-to-half 11.4 ps | same, `ratio-crossings` |
 | SLVT share | 28% | 6.0% | `slvt-share` |
 | Static IR drop | 3% per rail, lane 0.4%, top 2.6% | lane 0.24%, top 2.43% | sign-off ir |
