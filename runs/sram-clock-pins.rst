@@ -42,12 +42,13 @@ input with ``0 failed``, and its ``clk_half`` figures did not move (455.3 and
 Figures
 -------
 
-Both scripts ran on the working build of the layout of ``ebaf17e`` (release
-1.2's top, whose layout inputs are those of release 1.2, and its ECO top),
-the check before the fix at the slow corner in both modes and at the fast
-corner in shift. Its figures equal release 1.2's published ones. The new check
-ran at both corners in both modes on both tops, with equal figures to 0.1 ps.
-Pairs are slow / fast, in ps.
+Both scripts ran on a working build of ``ebaf17e`` whose final DEFs and top
+netlist are release 1.2's files (SHA-256 of ``ttd_lane.def`` ``e6c60503``,
+``ttd_top.def`` ``df47f6b1``, ``ttd_top.v`` ``08caf9be``), and the new check
+also on its ECO top. The check before the fix ran at the slow corner in both
+modes and at the fast corner in shift. Its figures equal release 1.2's
+published ones. The new check ran at both corners in both modes on both tops,
+with equal figures to 0.1 ps. Pairs are slow / fast, in ps.
 
 .. list-table::
    :header-rows: 1
