@@ -1299,8 +1299,8 @@ that each lane's abstract gives behind its clock pins. Paths between domains
 that are unrelated in functional mode, and the scan links between them, are
 repaired for hold in shift mode too.
 
-The insertion delay and skew targets hold for every clock pin of a domain, the
-SRAMs' among the registers': the write and read clocks of the eight
+The insertion delay and skew targets hold for every clock pin of a domain,
+the SRAMs' as well as the registers': the write and read clocks of the eight
 ``fakeregfile_64x64`` and the clocks of the two ``fakeram_256x64``, on
 ``clk_half`` in functional mode and on ``test_clk`` in shift, at both corners.
 An SRAM's arrival is taken at its clock pin and nothing is added to it,
