@@ -31,3 +31,19 @@ ttd_top,setup_slack_ns,0.114903
 ttd_top,synth_cells,29921
 ttd_top,timed_endpoints,35008
 ttd_top,wire_length_um,662889
+ttd_top_eco1,bench_aligner_loop_half_cycles,10
+ttd_top_eco1,bench_lane_samples_per_cycle,2
+ttd_top_eco1,bench_tx_latency_half_cycles,18
+ttd_top_eco1,cell_area_um2,5998.59
+ttd_top_eco1,core_area_um2,107917
+ttd_top_eco1,die_area_um2,109556
+ttd_top_eco1,excepted_endpoints,1496
+ttd_top_eco1,exceptions,21
+ttd_top_eco1,hold_slack_ns,0.007698
+ttd_top_eco1,max_delays_ns,14.4057
+ttd_top_eco1,period_ns,0.941176
+ttd_top_eco1,power_mw,210.871
+ttd_top_eco1,setup_slack_ns,0.114903
+ttd_top_eco1,synth_cells,29990
+ttd_top_eco1,timed_endpoints,35012
+ttd_top_eco1,wire_length_um,663909
