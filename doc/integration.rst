@@ -16,14 +16,17 @@ netlist, one Liberty view and one SPEF per corner, and one SDC per mode. The
 committed pin table of each level is the contract for every pin, and the
 hand-off fails unless the routed DEF and the LEF place
 every port of the table on its edge and layer, with the middle of the pin's
-edge at the table's position to the 0.001 um manufacturing grid. The
-positions and figures below are those of release 1.2, made by ``make signoff``
-from a clean clone of commit ``80ed928``, which gave SIGNOFF PASS at both
-levels and passed all 20 of its steps (run record "Release 1.2"). Timing figures credited to the
-project's timing scripts come from ``make clock-tree-report``,
-``beam-inputs``, ``pass-through``, ``dac-group`` and ``flat-timing`` on the
-layout of that release, with the final netlists and extracted parasitics of
-both levels.
+edge at the table's position to the 0.001 um manufacturing grid. The views
+of release 1.3 come from ``make signoff`` on a clean clone of commit
+``10424ee``, which gave SIGNOFF PASS at every level and passed all 34 of its
+steps, the top's from the ECO database (run record "Release 1.3"). The
+positions and figures below are those of release 1.2, whose layout release
+1.3 keeps but for the ECO's cells. Its timing at the ports is within 0.5 ps of
+release 1.2's, and the section "Release 1.3" gives what changed. Timing
+figures credited to the project's timing scripts come from ``make
+clock-tree-report``, ``beam-inputs``, ``pass-through``, ``dac-group`` and
+``flat-timing`` on the layout of release 1.2, with the final netlists and
+extracted parasitics of both levels.
 
 The SRAMs have typical Liberty views only, which the constraints
 (``constraints/ttd_top.sdc``) derate by 10% at every corner. A figure that
@@ -261,9 +264,11 @@ Clocks into the block
 ~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the clocks that the chip supplies, with the two divided
-clocks for reference. Insertion is the arrival at the domain's registers after
-the rising edge at the clock's pin, from the project's timing scripts on the
-layout of release 1.2 (``make clock-tree-report``). The target is
+clocks for reference. Insertion is the arrival at the domain's registers and
+SRAM clock pins after the rising edge at the clock's pin, from the project's
+timing scripts on the ECO top of release 1.3 (``make
+eco1-clock-tree-report``), where it equals release 1.2's but for the SRAM
+pins. The target is
 600 ps for every clock here and 710 ps for the divided ones.
 
 .. list-table::
@@ -282,8 +287,8 @@ layout of release 1.2 (``make clock-tree-report``). The target is
    * - ``clk_half`` (inside)
      - 1.882353 ns
      - divided from ``clk_dac``
-     - 366.5 to 455.3
-     - 225.8 to 285.6
+     - 346.0 to 455.3, the SRAMs' clock pins included
+     - 216.4 to 285.6
    * - ``clk_qtr`` (inside)
      - 3.764706 ns
      - divided from ``clk_dac``
@@ -308,12 +313,14 @@ layout of release 1.2 (``make clock-tree-report``). The target is
    * - ``test_clk``
      - 10.0 ns
      - scan shift only, replaces every clock above
-     - 348.1 to 463.4 over every register
+     - 335.1 to 463.4 over every register and SRAM clock pin
      - 205.6 to 275.4
 
-The widest skew within a functional domain is 30.4 ps (``clk_half``, slow
-corner), and ``test_clk`` reaches all registers within 53.9 ps (slow) and
-36.3 ps (fast) in shift mode. ``clk_half`` reaches each lane's pins 1.1 to
+The widest skew within a functional domain is 56.7 ps (``clk_half``, slow
+corner), and ``test_clk`` reaches every register and SRAM clock pin within
+76.0 ps (slow) and 39.9 ps (fast) in shift mode. At the slow corner the
+earliest pin of both is an SRAM's (run record "SRAM clock pins in the clock-tree check"), and these
+figures come from release 1.3's ECO top. ``clk_half`` reaches each lane's pins 1.1 to
 5.0 ps before ``clk_dac`` at both corners, by late arrivals. The late arrival
 of one of the two clocks against the early arrival of the other, beyond the
 path that they share, comes to at most 40.1 ps at the slow corner and 24.4 ps

@@ -185,4 +185,4 @@ early each failed both new runs, and the unpatched RTL failed both.
 What failed or went unchecked: the first two logic patches missed the nets'
 goal and were dropped, and the first equivalence run was undecided, as
 described above. ``make signoff``, ``make release`` and the hand-off from a
-clean clone, which make release 1.3, were not run in this working copy.
+clean clone, which make release 1.3, were not run in this working copy (run record "Release 1.3").

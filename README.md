@@ -13,25 +13,19 @@ through. One lane partition, `ttd_lane`, is placed eight times in a top,
 
 ![Placed top: the lanes along the north edge, the delay-buffer SRAMs under them, the window SRAMs at the south centre](doc/images/ttd_top_placed.png)
 
-**Status: release 1.2, signed off, with two of its recovery targets missed;
-release 1.3 in preparation.** Release 1.2 is commit `80ed928` (tag
-`release-1.2`). From a clean clone of it, `make signoff` gave SIGNOFF PASS at
-`ttd_lane` (26 checks) and `ttd_top` (28) in both modes at every corner and
-passed all 17 of the project's scripts. `make release` and the hand-off with
-its seven checks passed on the same build. The table below gives that run's
-figures unless a row names another, and runs/release-1.2.rst traces them and
-says what 1.2 changes against 1.1. Releases 1.0 and 1.1 stay buildable from
-their tags.
-
-Release 1.3 adds a feedback time-out (`OBS_STATUS[6]`) as a functional ECO on
-release 1.2's routed top (specification, "Feedback time-out" and "Functional
-ECOs"; run record runs/functional-eco-1.rst). The frozen RTL, bench and flow
-stay as released; eco/eco1/ holds the patches and the delta that make applies.
-On the working build of release 1.2's layout the ECO added 95 gates and one
-register, moved or removed no cell and rerouted 189 nets, and sign-off of the
-ECO top (`signoff/ttd_top_eco1.toml`) and the project's scripts on it passed
-(figures in the run record). Release 1.3 itself, `make signoff`, `make
-release` and the hand-off from a clean clone, is not made yet.
+**Status: release 1.3, signed off, with two of its recovery targets missed.**
+Release 1.3 is commit `10424ee` (tag `release-1.3`). It adds a feedback
+time-out (`OBS_STATUS[6]`) as a functional ECO on release 1.2's routed top
+(specification, "Feedback time-out" and "Functional ECOs"; runs/functional-eco-1.rst),
+and its clock-tree check counts every SRAM clock pin (runs/sram-clock-pins.rst).
+The frozen RTL, bench and flow stay as released, and eco/eco1/ holds the
+patches and the delta that make applies. From a clean clone, `make signoff`
+gave SIGNOFF PASS at `ttd_lane` (26 checks), at release 1.2's top `ttd_top`
+(28) and at the ECO top `ttd_top_eco1` (30), and passed all 29 of the
+project's scripts. `make release` at `ttd_lane` and `ttd_top_eco1` and the
+hand-off with its seven checks passed on the same build. The table below gives
+that run's figures, the top's from the ECO top, and runs/release-1.3.rst
+traces them. Releases 1.0 to 1.2 stay buildable from their tags.
 
 ## Targets and results
 
@@ -41,16 +35,16 @@ IR drop are estimates. Runs are make targets or sign-off checks.
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
 | Clocks | clk_dac 1.0625 GHz, others as specified | setup lane +25.8, top +114.9, flat +27.7 ps | sign-off, `flat-timing` |
-| Uncertainty | setup 3%, hold 8 ps | hold lane +8.1, top +7.6, flat +10.4 ps (shift +8.0) | same |
+| Uncertainty | setup 3%, hold 8 ps | hold lane +8.1, top +7.7, flat +10.4 ps (shift +8.0) | same |
 | DAC outputs | 330 ps | setup +351.0 / +480.0, hold +76.1 / +24.1 ps | `flat-timing` |
 | Beam input | 2.0 ns | setup +1354.9 / +1507.6, hold +50.9 / +13.0 ps | `flat-timing` |
 | Feedback ADC | 850 ps | setup +708.6 / +871.7 ps | `flat-timing` |
 | Pass-through | 940 ps each way | setup in +492.9, out +285.3 ps (slow), hold in +24.2, out +130.6 ps (fast) | `pass-through` |
 | AHB-Lite | 2.0 ns | setup +893.8 / +1401.0, output hold +182.2 / +79.5 ps | `flat-timing` |
-| Insertion delay | 600 ps, divided 710 ps | clk_dac 425, clk_half 455, clk_qtr 439, test_clk 463 ps at every register and SRAM clock pin; SRAM pins 346 to 442 ps | `clock-tree-report` at `10424ee` on the layout of `ebaf17e` (runs/sram-clock-pins.rst) |
+| Insertion delay | 600 ps, divided 710 ps | clk_dac 425, clk_half 455, clk_qtr 439, test_clk 463 ps at every register and SRAM clock pin; SRAM pins 346 to 442 ps | `clock-tree-report` |
 | Insertion split | top 330, lane 240 ps | top 276 to 284, lane 141 and 157 ps | `clock-tree-report` |
 | Lane clock window | 45 ps | 40.1 / 24.4 ps | same |
-| Skew in a domain | 100 ps | clk_half 56.6 / 38.3 ps, test_clk 76.0 / 39.9 ps, the 18 SRAM clock pins included | same run |
+| Skew in a domain | 100 ps | clk_half 56.7 / 38.4 ps, test_clk 76.0 / 39.9 ps, the 18 SRAM clock pins included | same |
 | Skew at crossings | 100 ps | half-to-dac 14.4 to 17.0, qtr-to-half 11.4 ps | same, `ratio-crossings` |
 | SLVT share | 28% | 6.0% | `slvt-share` |
 | Static IR drop | 3% per rail, lane 0.4%, top 2.6% | lane 0.24%, top 2.43% | sign-off ir |
@@ -58,14 +52,14 @@ IR drop are estimates. Runs are make targets or sign-off checks.
 | Aligner loop | 14 clk_half cycles | 10 | same |
 | Lane output rate | 2.125 GS/s | 2.0 samples per clk_dac cycle | same |
 | Pass-through latency | two clk_thru flops | two | same |
-| Size | about 243,000 cells, 10 SRAMs | 10 SRAMs, 251,665 cells synthesized, 272,483 routed | synthesis, `slvt-share` |
+| Size | about 243,000 cells, 10 SRAMs | 10 SRAMs, 251,734 cells synthesized, 272,579 routed | synthesis, `slvt-share` |
 | Farrow length | 6 taps (4 to 8) | 6 | RTL at `b7a0789` |
 | Usable bandwidth | 0.7 to 0.85 of Nyquist | 0.716 at -20 dBc | `model/coefficients.py`, not in the release |
 | Lane outline | 1:2, 58%, M1 to M5 | 62.856 x 125.820 um, 58.3% at floorplan, 60.6% routed | sign-off, floorplan check |
 | Top outline | about 3:1, channels at most 10 um | 568.296 x 192.780 um, channels 6.264 um | same |
 | Scan shift | 100 MHz | 16 chains flushed, shift timing met | `scan-shift-top`, sign-off |
 | Mutants | 26 of 30, control 14 of 20 | lane 90% and 85%, top 87% and 80% | sign-off mutants |
-| Coverage | 90% lines and branches | lane 100%, top 96.4% and 95.4% | sign-off coverage |
+| Coverage | 90% lines and branches | lane 100%, top 96.8% and 95.8% | sign-off coverage |
 | Hold buffers (recovery) | top 2,070, lane 178 | top 1,936, **lane 257, missed** | `hold-buffers` |
 | Power (recovery) | 202.3 mW | **210.87 mW, missed** | sign-off power |
 
@@ -93,7 +87,10 @@ Closed:
   (runs/clock-tree-closure.rst)
 - the ratio-crossing report (doc/ratio_crossings.rst) and the divider's phase
   after reset, asserted with the layout's delays at both corners
-- the pin plan, CI within 20 minutes, and releases 1.0 to 1.2 (runs/)
+- the feedback time-out, made as functional ECO 1 on release 1.2's routed top
+  (runs/functional-eco-1.rst), and the SRAM clock pins in the clock-tree
+  targets (runs/sram-clock-pins.rst)
+- the pin plan, CI within 20 minutes, and releases 1.0 to 1.3 (runs/)
 
 Since the freeze only the 5- and 7-tap coefficients in rtl/ttd_coef_pkg.sv
 were regenerated (`54b51d5`), with the 6-tap design and both netlists
@@ -101,7 +98,8 @@ unchanged. An RTL change needs a reason from a report, a review finding or a
 failing test.
 
 Weaknesses of the checks that a reader must know (the full list is in
-runs/release-1.2.rst, section "Known weaknesses of the checks"):
+runs/release-1.2.rst and runs/release-1.3.rst, sections "Known weaknesses of
+the checks"):
 
 - Sign-off's equivalence check leaves 1,182 of 15,413 compare points in the
   lane and 719 of 25,699 at the top to random simulation. The project's own
@@ -111,6 +109,8 @@ runs/release-1.2.rst, section "Known weaknesses of the checks"):
   because `dac_valid`'s register stands in the middle of each lane and moved
   further from its pin with the pin plan (runs/pin-plan.rst).
 - The lane window's 4.9 ps of slow margin rests on the routes of two trunks.
+- No mutant fell on the time-out's register, term or status bit. They rest on
+  fault runs that move the time-out one cycle either way.
 
 ## Building and testing
 
@@ -138,7 +138,8 @@ to `build/ci/`.
 A release is built from a clean clone of its commit: `make signoff`, `make
 publish` and a commit of its copies, `make release`, `make handoff
 handoff-faults`, then `make publish-handoff RELEASE=N`. runs/release-1.2.rst,
-section "Release procedure", gives the details.
+section "Release procedure", gives the details, and runs/release-1.3.rst the
+one change of order that release 1.3 made.
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 synthesis, place-and-route, simulation and equivalence programs named in
