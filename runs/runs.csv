@@ -79,3 +79,4 @@ ci-eco1,both,ci,committed,3faf494,,,,,,,,,,make ci 13 passed 0 failed from a cle
 sram-clock-pins,ttd_top,final,committed,layout of ebaf17e (working build; base and ECO top),,,,,,,,,,"clock-tree-report with every SRAM clock pin (18) among the sinks: clk_half skew 56.6 / 38.3 ps (30.4 before), test_clk 76.0 / 39.9 ps (53.9 / 36.3 before), insertion unchanged; SRAM pins 346.0 to 441.5 ps at the slow corner; the fault with lane 3 wclk 400 ps late fails insertion and skew, and the check of ebaf17e passed it"
 release-1.3,ttd_lane,signoff,committed,10424ee,29031,,4507.9,60.6,+25.8 (sign-off SS),0,+8.1 (sign-off FF),0,0 (router and deck),make signoff 34 of 34 passed (178.1 min); make release SIGNOFF PASS (27); layout identical to release 1.2
 release-1.3,ttd_top_eco1,signoff,committed,10424ee,40331,,5998.6,,+114.9 (sign-off SS),0,+7.7 (sign-off FF),0,0 (router and deck),make release SIGNOFF PASS (31); make handoff 22 views and 7 checks passed; cells added 96 rerouted 189; hold buffers 1936; power 210.87 mW with lanes; IR 2.43%; clk_half skew 56.7 ps and test_clk 76.0 ps with the SRAM clock pins
+ci-release-1.3,both,ci,committed,51285b1,,,,,,,,,,make ci 13 passed 0 failed from a clean clone with an empty home in 695 s on an otherwise idle machine (the trial of 5b96e9e took 730 s beside the release build)

@@ -119,7 +119,7 @@ function checks, the lane through global placement with its equivalence
 proof, early sign-off and the floorplan check, which also holds each level to
 its pin table. It also applies the ECO's patches to a copy and runs the ECO
 configuration's lock, design and bench checks. The last trial, on a clean
-clone of `3faf494` with an empty home, passed all 13 steps in 740 s. Logs go
+clone of `51285b1` with an empty home, passed all 13 steps in 695 s. Logs go
 to `build/ci/`.
 
 | Target | Does |
